@@ -1,0 +1,552 @@
+Itchen-FRL interface
+====================
+
+Itchen-FRL takes DSC-compressed video words from the DisplayPort receive link
+layer and sends the same compressed bytes out as HDMI FRL characters on four
+lanes. This document gives everything that can be seen at the ports and in the
+register ring, in enough detail to verify the block from. The internal
+structure is in the design specification.
+
+Ports
+-----
+
+All inputs are sampled and all outputs are launched on the rising edge of the
+clock in the third column. Every reset is active low, asserted asynchronously
+and released through a synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``dp_clk``
+     - in
+     - 
+     - west
+     - DP link layer clock, 625 MHz
+   * - ``dp_rst_n``
+     - in
+     - async
+     - west
+     - DP domain reset
+   * - ``dp_data[63:0]``
+     - in
+     - dp_clk
+     - west
+     - data word, byte k on bits 8k+7 to 8k
+   * - ``dp_byte_valid[7:0]``
+     - in
+     - dp_clk
+     - west
+     - byte valids, contiguous from byte 0; all zero means no word
+   * - ``dp_frame_start``
+     - in
+     - dp_clk
+     - west
+     - the word is the first of a frame
+   * - ``dp_line_start``
+     - in
+     - dp_clk
+     - west
+     - the word is the first of a line
+   * - ``dp_slice_start``
+     - in
+     - dp_clk
+     - west
+     - the word is the first of a chunk
+   * - ``phy_clk``
+     - in
+     - 
+     - east
+     - HDMI TX PHY clock, 333.3 MHz (48G) or 166.7 MHz (24G)
+   * - ``phy_rst_n``
+     - in
+     - async
+     - east
+     - PHY domain reset
+   * - ``phy_lane0_data[33:0]`` to ``phy_lane3_data[33:0]``
+     - out
+     - phy_clk
+     - east
+     - two characters a lane, {second, first}
+   * - ``ring_clk``
+     - in
+     - 
+     - north
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - async
+     - north
+     - ring domain reset
+   * - ``ring_in[7:0]``
+     - in
+     - ring_clk
+     - north
+     - ring byte from the upstream node
+   * - ``ring_out[7:0]``
+     - out
+     - ring_clk
+     - north
+     - ring byte to the downstream node
+   * - ``core_fast_clk``
+     - in
+     - 
+     - south
+     - 1.125 GHz core clock for 48G mode
+   * - ``core_slow_clk``
+     - in
+     - 
+     - south
+     - 562.5 MHz core clock for 24G mode
+   * - ``core_rst_n``
+     - in
+     - async
+     - south
+     - core domain reset
+   * - ``scan_clk``
+     - in
+     - 
+     - south
+     - test clock; replaces every clock root while ``scan_mode`` is high
+   * - ``scan_mode``
+     - in
+     - static
+     - south
+     - test mode; held low in functional operation
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - south
+     - shift enable
+   * - ``scan_in[7:0]``
+     - in
+     - scan_clk
+     - south
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - scan_clk
+     - south
+     - chain outputs; driven low in the RTL, connected when the chains are stitched
+
+``dp_frame_start`` implies ``dp_line_start``, and ``dp_line_start`` implies
+``dp_slice_start``. The block treats a word with ``dp_frame_start`` as a line
+start and a chunk start too, whatever the other two markers say. Markers on a
+cycle with no valid byte are ignored.
+
+Characters and beats
+--------------------
+
+A character is 17 bits, a control flag on bit 16 and a 16-bit value below it.
+A data character (flag 0) carries two bytes, the earlier one on bits 7 to 0. A
+control character (flag 1) carries one of these codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``SOP``
+     - ``1_BC0s`` (s = slice index)
+     - first character of a packet header
+   * - ``GAP``
+     - ``1_1C00``
+     - the core had nothing to send in this beat
+   * - ``IDLE``
+     - ``1_3C00``
+     - the lane FIFOs were empty; sent by the PHY side only
+
+A beat is four characters, character i going to lane i. There are four kinds
+of beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Character 0
+     - Character 1
+     - Character 2
+     - Character 3
+   * - header
+     - ``SOP`` with the slice
+     - sequence number of the packet in its frame (0, 1, ...), wrapping at
+       65536
+     - payload offset of the first chunk start in the packet, ``FFFF`` if none
+     - number of valid payload bytes, 1 to 504
+   * - payload
+     - payload bytes 8j, 8j+1
+     - 8j+2, 8j+3
+     - 8j+4, 8j+5
+     - 8j+6, 8j+7
+   * - gap
+     - ``GAP``
+     - ``GAP``
+     - ``GAP``
+     - ``GAP``
+   * - parity
+     - parity bytes 0, 1
+     - 2, 3
+     - 4, 5
+     - 6, 7
+
+Header characters 1 to 3 and every payload and parity character are data
+characters. Payload bytes past the valid count of a packet are zero.
+
+Packets
+-------
+
+A packet is a header beat and 63 payload beats, 504 payload bytes, all from
+one slice. A slice's payload is the concatenation of its chunks in line order,
+without gaps, cut into 504-byte packets. The last packet of a frame holds the
+remainder and is padded with zeros, so a packet never carries bytes of two
+frames. A frame whose payload is a whole number of packets ends without a
+padded packet. The sequence number restarts at 0 with the first packet of each
+frame. A payload offset of 0 means that the packet starts with a chunk.
+
+Reed-Solomon blocks
+-------------------
+
+The beats leave in blocks of 25: 24 stream beats (header, payload or gap beats)
+and one parity beat. Every 25th beat is a parity beat, also in the middle of a
+packet, whose remaining payload beats follow it. The code is RS(200,192) over
+GF(2^8), shortened from RS(255,247):
+
+* field polynomial x^8 + x^4 + x^3 + x^2 + 1 (``0x11D``), with alpha = x;
+* generator g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^7);
+* the message is the 192 bytes of the 24 stream beats, byte k of beat j being
+  message symbol 8j + k, where byte 2i is bits 7 to 0 of character i and byte
+  2i+1 is bits 15 to 8; symbol 0 is the coefficient of x^199;
+* the control flags are not protected;
+* p(x) = m(x) x^8 mod g(x), and parity byte k is the coefficient of x^(7-k).
+
+The block count restarts with the first beat after a flush, so the first beat
+sent after any reset is beat 0 of a block.
+
+Lanes
+-----
+
+The core writes beats in pairs. Beat 2n and beat 2n+1 become one word per lane,
+``{character i of beat 2n+1, character i of beat 2n}`` on bits 33 to 17 and 16
+to 0. One word leaves on every lane in every ``phy_clk`` cycle, so the PHY
+carries two beats a cycle. All four lanes share one write count and one read
+count, so the lanes always carry the same beat in the same cycle.
+
+The lane FIFOs hold 64 words. After a flush or an underrun the PHY side sends
+``IDLE`` on both characters of every lane until 16 words are stored, then one
+word a cycle. If the FIFOs are empty when a word is due, that cycle sends
+``IDLE`` on every lane, the sticky ``underrun`` flag is set, and output resumes
+once 16 words are stored again. The core sends a beat only when the FIFOs have
+room for it, so no word is ever lost.
+
+DP input
+--------
+
+A line carries one chunk for each slice, ``slices_per_line`` chunks in slice
+order, each exactly ``chunk_size`` bytes. A chunk starts on a new word with
+``dp_slice_start``. Valid bytes in a word are contiguous from byte 0, so only
+the last word of a chunk may be partial. The input has no backpressure. A
+source with fewer valid bytes in some words is accepted, and the bytes are
+packed.
+
+The ingest accepts input only between an apply that leaves it enabled and the
+next apply that disables it, and only from the first ``dp_frame_start`` after
+that. Lines are then counted from each frame start, dropped lines and broken
+lines included, up to ``lines_per_frame``.
+
+.. list-table:: What happens to a line
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - well formed, and at its start every active slice region has room for a
+       whole chunk and the line queue has room
+     - admitted and stored
+   * - no room at its start
+     - dropped whole, sticky ``overflow`` set; the lines before and after it
+       are unchanged
+   * - a chunk shorter or longer than ``chunk_size``, more than
+       ``slices_per_line`` chunks, a new line before the last chunk ends, or
+       non-contiguous byte valids
+     - discarded whole, sticky ``line_error`` set; its stored words are
+       released and the core never sends them
+   * - beyond ``lines_per_frame``, or a frame start before the frame's last
+       line
+     - the extra lines are ignored, or the frame is closed early; sticky
+       ``frame_error`` set
+   * - in progress when an apply disables the ingest
+     - discarded without a flag, and the frame is closed
+
+A frame closes after its last line, on an early frame start, or when the
+ingest is disabled. A closed frame that stored at least one line sends its
+remainders as padded packets. Disabling the ingest is therefore a clean end of
+frame, and the regions drain completely.
+
+Burst capacity
+--------------
+
+The chunk buffer absorbs a burst above the link's payload rate, but only whole
+chunks are admitted and packets leave one slice at a time, so the burst length
+depends on the layout. In the default layout (8 slices of 256 words, 480-byte
+chunks) the ingest at the full 40 Gb/s sends a line every 768 ns. In 24G mode
+the sixth line of a burst from empty regions is the first that can be dropped,
+at about 3.8 us, so a source in 24G mode must keep bursts above 20.2 Gb/s of
+payload shorter than five lines from empty. In 48G mode the link carries 40.3
+Gb/s of payload, so a sustained 40 Gb/s is never dropped. The chunk buffer
+holds at most 16 lines, whatever the layout.
+
+Register ring
+-------------
+
+The ring carries one byte a ``ring_clk`` cycle. The node copies ``ring_in`` to
+``ring_out`` with a fixed delay of four cycles, changing only frames addressed
+to it. A frame is eight bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - ``7E``, start of frame
+   * - 1
+     - node address; this node answers to ``10``
+   * - 2
+     - command: ``01`` write, ``02`` read
+   * - 3
+     - register address
+   * - 4 to 7
+     - data, least significant byte first
+
+Between frames any byte other than ``7E`` is idle and is copied unchanged. A
+``7E`` starts a frame, and the next seven bytes belong to it whatever their
+values. The node answers an addressed frame by rewriting its command byte:
+``80`` or'ed into it when done, ``C0`` or'ed into it when refused. A read
+replaces the four data bytes with the register's value. A write takes effect
+when its last byte has arrived. Frames addressed elsewhere pass unchanged.
+
+A write is refused, and the register keeps its value, when the address is not
+writable or when the register is a configuration register and an apply is
+pending. A read of an unused address is refused and returns zero.
+
+Register map
+------------
+
+Addresses are word addresses. ``s`` is a slice index, 0 to NUM_SLICES - 1.
+Configuration registers are staged in the ring and take effect only through an
+apply. The column "taken by" says which domain uses a field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Taken by
+   * - ``00``
+     - ``ID``
+     - 31:24 ``49``, 23:16 ``46``, 15:8 NUM_SLICES, 7:0 version ``01``
+     - RO
+     - 
+     - 
+   * - ``01``
+     - ``CONTROL``
+     - 0 ``ingest_enable``, 1 ``rate`` (0 48G on core_fast, 1 24G on core_slow)
+     - RW
+     - 0
+     - dp (bit 0), core (bit 1)
+   * - ``02``
+     - ``APPLY``
+     - write 1 to bit 0 to request an apply. Read: 0 ``pending``, 1
+       ``dp_configured``, 2 ``core_configured``, 3 ``drained`` (ingest stopped
+       and every region empty)
+     - W / RO
+     - 0
+     - 
+   * - ``03``
+     - ``STATUS``
+     - 0 ``overflow``, 1 ``line_error``, 2 ``frame_error``, 3 ``underrun``, 4
+       ``layout_refused``; sticky, write 1 to clear
+     - W1C
+     - 0
+     - 
+   * - ``04``
+     - ``MODEL_HIGH``
+     - bit s: slice s's model saturated at the buffer size; sticky
+     - W1C
+     - 0
+     - 
+   * - ``05``
+     - ``MODEL_LOW``
+     - bit s: slice s's model saturated at 0 while draining; sticky
+     - W1C
+     - 0
+     - 
+   * - ``08``
+     - ``CHUNK``
+     - 11:0 ``chunk_size`` bytes (64 to 4095), 19:16 ``slices_per_line`` (1 to
+       NUM_SLICES)
+     - RW
+     - 480, NUM_SLICES
+     - layout
+   * - ``09``
+     - ``FRAME``
+     - 15:0 ``lines_per_frame`` (1 to 65535)
+     - RW
+     - 2160
+     - layout
+   * - ``0A``
+     - ``LINE``
+     - 15:0 ``line_period`` beats, 31:16 ``line_active`` beats
+     - RW
+     - 1000, 800
+     - core
+   * - ``0B``
+     - ``RC_SIZE``
+     - 19:0 sink rate buffer size in bits
+     - RW
+     - ``FFFFF``
+     - core
+   * - ``10 + 4s``
+     - ``REGION_s``
+     - 10:0 ``base`` word, 27:16 ``size`` words (1 to 2048)
+     - RW
+     - equal split: size 2048 / NUM_SLICES rounded down, base s times size
+     - layout
+   * - ``11 + 4s``
+     - ``DRAIN_s``
+     - 19:0 drain per beat in bits, 8 integer and 12 fraction bits
+     - RW
+     - 0
+     - core
+   * - ``12 + 4s``
+     - ``THRESHOLD_s``
+     - 19:0 high threshold in bits
+     - RW
+     - ``FFFFF``
+     - core
+   * - ``13 + 4s``
+     - ``DELAY_s``
+     - 15:0 initial delay in beats
+     - RW
+     - 0
+     - core
+
+Unused bits read as zero. A region must not overlap another active one, must
+hold at least one chunk (``size`` at least ceil(``chunk_size`` / 8) words) and
+must not pass word 2047; the block does not check this. Only slices below
+``slices_per_line`` are active.
+
+Apply
+-----
+
+Writing the configuration registers changes nothing in the datapath. An apply
+request sends the staged values to the domains that use them, as one set for
+each domain:
+
+* The dp domain takes ``ingest_enable`` at once. It takes the layout fields
+  (``CHUNK``, ``FRAME``, ``REGION_s``) only if, at that moment, its ingest was
+  already stopped and every region was empty. Otherwise it keeps its layout,
+  and sets ``layout_refused`` if the staged layout differs from it.
+* The dp domain then passes its layout, new or kept, on to the core, so the
+  two domains always hold the same layout.
+* The core takes ``rate``, ``LINE``, ``RC_SIZE``, ``DRAIN_s``, ``THRESHOLD_s``
+  and ``DELAY_s`` at the next beat boundary, all together.
+
+``pending`` stays set until both domains have acknowledged. Writes to
+configuration registers are refused while it is set, so the staged values
+never change under an apply. A second apply request while one is pending is
+ignored.
+
+To change the layout, firmware disables the ingest with an apply, waits for
+``drained``, writes the new layout with ``ingest_enable`` set, and applies
+again. A layout applied while the ingest runs is refused as above, and nothing
+else in that apply is lost. Rate fields can be applied at any time.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ring write to a configuration register while an apply is pending
+     - refused (``C0`` in the command byte), value unchanged
+   * - apply of a layout while the ingest runs
+     - layout refused and flagged, the other fields taken
+   * - apply of core fields while packets flow
+     - taken together between two beats; no beat is lost or repeated
+   * - a write and a read of one chunk buffer word
+     - cannot meet: a word is read only after its whole line has been stored,
+       and rewritten only after the core has released it
+   * - a write and a read of one lane FIFO word
+     - cannot meet: the PHY reads a word only after its write count has
+       crossed, and the core rewrites it only after the read count has
+       crossed back
+   * - two slices ready at one packet start
+     - round robin from the slice after the last one that sent a packet
+   * - ring reset during an apply
+     - each domain has either the whole old or the whole new set of its own
+       fields; the layout stays equal in both, since the core receives it only
+       through the dp domain
+   * - rate change while packets flow
+     - the core clock switches glitch-free; no beat is lost
+
+Resets
+------
+
+Each domain has its own reset. The configuration that a domain has taken is
+cleared only by that domain's reset. A dp, core or phy reset flushes the whole
+datapath: the chunk buffer, the line queue, packet and Reed-Solomon state, the
+rate models and the lane FIFOs, in every datapath domain, through a
+synchronized flush. The stream then restarts with beat 0 of a block, no packet
+in progress, and the ingest waits for the next frame start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Minimum length
+     - Effect
+   * - ``dp_rst_n``
+     - 48 ns
+     - datapath flushed; dp configuration cleared, so the ingest drops input
+       and ``dp_configured`` reads 0 until the next apply
+   * - ``core_rst_n``
+     - 48 ns
+     - datapath flushed; core configuration cleared, so the core sends only
+       gap and parity beats and ``core_configured`` reads 0 until the next
+       apply; the core clock returns to core_fast
+   * - ``phy_rst_n``
+     - 48 ns
+     - datapath flushed; configuration kept; lanes send ``IDLE`` until 16 words
+       are stored
+   * - ``ring_rst_n``
+     - 40 ns
+     - staged registers and flags to their reset values; ``ring_out`` is ``00``
+       during the reset; the datapath runs on as applied, and a ring reset
+       never acts as an apply
+
+The dp, core and phy minimum is eight cycles of ``phy_clk`` in 24G mode, the
+slowest clock that a flush must reach, so every datapath domain is in its
+flush at one time. The ring minimum is four ``ring_clk`` cycles. During a
+reset, and for three cycles of the domain's clock after it ends, the
+domain's inputs are ignored: the ingest takes no word, the ring node forwards
+``00``, and the lanes send ``IDLE``. A word offered in the first cycle after
+``dp_rst_n`` rises is therefore dropped.
+
+Core clock switch
+-----------------
+
+``rate`` selects the core clock. A change takes effect at the beat boundary
+after the apply crosses. The mux first stops the old clock on its falling
+edge and then starts the new one, so no phase is shorter than half a
+core_fast period (444 ps), and the switch completes within eight core_slow
+cycles. ``phy_clk`` must be changed by the chip to the new mode's frequency.

@@ -1,0 +1,425 @@
+Itchen-FRL design specification
+===============================
+
+Itchen-FRL is the compressed-stream transcoder of the PCON bridge. It takes
+DSC-compressed video from the DisplayPort receive link layer and re-emits the
+same bytes as HDMI FRL packets, protected by Reed-Solomon parity, on four lanes
+to the TX PHY. It never decompresses the video. The block is built in ASAP7 and
+closed at 1.125 GHz at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, with
+hold also closed at the fast corner, in three modes on one layout: func48,
+func24 and shift.
+
+The ports, character formats, register map and the outcome of every request
+that can meet another are given in the interface document. This document
+describes how the block works inside, its clocking, resets and floorplan, and
+the sizes and margins behind them.
+
+Data flow
+---------
+
+The core handles one beat of four characters per core cycle, so it can send
+4.5 G characters/s at 1.125 GHz against the 2.67 G/s of a 48G link, and 2.25
+G/s at 562.5 MHz against the 1.33 G/s of a 24G link. The output side drains at
+the link rate, and the core idles for the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Function
+   * - ``u_clocks``
+     - all
+     - core clock mux, scan clock muxes at every root, reset synchronizers,
+       datapath flushes
+   * - ``u_ingest``
+     - dp_clk
+     - byte packing, line admission, frame tracking, chunk buffer writes, line
+       queue, dp configuration
+   * - ``u_chunk_buffer``
+     - dp_clk write, core read
+     - 16 ``chunk_ram`` macros, their input registers and clock gates, the
+       read bank mux and the read data register
+   * - ``u_scheduler``
+     - core
+     - beat slots, per-slice rate-buffer models, round robin, lane credits,
+       core configuration
+   * - ``u_packetizer``
+     - core
+     - per-slice read state, prefetch, byte aligner, header and gap beats
+   * - ``u_rs_encoder``
+     - core
+     - Reed-Solomon parity, 8 symbols a cycle
+   * - ``u_lanes``
+     - core write, phy_clk read
+     - beat pairing, four ``lane_ram`` FIFOs with shared counts, PHY output
+       registers
+   * - ``u_ring``
+     - ring_clk
+     - ring node, staged registers, apply handshakes, status flags
+
+Payload rate
+~~~~~~~~~~~~
+
+Of every 25 beats, 24 are stream beats, and of every 64 stream beats of a
+packet, 63 carry payload. The 48G link carries 2.67 G characters/s, or 42.7
+Gb/s of beats, of which 42.7 x 24/25 x 63/64 = 40.3 Gb/s is payload. The
+ingest's 40 Gb/s can therefore be sustained in 48G mode. In 24G mode the
+payload capacity is 20.2 Gb/s, so the chunk buffer absorbs bursts above it
+(see the interface document for the burst length).
+
+The most that the core can send is one beat a cycle, 4 characters a cycle, of
+which 4 x 24/25 x 63/64 = 3.78 are payload characters.
+
+Chunk buffer
+~~~~~~~~~~~~
+
+The 16 ``chunk_ram`` macros (128 words of 64 bits each) form one pool of 2048
+words. Pool word A lies in macro A[3:0] at row A[10:4], so consecutive words
+of a slice fall in consecutive macros. Each slice owns a circular region of
+the pool, given by ``REGION_s`` as a base and a size in words. Each side keeps
+its own region offset for each slice (0 to size - 1, wrapping at the size) and
+forms the pool address as base + offset, wrapping past 2047.
+
+The write side writes at most one word a cycle and the read side reads at most
+one. A read takes three core cycles from the core's address register to the
+read data register: the address register, then the per-macro input register in
+the macro's channel, then the macro, whose output passes the 16:1 bank mux into
+the read data register within one cycle. Writes likewise pass the ingest's
+output register and a per-macro input register before the macro. Each macro
+has its own read-clock and write-clock gate, enabled by the registered read or
+write enable of that macro, because the macros' Liberty charges 1.345 pJ for
+every clock edge.
+
+Words cross between domains only through the macros. For each slice, the core
+returns a free-running 12-bit count of released words to the dp domain in Gray
+code, and the dp domain keeps its own 12-bit count of written words. The fill
+of a region is the difference of the two, so a region size that is not a power
+of two never makes a count jump. Free space is the region size less the fill.
+
+Line queue
+~~~~~~~~~~
+
+The dp domain tells the core what has been stored through a 16-entry line
+queue. An entry is either ``LINE`` (one chunk of ``chunk_size`` bytes has been
+stored in every active slice region) or ``END`` (the current frame has closed).
+The queue's write count crosses to the core in Gray code, and the entry types
+are registers that hold still until the entry is released. A ``LINE`` entry is
+pushed no earlier than four dp_clk cycles after the macro write of its line's
+last word, so the words are in the macros before the core can see the entry.
+
+Each slice keeps its own read position in the queue, since slices progress at
+different times. An entry is released when every active slice has passed it,
+and the released count crosses back to the dp domain in Gray code. A line is
+admitted only when at least two entries are free, so an ``END`` always finds
+room.
+
+Ingest
+~~~~~~
+
+The ingest registers the DP inputs, packs the valid bytes of each chunk into
+dense 64-bit words (a chunk always starts a new word), and writes them to the
+slice region that the chunk's position in the line selects. Admission is
+decided at the first word of each line: the line is admitted when the ingest is
+enabled and configured, a frame is open, every active slice has room for a
+whole chunk (``ceil(chunk_size / 8)`` words) and the line queue has two free
+entries. Otherwise the line is dropped and its bytes are counted but not
+stored. Free space only grows after the check, so an admitted line always
+fits.
+
+A broken line is discarded after some of its words are stored. The ingest then
+rewinds each slice's write count and offset to the line's start. The core
+cannot have read those words, because it reads only lines with a ``LINE``
+entry.
+
+Frames are tracked in the dp domain only. A frame opens at
+``dp_frame_start`` and counts every line (admitted, dropped or discarded). It
+closes at the end of line ``lines_per_frame`` - 1, at an early frame start,
+or when an apply disables the ingest. A frame that stored at least one line
+pushes ``END`` when it closes.
+
+Packetizer and byte aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's payload in a frame is the concatenation of its stored chunks. For
+each slice the packetizer keeps the region offset of the next word to read,
+the byte offset within that word (0 to 7), the bytes left in the current
+chunk and the bytes available in the current frame. A ``LINE`` entry adds
+``chunk_size`` bytes to the bytes available. An ``END`` entry stops the count
+until the frame's last bytes have been sent. A slice is ready for a packet when
+it has 504 bytes available, or when its frame has closed and any bytes remain.
+
+A packet's bytes are read word by word. The last word of a chunk may hold fewer
+than 8 bytes, and the next chunk starts on a new word, so a payload beat can
+need bytes from two words. The aligner keeps a prefetch of up to four words of
+the packet's slice after the read data register, and builds each payload beat
+from the current word at its byte offset and the next word. A word that a
+packet leaves partly used is read again at the slice's next packet, so no
+bytes are kept per slice between packets. A word is released to the dp domain
+when its last byte has been sent.
+
+The scheduler decides packets a few beats ahead of the datapath, through a
+short command queue, so the prefetch of a new slice starts before its first
+payload beat is due. With chunk sizes that are a multiple of 8 bytes the core
+sends a beat in every cycle. A partial last word costs a read cycle, which the
+header and parity beats make up for chunk sizes above about 140 bytes; below
+that, a payload beat can be late, and the core then sends no beat in that
+cycle. Nothing else changes, since the lanes carry only beats that are sent.
+
+Scheduler and rate-buffer model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler numbers the beats it sends, n = 0, 1, 2, ... from the last
+flush. Beat n is a parity beat when n mod 25 = 24. The core sends beat n only
+when it holds a credit for lane FIFO space, so beats in flight always land and
+there is no stall signal. Between packets, at every stream beat, the scheduler
+looks for the next slice, in round-robin order from the slice after the one
+that sent the last packet, that is ready and for which
+
+    F_s(n) + 8 x B_s <= T_s
+
+where F_s(n) is the slice's modeled sink fullness before beat n, B_s the
+valid bytes of the packet it would send, and T_s its threshold. If one
+qualifies, beat n is its header, and its 63 payload beats follow, interleaved
+only with parity beats. If none qualifies, beat n is a gap beat.
+
+Each slice's model tracks the sink decoder's rate buffer in bits:
+
+    F_s(n+1) = min(max(F_s(n) + A_s(n) - D_s(n), 0), R)
+
+where A_s(n) is 8 times the valid payload bytes of beat n if beat n is a
+payload beat of slice s (0 otherwise), D_s(n) the slice's drain in beat n and
+R the ``RC_SIZE`` field. A result above R sets the slice's ``MODEL_HIGH``
+flag, and a result below 0 sets ``MODEL_LOW`` if the slice was draining.
+
+The drain follows the sink's decoding. Each model starts idle. At the first
+payload beat of a frame (a payload beat of a packet with sequence number 0),
+the model restarts: beats n0 + 1 to n0 + ``DELAY_s`` wait, and from beat n0 +
+1 + ``DELAY_s`` the model decodes ``lines_per_frame`` lines of
+``line_period`` beats each, then idles again. It drains in the first
+``line_active`` beats of each line. The drain per beat is fractional: a
+12-bit fraction accumulator, cleared when the model restarts, adds
+``DRAIN_s`` in each draining beat, and D_s(n) is the integer carry out. The
+accumulator lies outside the one-cycle loop of add, compare and select.
+
+Reed-Solomon encoder
+~~~~~~~~~~~~~~~~~~~~
+
+The encoder keeps the 8 parity bytes as 64 bits of state. For each stream beat
+it applies eight steps of the usual division circuit at once, so the new state
+is a fixed GF(2) matrix times the old state with the beat's 64 bits added. At
+the parity beat it outputs the state and clears it.
+
+Lanes
+~~~~~
+
+The lane writer pairs beats and writes one 34-bit word into all four
+``lane_ram`` macros (64 words each) at one shared write address. The word
+count crosses to phy_clk in Gray code one cycle after the write, and the read
+count comes back the same way for the credits. The PHY side reads one word a
+cycle into the output registers.
+
+Register ring and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node holds the staged configuration. Each datapath domain keeps its
+own applied copy, loaded from the staged registers when an apply request has
+crossed. Each domain has its own pair of toggles: the ring flips the request,
+the domain loads its fields and flips the acknowledge. A ring reset reloads
+each request toggle from its synchronized acknowledge, and the domains ignore a
+request while the ring reset, synchronized into their domain, is asserted.
+Since staged registers change only many ring cycles after the reset reaches
+the other domains, a ring reset never looks like an apply.
+
+The layout reaches the core only through the dp domain. When the dp domain
+takes an apply, it flips a layout toggle to the core with its layout held
+still behind it, and acknowledges the ring only after the core has
+acknowledged the layout. A layout is taken only when the ingest was stopped
+and every region empty, and both sides then restart their region offsets at 0.
+Their counts run on, so no count crossing ever jumps.
+
+Status flags are set in their own domain and reach the ring as toggles; the
+ring holds them sticky until written 1. ``dp_configured``,
+``core_configured`` and ``drained`` cross as levels.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ns)
+     - Modes
+   * - core_fast
+     - ``core_fast_clk``
+     - 0.888889
+     - func48, func24
+   * - core_slow
+     - ``core_slow_clk``
+     - 1.777778
+     - func48, func24
+   * - dp_clk
+     - ``dp_clk``
+     - 1.6
+     - func48, func24
+   * - phy_clk
+     - ``phy_clk``
+     - 3.0 in func48, 6.0 in func24
+     - func48, func24
+   * - ring_clk
+     - ``ring_clk``
+     - 10.0
+     - func48, func24
+   * - scan_clk
+     - ``scan_clk``
+     - 10.0
+     - shift
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The core
+clock mux is one AO222 cell: core_fast and its enable, core_slow and its
+enable, scan_clk and scan_mode. Each enable comes from a two-flop synchronizer
+on its own clock followed by a flop on that clock's falling edge, and
+scan_mode forces both enables low. The old enable falls before the new one
+rises, so every phase is at least half a core_fast period. A switch takes
+about two old and three new cycles. The dp, phy and ring roots each pass
+scan_clk through one AO22 in scan_mode, so scan_clk replaces every root
+through exactly one cell. No root mux holds a clock gate.
+
+The SDC of each functional mode creates both core clocks at their ports and
+stops the unselected one by case analysis on its enable flop. No generated
+clock is created at the mux. Shift holds scan_mode and scan_en at 1, the
+functional modes hold them at 0. All crossings use synchronizers, Gray counts
+or held data behind a synchronized toggle, bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released by a
+two-flop synchronizer on the domain's clock. Registers behind it use a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+synchronized dp, core and phy resets are also passed, each through a two-flop
+synchronizer, to the other two datapath domains, where they hold the datapath
+in its flush. The minimum reset lengths in the interface document make every
+datapath domain be in its flush at one time, so all counts restart together at
+0.
+
+The mux's enable flops take the core reset on their own falling edges, so a
+reset never cuts a clock phase short.
+
+Scan
+----
+
+All flops but the reset synchronizers and the clock mux's flops are scan flops
+(SDFH, whose output is inverted, so chains invert). Eight chains are stitched
+by location after the first global placement, each within one clock tree, with
+a lockup latch where a chain must cross trees. No chain ends on the first stage
+of a synchronizer.
+
+Floorplan
+---------
+
+The standard cells come to about 6,000 um^2 (50,000 cells at 0.12 um^2) and
+the macros to 5,430 um^2. At 53% starting utilization and an aspect of 1.3:1,
+the core is about 168 x 129 um. Data enters on the west edge and leaves on the
+east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - DP strip
+     - 0 to 12
+     - all
+     - ingest, DP pins
+   * - chunk buffer
+     - 12 to 111
+     - 30.9 to 98.1
+     - two abutting rows of four facing pairs of chunk_ram (MY and R0, pins
+       facing an 8 um channel, 24.7 um a pair), the macro input registers and
+       the first level of the read mux in the channels
+   * - read mux
+     - 111 to 121
+     - 50 to 80
+     - last level of the bank mux and the read data register
+   * - core datapath
+     - 121 to 148
+     - all
+     - packetizer, RS encoder, lane write side
+   * - south strip
+     - 12 to 121
+     - 0 to 29
+     - scheduler and rate models, clock control beside the core clock pins
+   * - north strip
+     - 12 to 121
+     - 100 to 129
+     - register ring and configuration
+   * - lane FIFOs
+     - 148.4 to 156.8
+     - 4 to 125
+     - four lane_ram in a column, pins facing east
+   * - PHY strip
+     - 157 to 168
+     - all
+     - lane read side and output registers
+
+The core clock pins sit mid-way along the south edge. Macros keep R0, MY, MX
+or R180, so their M4 pins stay on horizontal tracks. The power grid uses M1 and
+M2 rails, M5 and M6 straps that also cross the macros' M4 supply pins, and an
+M8 and M9 mesh whose top straps are the block's supply pins. M7 carries
+signals only, apart from the via stacks between M6 and M8. The outline is
+fixed at RTL freeze from the synthesized area.
+
+Timing budgets
+--------------
+
+Core cycle of 888.9 ps, less 26.7 ps of uncertainty and the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate at SS (ps)
+   * - chunk read: macro access 240 (218 + 10%), channel mux 60, 128 um of
+       wire 90, last mux 60, setup 15
+     - about 470
+   * - model loop: clock to Q 75, 20-bit add 150, compare 80, round-robin
+       select 100, setup 15
+     - about 420
+   * - RS update: clock to Q 75, seven or eight XOR levels 280, wire 40
+     - about 400
+
+These figures rest on the typical-only macro views and are estimates.
+
+Core insertion delay, pin to flop, must stay at or below 380 ps in both
+functional modes after the 5% late derate, so the tree aims at 340 ps before
+it: port and driver 25, AO222 45, trunk 45, three buffer levels 120, leaf 40
+and leaf wire 15, about 290 ps. The core tree and its gates use SLVT buffers
+on M5 and above. The PHY tree drives about 200 flops and four macros and must
+stay at or below 350 ps. Skew is at most 80 ps in each domain, over every
+register and macro clock pin.
+
+Each macro input needs 50 ps of hold and 8 ps of uncertainty at every corner,
+against a clock to Q of about 33 ps at FF. The launch registers therefore sit
+in the macro's channel on the same leaf, and the macro clock gates are driven
+one tree level up so that a macro clock pin arrives 20 to 40 ps before the
+registers around it. About two hold buffers a pin remain, some 3,000 cells.
+
+Static IR drop must stay within 3% on each rail. The sign-off power run adds
+2.0 mW for each chunk_ram and 1.2 mW for each lane_ram to what the macros'
+Liberty charges for their clock edges.
+
+Sizing
+------
+
+NUM_SLICES sets the number of slices tracked at once, 8 planned and 4 to 12
+accepted. Each slice brings its read and write counts and their
+synchronizers, its model, its configuration and its read state. The macros are
+16 chunk_ram and 4 lane_ram whatever NUM_SLICES is. The cell counts at the
+first synthesis and placement, and the setting chosen from them, are in the
+runs records.
