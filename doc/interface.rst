@@ -284,7 +284,11 @@ lines included, up to ``lines_per_frame``.
 A frame closes after its last line, on an early frame start, or when the
 ingest is disabled. A closed frame that stored at least one line sends its
 remainders as padded packets. Disabling the ingest is therefore a clean end of
-frame, and the regions drain completely.
+frame, and the regions drain completely. The rate models do not know that a
+frame closed early. They go on draining to the frame's planned end, so
+``MODEL_LOW`` can be set then, which is what the sink sees as well. Since the
+models drain, the last packets qualify and ``drained`` rises within one frame
+time.
 
 Burst capacity
 --------------
@@ -529,14 +533,19 @@ in progress, and the ingest waits for the next frame start.
      - datapath flushed; configuration kept; lanes send ``IDLE`` until 16 words
        are stored
    * - ``ring_rst_n``
-     - 40 ns
+     - 80 ns
      - staged registers and flags to their reset values; ``ring_out`` is ``00``
        during the reset; the datapath runs on as applied, and a ring reset
        never acts as an apply
 
 The dp, core and phy minimum is eight cycles of ``phy_clk`` in 24G mode, the
 slowest clock that a flush must reach, so every datapath domain is in its
-flush at one time. The ring minimum is four ``ring_clk`` cycles. During a
+flush at one time. The ring minimum is eight ``ring_clk`` cycles. The ring
+reloads each request toggle from its synchronized acknowledge in every cycle
+of its reset, and an acknowledge that was on its way when the reset began
+(the dp acknowledge waits for the core to take the layout, about 10 ns) has
+crossed within three of those cycles, so the toggles agree when the reset
+ends. During a
 reset, and for three cycles of the domain's clock after it ends, the
 domain's inputs are ignored: the ingest takes no word, the ring node forwards
 ``00``, and the lanes send ``IDLE``. A word offered in the first cycle after
