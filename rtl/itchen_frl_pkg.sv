@@ -13,9 +13,6 @@ package itchen_frl_pkg;
 
   // pool and queues
   localparam int POOL_WORDS = 2048;
-  localparam int POOL_ADDR_BITS = 11;
-  localparam int COUNT_BITS = 12;
-  localparam int LINE_QUEUE_DEPTH = 16;
   localparam int LANE_WORDS = 64;
   localparam int LANE_START_LEVEL = 16;
 

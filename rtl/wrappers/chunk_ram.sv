@@ -1,0 +1,41 @@
+// Chunk buffer macro, 128 words of 64 bits, with its own clock gates
+module chunk_ram (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  logic write_gated_clk;
+  logic read_gated_clk;
+
+  // The Liberty charges every clock edge, so each port is clocked only when used.
+  clock_gate u_write_gate (
+    .clk       (write_clk),
+    .enable    (write_enable),
+    .gated_clk (write_gated_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (read_clk),
+    .enable    (read_enable),
+    .gated_clk (read_gated_clk)
+  );
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (write_gated_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_gated_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
