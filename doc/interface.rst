@@ -280,6 +280,12 @@ lines included, up to ``lines_per_frame``.
        ``frame_error`` set
    * - in progress when an apply disables the ingest
      - discarded without a flag, and the frame is closed
+   * - a word or chunk start after the line's last chunk, before the next
+       line start
+     - dropped, sticky ``line_error`` set; the complete line is kept
+   * - a frame start in the middle of a line
+     - the line is discarded and the frame closed, both ``line_error`` and
+       ``frame_error`` set
 
 A frame closes after its last line, on an early frame start, or when the
 ingest is disabled. A closed frame that stored at least one line sends its
@@ -335,7 +341,9 @@ when its last byte has arrived. Frames addressed elsewhere pass unchanged.
 
 A write is refused, and the register keeps its value, when the address is not
 writable or when the register is a configuration register and an apply is
-pending. A read of an unused address is refused and returns zero.
+pending. A read of an unused address is refused and returns zero. A frame
+addressed to this node with any other command is refused with its data
+unchanged.
 
 Register map
 ------------
@@ -368,8 +376,8 @@ apply. The column "taken by" says which domain uses a field.
    * - ``02``
      - ``APPLY``
      - write 1 to bit 0 to request an apply. Read: 0 ``pending``, 1
-       ``dp_configured``, 2 ``core_configured``, 3 ``drained`` (ingest stopped
-       and every region empty)
+       ``dp_configured``, 2 ``core_configured``, 3 ``drained`` (ingest stopped,
+       every region and the line queue empty)
      - W / RO
      - 0
      - 
@@ -461,9 +469,14 @@ each domain:
 * The dp domain then passes its layout, new or kept, on to the core, so the
   two domains always hold the same layout.
 * The core takes ``rate``, ``LINE``, ``RC_SIZE``, ``DRAIN_s``, ``THRESHOLD_s``
-  and ``DELAY_s`` at the next beat boundary, all together.
+  and ``DELAY_s`` at the next beat boundary, all together. A model uses new
+  ``DRAIN_s``, ``THRESHOLD_s`` and ``RC_SIZE`` from the next beat, and new
+  ``LINE`` timing and ``DELAY_s`` from the next line or delay that starts, so
+  a line in progress keeps its length.
 
-``pending`` stays set until both domains have acknowledged. Writes to
+``pending`` stays set until both domains have acknowledged. A dp or core
+reset acknowledges an apply that is pending in that domain without taking it,
+so the request is never taken after the reset. Writes to
 configuration registers are refused while it is set, so the staged values
 never change under an apply. A second apply request while one is pending is
 ignored.

@@ -151,9 +151,11 @@ it has 504 bytes available, or when its frame has closed and any bytes remain.
 
 A packet's bytes are read word by word. The last word of a chunk may hold fewer
 than 8 bytes, and the next chunk starts on a new word, so a payload beat can
-need bytes from two words. The aligner keeps a prefetch of up to four words of
-the packet's slice after the read data register, and builds each payload beat
-from the current word at its byte offset and the next word. A word that a
+need bytes from two words. The slice reader issues one read a cycle for the
+packet's slice, each tagged with the bytes to take from the word, and the
+aligner joins the bytes that arrive from the read data register onto up to
+seven held bytes and pushes whole beats into an 8-beat FIFO. The reader
+reserves a FIFO place for every read, so the FIFO never overflows. A word that a
 packet leaves partly used is read again at the slice's next packet, so no
 bytes are kept per slice between packets. A word is released to the dp domain
 when its last byte has been sent.
@@ -235,11 +237,16 @@ The layout reaches the core only through the dp domain. When the dp domain
 takes an apply, it flips a layout toggle to the core with its layout held
 still behind it, and acknowledges the ring only after the core has
 acknowledged the layout. A layout is taken only when the ingest was stopped
-and every region empty, and both sides then restart their region offsets at 0.
-Their counts run on, so no count crossing ever jumps.
+and every region empty. When the layout taken differs from the one held, both
+sides restart their region offsets at 0, each seeing the difference itself.
+Their counts run on, so no count crossing ever jumps. While the core's
+datapath is flushed, it copies the dp layout in every cycle, so after any
+reset both domains hold the same layout.
 
 Status flags are set in their own domain and reach the ring as toggles; the
-ring holds them sticky until written 1. ``dp_configured``,
+ring holds them sticky until written 1. A toggle flips at most once in 16 dp
+cycles, 64 core cycles or 32 phy_clk cycles, so that the ring clock sees every
+flip, and an event that comes sooner waits for the next slot. ``dp_configured``,
 ``core_configured`` and ``drained`` cross as levels.
 
 Clocks and modes
