@@ -1,0 +1,85 @@
+# Project checks that sign-off does not measure
+
+CHECKS ?= build/checks
+CHECK_THREADS ?= $(THREADS)
+CHECK_SIMULATE = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# RTL with the models of the kit cells and macros that it instantiates
+CHECK_RTL_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
+
+# netlists: the final one by default, and the chain lengths from the stitching stage's log
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_STITCH_LOG ?= $(RESULTS)/3_1_global.log
+CLOCK_STAGE ?= 4_cts
+
+# Gate models come from the slow Liberty files. Liberty leaves out the clock gate, whose
+# model stands in tb/cells, and the cells without logic, which get empty modules.
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+CHECK_NETLIST_MODELS = $(CELL_MODELS) $(sort $(wildcard tb/cells/ICG*.sv)) $(sort $(wildcard rtl/macros/*.sv))
+
+# The mux cell is an escaped name in a flat netlist.
+CORE_MUX_RTL := dut.u_clocks.u_core_mux.u_root
+CORE_MUX_NETLIST := dut.\u_clocks.u_core_mux.u_root
+RATE_REGISTER_RTL := dut.u_core.u_config.core_rate
+
+# Runs a simulation, keeps its log and shows its figures, with the check's name and the arguments.
+define check_simulation
+	@mkdir -p $(CHECKS)/$(1)
+	@status=0; $(CHECK_SIMULATE) --cache $(CHECKS)/$(1)/cache $(2) > $(CHECKS)/$(1)/sim.log 2>&1 || status=$$?; \
+	grep -h -i '^FIGURE\|error\|fail\|fatal\|pass\|unknown' $(CHECKS)/$(1)/sim.log; \
+	if [ $$status -ne 0 ]; then echo "check: $(1) failed (exit $$status)"; exit 1; fi; \
+	if ! grep -q '^[A-Z ]* PASS$$' $(CHECKS)/$(1)/sim.log; then echo "check: $(1) ended without a verdict"; exit 1; fi; \
+	echo "check: $(1) passed"
+endef
+
+define require_file
+	@test -f $(1) || { echo "check: $(2) cannot run, $(1) is missing"; exit 1; }
+endef
+
+.PHONY: mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift clock-report
+
+$(CELL_MODELS): $(LIB_FILES) tools/checks.mk
+	@mkdir -p $(@D)
+	@echo "check: gate models from Liberty in $@"
+	@TMPDIR=/tmp yosys -q -p '$(foreach lib,$(LIB_FILES),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new'
+	@awk '/^MACRO (TAPCELL|FILLER|DECAP)/ { printf "module %s;\nendmodule\n", $$2 }' $(SC_LEF_FILES) >> $@.new
+	@mv $@.new $@
+
+# core clock switch
+mode-switch-rtl:
+	$(call check_simulation,mode_switch_rtl,--top mode_switch_tb +define+CORE_MUX_CELL=$(CORE_MUX_RTL) \
+	  +define+RATE_REGISTER=$(RATE_REGISTER_RTL) $(CHECK_RTL_FILES) tb/mode_switch_tb.sv)
+
+mode-switch-netlist: $(CELL_MODELS)
+	$(call require_file,$(FINAL_NETLIST),mode-switch-netlist)
+	$(call check_simulation,mode_switch_netlist,-nospecify --top mode_switch_tb \
+	  '+define+CORE_MUX_CELL=$(CORE_MUX_NETLIST)' $(CHECK_NETLIST_MODELS) $(FINAL_NETLIST) tb/mode_switch_tb.sv)
+
+# four-state reset from all X, where the netlist adds the chain ends on scan_out
+reset-x:
+	$(call check_simulation,reset_x,--top reset_x_tb $(CHECK_RTL_FILES) tb/reset_x_tb.sv)
+
+reset-x-netlist: $(CELL_MODELS)
+	$(call require_file,$(FINAL_NETLIST),reset-x-netlist)
+	$(call check_simulation,reset_x_netlist,-nospecify --top reset_x_tb $(CHECK_NETLIST_MODELS) $(FINAL_NETLIST) tb/reset_x_tb.sv)
+
+# scan shift through every chain
+scan-shift: $(CELL_MODELS)
+	$(call require_file,$(SCAN_NETLIST),scan-shift)
+	$(call require_file,$(SCAN_STITCH_LOG),scan-shift)
+	$(call check_simulation,scan_shift,-nospecify --top scan_shift_tb \
+	  $$(sed -n 's/^scan: chain \([0-9]*\) has \([0-9]*\) flops.*/+chain_length\1=\2/p' $(SCAN_STITCH_LOG)) \
+	  $(CHECK_NETLIST_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv)
+
+# insertion delay and skew in each functional mode, then the Vt mix, utilization and aspect
+clock-report:
+	$(call require_file,$(RESULTS)/$(CLOCK_STAGE).odb,clock-report)
+	@mkdir -p $(CHECKS)/clock_report
+	@status=0; for mode in func48 func24 layout; do \
+	  CLOCK_DB=$(RESULTS)/$(CLOCK_STAGE).odb MODE=$$mode $(LAYOUT) scripts/clock_report.tcl \
+	    > $(CHECKS)/clock_report/$$mode.log 2>&1 || status=1; \
+	  grep -h '^FIGURE\|^clock_report: FAIL' $(CHECKS)/clock_report/$$mode.log || { echo "check: clock-report $$mode printed nothing"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check: clock-report failed"; exit 1; fi; \
+	echo "check: clock-report passed"

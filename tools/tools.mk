@@ -1,0 +1,16 @@
+# How each step calls its tool; the Makefile names none of them
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+
+# synthesis, a script run by gatesyn with the settings in the environment
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# layout stages, each an OpenROAD script run by laypnr
+LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence of a layout netlist against the RTL
+EQUIVALENCE = tools/equivalence.sh
+
+# simulation
+SIMULATE = poppy sim
