@@ -1,0 +1,144 @@
+# Itchen-FRL implementation flow
+DESIGN_TOP := itchen_frl
+NUM_SLICES ?= 10
+THREADS ?= 4
+BUILD ?= build/itchen_frl
+RESULTS := $(BUILD)
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place global_place picture timing ci-flow equivalence clean FORCE
+all: place timing picture ci-flow equivalence
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT SLVT
+liberty_set = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
+  SIMPLE_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib)
+SLOW_LIB_FILES := $(foreach vt,$(VT_LIST),$(call liberty_set,$(vt),SS))
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF_FILES := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEF_FILES := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# DFFHQx4 has no scan twin, and the scan flops and clock gates come only from the flow and the RTL.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TAP_CELL := TAPCELL_ASAP7_75t_L
+
+# design
+RTL_PACKAGE := rtl/itchen_frl_pkg.sv
+# The macros' behavioural models stay out, since synthesis takes the macros from Liberty.
+RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv rtl/wrappers/*.sv)))
+SYNTH_SDC ?= constraints/func48.sdc
+FLOW_SDC ?= constraints/func48.sdc
+MODES := func48 func24 shift
+CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# scan
+SCAN_CHAINS := 8
+SCAN_EXCLUDE ?=
+
+EQUIVALENCE_WALL_S := 3600
+
+export DESIGN_TOP NUM_SLICES THREADS PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES MACRO_LIB_FILES
+export DONT_USE_CELLS TAP_CELL RTL_FILES SYNTH_SDC FLOW_SDC SCAN_CHAINS SCAN_EXCLUDE EQUIVALENCE_WALL_S
+export LIB_FILES := $(SLOW_LIB_FILES)
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export SDC_HELPER_DIR := /opt/signoff
+export FLOW_DIR := $(CURDIR)/flow
+export RESULTS
+
+# A stage runs again only when the hash of its inputs and settings changes; the stamp keeps its
+# date otherwise, so a touched file alone redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+synth: $(RESULTS)/1_synth.v
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl,$(NUM_SLICES) $(LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_VERSION))
+
+$(RESULTS)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(RESULTS)/synth
+	SYNTH_DIR=$(RESULTS)/synth $(SYNTHESIZE) > $(RESULTS)/1_synth.log 2>&1 || { tail -20 $(RESULTS)/1_synth.log; exit 1; }
+	cp $(RESULTS)/synth/$(DESIGN_TOP).v $@
+
+# floorplan, scan flops and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan: FORCE | $(RESULTS)/1_synth.v
+	$(call stamp,$(RESULTS)/1_synth.v $(CONSTRAINT_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(SCAN_EXCLUDE) $(LAYOUT_VERSION))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	NETLIST=$(RESULTS)/1_synth.v SCAN_EN_FREE=1 $(LAYOUT) flow/floorplan.tcl > $(RESULTS)/2_floorplan.log 2>&1 || { tail -20 $(RESULTS)/2_floorplan.log; exit 1; }
+
+# placement: global, chains, global again, then detailed
+global_place: $(RESULTS)/3_1_global.odb
+place: $(RESULTS)/3_2_detail.odb
+
+$(STAMPS)/global_place: FORCE | $(RESULTS)/2_floorplan.odb
+	$(call stamp,$(RESULTS)/2_floorplan.def $(CONSTRAINT_FILES) flow/setup.tcl flow/global_place.tcl flow/scan.tcl,$(SCAN_CHAINS) $(LAYOUT_VERSION))
+
+$(RESULTS)/3_1_global.odb: $(STAMPS)/global_place
+	SCAN_EN_FREE=1 $(LAYOUT) flow/global_place.tcl > $(RESULTS)/3_1_global.log 2>&1 || { tail -20 $(RESULTS)/3_1_global.log; exit 1; }
+
+$(STAMPS)/place: FORCE | $(RESULTS)/3_1_global.odb
+	$(call stamp,$(RESULTS)/3_1_global.def $(CONSTRAINT_FILES) flow/setup.tcl flow/detail_place.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/3_2_detail.odb: $(STAMPS)/place
+	SCAN_EN_FREE=1 $(LAYOUT) flow/detail_place.tcl > $(RESULTS)/3_2_detail.log 2>&1 || { tail -20 $(RESULTS)/3_2_detail.log; exit 1; }
+
+# placed timing in every mode at the slow corner
+timing: $(foreach mode,$(MODES),$(RESULTS)/reports/3_placed_$(mode).rpt)
+.SECONDARY: $(foreach mode,$(MODES),$(STAMPS)/timing_$(mode))
+
+$(STAMPS)/timing_%: FORCE | $(RESULTS)/3_2_detail.odb
+	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/timing.tcl,$* $(LAYOUT_VERSION))
+
+$(RESULTS)/reports/3_placed_%.rpt: $(STAMPS)/timing_%
+	@mkdir -p $(@D)
+	MODE=$* STAGE=3_2_detail $(LAYOUT) flow/timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
+# layout picture, drawn by OpenROAD from the DEF
+picture: doc/layout.png
+
+$(STAMPS)/picture: FORCE | $(RESULTS)/3_2_detail.odb
+	$(call stamp,$(RESULTS)/3_2_detail.def flow/picture.tcl,)
+
+doc/layout.png: $(STAMPS)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_2_detail.def PICTURE=$@ \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 || { tail -20 $(RESULTS)/picture.log; exit 1; }
+
+# continuous integration: the flow through global placement and its checks
+ci-flow: $(RESULTS)/3_1_global.odb
+	@status=0; for mode in $(MODES) grid; do \
+	  stage=3_1_global; [ $$mode = grid ] && stage=2_floorplan; \
+	  MODE=$$mode STAGE=$$stage $(LAYOUT) flow/checks.tcl > $(RESULTS)/checks_$$mode.log 2>&1 || status=1; \
+	  grep '^check:' $(RESULTS)/checks_$$mode.log || { echo "check: $$mode did not run"; status=1; }; \
+	done; exit $$status
+	python3 scripts/check_floorplan.py --global $(RESULTS)/3_1_global.def $(RESULTS)/2_floorplan.log
+
+# the last netlist of the continuous-integration flow against the RTL
+EQUIVALENCE_NETLIST ?= $(RESULTS)/3_1_global.v
+EQUIVALENCE_DIR ?= $(RESULTS)/equivalence
+
+equivalence: $(RESULTS)/3_1_global.odb
+	@rm -rf $(EQUIVALENCE_DIR)
+	$(EQUIVALENCE) $(EQUIVALENCE_NETLIST) $(RESULTS)/synth/stages $(EQUIVALENCE_DIR)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# own checks, last because they read the settings above
+include tools/checks.mk

@@ -1,0 +1,18 @@
+# Global placement, scan chains by location, then global placement again
+read_db $::env(RESULTS)/2_floorplan.odb
+source $::env(FLOW_DIR)/setup.tcl
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set density 0.62
+global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
+
+source $::env(FLOW_DIR)/scan.tcl
+scan_stitch_chains $::env(SCAN_CHAINS)
+
+# The chains add a net to every scan flop, so the placement is refined around them.
+global_placement -density $density -timing_driven -pad_left 1 -pad_right 1 -incremental
+
+write_db $::env(RESULTS)/3_1_global.odb
+write_def $::env(RESULTS)/3_1_global.def
+write_verilog $::env(RESULTS)/3_1_global.v

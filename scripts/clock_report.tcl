@@ -1,0 +1,155 @@
+# Insertion delay and skew of one mode's clocks after the tree, or the Vt mix, utilization and aspect
+read_db $::env(CLOCK_DB)
+source $::env(FLOW_DIR)/setup.tcl
+
+set mode $::env(MODE)
+set block [ord::get_db_block]
+set misses 0
+
+proc figure {key value} {
+  puts "FIGURE $key $value"
+}
+
+proc judge {text value limit} {
+  if {$value > $limit} {
+    puts "clock_report: FAIL $text [format %.1f $value], limit $limit"
+    incr ::misses
+  } else {
+    puts "clock_report: $text [format %.1f $value], limit $limit"
+  }
+}
+
+# layout figures
+if {$mode eq "layout"} {
+  set logic_cells 0
+  set slvt_cells 0
+  set placed_area 0.0
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    }
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} {
+      continue
+    }
+    incr logic_cells
+    if {[string match *_SL $name]} {
+      incr slvt_cells
+    }
+  }
+
+  set core [$block getCoreArea]
+  set width [expr {double([$core dx]) / $units}]
+  set height [expr {double([$core dy]) / $units}]
+  set slvt_percent [expr {100.0 * $slvt_cells / max($logic_cells, 1)}]
+  set utilization_percent [expr {100.0 * $placed_area / ($width * $height)}]
+  set aspect [expr {$width / $height}]
+
+  puts "clock_report: $logic_cells cells, $slvt_cells SLVT, core [format %.2f $width] x [format %.2f $height] um"
+  figure slvt_percent [format %.2f $slvt_percent]
+  figure utilization_percent [format %.2f $utilization_percent]
+  figure aspect [format %.3f $aspect]
+
+  # Taps count as placed area, fill and decap do not. The specification gives only the
+  # starting utilization, so the placed ceiling is that of the floorplan check.
+  judge "SLVT share (%)" $slvt_percent 25.0
+  judge "utilization (%)" $utilization_percent 70.0
+  if {abs($aspect - 1.3) > 0.02} {
+    puts "clock_report: FAIL aspect [format %.3f $aspect], target 1.3"
+    incr misses
+  }
+  exit [expr {$misses > 0}]
+}
+
+# clocks of one functional mode
+read_sdc [file join [file dirname $::env(FLOW_DIR)] constraints $mode.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The timer carries the launch of the mux's enable flops through the AO222's enable legs
+# into the core tree, which would count as a latency of nearly a clock period. Only the
+# clock legs carry the clock, so the enable legs are cut for this report.
+foreach enable_pin {A2 B2 C2} {
+  set_disable_timing -from $enable_pin -to Y [get_cells -hierarchical *u_core_mux*u_root]
+}
+
+# limits after the SDC's late derate
+set insertion_limits {core_fast 380.0 core_slow 380.0 phy_clk 350.0}
+set skew_limit 80.0
+set expected [dict get {func48 {core_fast dp_clk phy_clk ring_clk} func24 {core_slow dp_clk phy_clk ring_clk}} $mode]
+set reported {}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  set latest -1.0e9
+  set earliest 1.0e9
+  set latest_pin ""
+  set earliest_pin ""
+  set sinks 0
+  set untimed 0
+
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set pin_name [get_full_name $pin]
+    # the mux's own enable flops sit ahead of the AO222, so they are no sinks of the core tree
+    if {[string match *u_core_mux* $pin_name]} {
+      continue
+    }
+    # all_registers ignores case analysis, so the idle core clock is dropped here
+    if {$name ni [get_name [get_property $pin clocks]]} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      incr untimed
+      continue
+    }
+    # the latest arrival must come straight from the clock's port
+    if {[get_full_name [lindex [$path pins] end]] ne $source} {
+      incr untimed
+      continue
+    }
+    set arrival [sta::time_sta_ui [$path arrival]]
+    incr sinks
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin_name
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin_name
+    }
+  }
+
+  # a clock stopped in this mode reaches no sink past its root
+  if {$sinks == 0} {
+    puts "clock_report: $mode $name reaches no sink"
+    continue
+  }
+  lappend reported $name
+
+  set skew [expr {$latest - $earliest}]
+  puts "clock_report: $mode $name $sinks sinks, latest [format %.1f $latest] ps at $latest_pin,\
+    earliest [format %.1f $earliest] ps at $earliest_pin"
+  if {$untimed > 0} {
+    puts "clock_report: FAIL $mode $name has $untimed sinks without a clock arrival from $source"
+    incr misses
+  }
+  figure ${mode}_${name}_insertion_ps [format %.1f $latest]
+  figure ${mode}_${name}_skew_ps [format %.1f $skew]
+  if {[dict exists $insertion_limits $name]} {
+    judge "$mode $name insertion (ps)" $latest [dict get $insertion_limits $name]
+  }
+  judge "$mode $name skew (ps)" $skew $skew_limit
+}
+
+foreach name $expected {
+  if {$name ni $reported} {
+    puts "clock_report: FAIL $mode $name reaches no sink"
+    incr misses
+  }
+}
+exit [expr {$misses > 0}]
