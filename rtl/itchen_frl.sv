@@ -1,6 +1,6 @@
 // Itchen-FRL top level
 module itchen_frl #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 10
 ) (
   input  logic        dp_clk,
   input  logic        dp_rst_n,
