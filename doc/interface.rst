@@ -269,9 +269,8 @@ lines included, up to ``lines_per_frame``.
    * - no room at its start
      - dropped whole, sticky ``overflow`` set; the lines before and after it
        are unchanged
-   * - a chunk shorter or longer than ``chunk_size``, more than
-       ``slices_per_line`` chunks, a new line before the last chunk ends, or
-       non-contiguous byte valids
+   * - a chunk shorter or longer than ``chunk_size``, a new line before the
+       last chunk ends, or non-contiguous byte valids
      - discarded whole, sticky ``line_error`` set; its stored words are
        released and the core never sends them
    * - beyond ``lines_per_frame``, or a frame start before the frame's last
@@ -281,8 +280,9 @@ lines included, up to ``lines_per_frame``.
    * - in progress when an apply disables the ingest
      - discarded without a flag, and the frame is closed
    * - a word or chunk start after the line's last chunk, before the next
-       line start
-     - dropped, sticky ``line_error`` set; the complete line is kept
+       line start (for example more than ``slices_per_line`` chunks)
+     - dropped, sticky ``line_error`` set; the complete line is kept, since
+       it may already be visible to the core
    * - a frame start in the middle of a line
      - the line is discarded and the frame closed, both ``line_error`` and
        ``frame_error`` set
@@ -300,12 +300,15 @@ Burst capacity
 --------------
 
 The chunk buffer absorbs a burst above the link's payload rate, but only whole
-chunks are admitted and packets leave one slice at a time, so the burst length
-depends on the layout. In the default layout (8 slices of 256 words, 480-byte
-chunks) the ingest at the full 40 Gb/s sends a line every 768 ns. In 24G mode
-the sixth line of a burst from empty regions is the first that can be dropped,
-at about 3.8 us, so a source in 24G mode must keep bursts above 20.2 Gb/s of
-payload shorter than five lines from empty. In 48G mode the link carries 40.3
+chunks are admitted, a line becomes visible to the core only once it is stored
+whole, and packets leave one slice at a time, so the burst length depends on
+the layout. Take 8 slices of 256 words and 480-byte chunks: at the full 40 Gb/s
+a line arrives every 768 ns. No slice holds a packet's 504 bytes until the
+second line is stored, at about 1.5 us, and packets then leave one slice at a
+time, one every 200 ns in 24G mode. So in 24G mode the fifth line of a burst
+from empty regions, at about 3.1 us, is the first that can be dropped, and a
+source in 24G mode must keep bursts above 20.2 Gb/s of payload to four lines
+from empty regions. In 48G mode the link carries 40.3
 Gb/s of payload, so a sustained 40 Gb/s is never dropped. The chunk buffer
 holds at most 16 lines, whatever the layout.
 
@@ -379,7 +382,7 @@ apply. The column "taken by" says which domain uses a field.
        ``dp_configured``, 2 ``core_configured``, 3 ``drained`` (ingest stopped,
        every region and the line queue empty)
      - W / RO
-     - 0
+     - ``8`` (``drained``)
      - 
    * - ``03``
      - ``STATUS``

@@ -196,7 +196,8 @@ flag, and a result below 0 sets ``MODEL_LOW`` if the slice was draining.
 
 The drain follows the sink's decoding. Each model starts idle. At the first
 payload beat of a frame (a payload beat of a packet with sequence number 0),
-the model restarts: beats n0 + 1 to n0 + ``DELAY_s`` wait, and from beat n0 +
+beat n0, the model restarts. Beat n0 itself still drains as the model did
+before it, and then beats n0 + 1 to n0 + ``DELAY_s`` wait, and from beat n0 +
 1 + ``DELAY_s`` the model decodes ``lines_per_frame`` lines of
 ``line_period`` beats each, then idles again. It drains in the first
 ``line_active`` beats of each line. The drain per beat is fractional: a
