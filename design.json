@@ -31,31 +31,102 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_fast_clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "core_slow_clk", "period_ns": 1.777778, "target_ns": 1.777778},
-    {"port": "dp_clk", "period_ns": 1.6, "target_ns": 1.6},
-    {"port": "phy_clk", "period_ns": 3.0, "target_ns": 3.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_fast_clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "core_slow_clk",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    },
+    {
+      "port": "dp_clk",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "phy_clk",
+      "period_ns": 3.0,
+      "target_ns": 3.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "dp_rst_n", "active": "low", "sync": false},
-    {"port": "phy_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "dp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "phy_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "itchen_frl_tb",
-    "files": ["model/itchen_frl_model_pkg.sv", "tb/itchen_frl_tb.sv"],
+    "files": [
+      "model/itchen_frl_model_pkg.sv",
+      "tb/itchen_frl_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload48", "+test=workload24", "+test=capacity", "+test=resets", "+test=ring", "+test=limits", "+test=rate_model", "+test=overflow", "+test=apply_running", "+test=seeds"]
+    "plusargs": [
+      "+test=workload48",
+      "+test=workload24",
+      "+test=capacity",
+      "+test=resets",
+      "+test=ring",
+      "+test=limits",
+      "+test=rate_model",
+      "+test=overflow",
+      "+test=apply_running",
+      "+test=seeds +seed=1",
+      "+test=seeds +seed=2",
+      "+test=seeds +seed=3"
+    ],
+    "seconds": 13
   },
   "spec": "doc/specification.rst",
   "model": "model/*.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func48.sdc"]},
-  "goal": {"figure": "bench_chars_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func48.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_chars_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
