@@ -267,9 +267,11 @@ lines included, up to ``lines_per_frame``.
        whole chunk and the line queue has room
      - admitted and stored
    * - no room at its start
-     - dropped whole, sticky ``overflow`` set; the lines before and after it
-       are unchanged
-   * - a chunk shorter or longer than ``chunk_size``, a new line before the
+     - dropped whole, sticky ``overflow`` set, and ``line_error`` too if the
+       line is also broken; the lines before and after it are unchanged
+   * - a chunk shorter or longer than ``chunk_size`` (longer meaning bytes
+       past ``chunk_size`` in the word that completes it, or a word without
+       a chunk start before the line's last chunk), a new line before the
        last chunk ends, or non-contiguous byte valids
      - discarded whole, sticky ``line_error`` set; its stored words are
        released and the core never sends them
@@ -280,7 +282,8 @@ lines included, up to ``lines_per_frame``.
    * - in progress when an apply disables the ingest
      - discarded without a flag, and the frame is closed
    * - a word or chunk start after the line's last chunk, before the next
-       line start (for example more than ``slices_per_line`` chunks)
+       line start (for example more than ``slices_per_line`` chunks, or bytes
+       past ``chunk_size`` of the last chunk that start a new word)
      - dropped, sticky ``line_error`` set; the complete line is kept, since
        it may already be visible to the core
    * - a frame start in the middle of a line

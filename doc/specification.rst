@@ -205,6 +205,12 @@ before it, and then beats n0 + 1 to n0 + ``DELAY_s`` wait, and from beat n0 +
 ``DRAIN_s`` in each draining beat, and D_s(n) is the integer carry out. The
 accumulator lies outside the one-cycle loop of add, compare and select.
 
+The drains must carry a frame's payload within the frame's decoding, that is
+``DRAIN_s`` x ``line_active`` at least 8 x ``chunk_size`` in every line.
+Otherwise a model can end its frame above its threshold less one packet. It
+then idles without draining, so the slice is held until an apply raises the
+threshold or a reset flushes the datapath, and ``drained`` does not rise.
+
 Reed-Solomon encoder
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -198,10 +198,13 @@ module itchen_ingest_tracker #(
     emit_second    = stored && finish_chunk && (merged_count > 5'd8);
 
     // Line queue entries. An END that follows the frame's last LINE goes one
-    // cycle later, so the queue takes one entry a cycle.
+    // cycle later, so the queue takes one entry a cycle. A last line that is
+    // broken or was dropped for room still closes the frame and sends END at
+    // once. A line never finishes on its first word, so line_stored is used
+    // here to keep the admission check off this path.
     push_line = finish_line && stored;
     end_now   = ((disable_close || early_frame || last_line_cut) && frame_stored) ||
-                (break_line && last_of_frame && frame_stored && !word_frame_mark);
+                (last_of_frame && !(finish_line && line_stored) && frame_stored && !word_frame_mark);
   end
 
   // Pool address of the words of this chunk. The address after each
