@@ -8,8 +8,8 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place global_place picture timing ci-flow equivalence clean FORCE
-all: place timing picture ci-flow equivalence
+.PHONY: all synth floorplan place global_place cts global_route route final picture timing ci-flow equivalence clean FORCE
+all: final timing picture ci-flow equivalence
 
 # kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -19,6 +19,7 @@ liberty_set = $(addprefix $(LIB_DIR)/asap7sc7p5t_, \
   AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
   SIMPLE_$(1)_$(2)_nldm_211120.lib.gz SEQ_$(1)_$(2)_nldm_220123.lib)
 SLOW_LIB_FILES := $(foreach vt,$(VT_LIST),$(call liberty_set,$(vt),SS))
+FAST_LIB_FILES := $(foreach vt,$(VT_LIST),$(call liberty_set,$(vt),FF))
 MACROS := fakeregfile_128x64 fakeregfile_64x64
 MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -44,7 +45,7 @@ SCAN_EXCLUDE ?=
 
 EQUIVALENCE_WALL_S := 3600
 
-export DESIGN_TOP NUM_SLICES THREADS PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES MACRO_LIB_FILES
+export DESIGN_TOP NUM_SLICES THREADS PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES MACRO_LIB_FILES FAST_LIB_FILES MODES
 export DONT_USE_CELLS TAP_CELL RTL_FILES SYNTH_SDC FLOW_SDC SCAN_CHAINS SCAN_EXCLUDE EQUIVALENCE_WALL_S
 export LIB_FILES := $(SLOW_LIB_FILES)
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
@@ -96,6 +97,58 @@ $(STAMPS)/place: FORCE | $(RESULTS)/3_1_global.odb
 $(RESULTS)/3_2_detail.odb: $(STAMPS)/place
 	SCAN_EN_FREE=1 $(LAYOUT) flow/detail_place.tcl > $(RESULTS)/3_2_detail.log 2>&1 || { tail -20 $(RESULTS)/3_2_detail.log; exit 1; }
 
+# clock trees, then setup and hold repair in every mode at both corners
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/tree: FORCE | $(RESULTS)/3_2_detail.odb
+	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/4_1_tree.odb: $(STAMPS)/tree
+	SCAN_EN_FREE=1 $(LAYOUT) flow/cts.tcl > $(RESULTS)/4_1_tree.log 2>&1 || { tail -20 $(RESULTS)/4_1_tree.log; exit 1; }
+
+$(STAMPS)/cts: FORCE | $(RESULTS)/4_1_tree.odb
+	$(call stamp,$(RESULTS)/4_1_tree.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts_repair.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	SCAN_EN_FREE=1 $(LAYOUT) flow/cts_repair.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }
+
+# global route, with repair on its estimates
+global_route: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/global_route: FORCE | $(RESULTS)/4_cts.odb
+	$(call stamp,$(RESULTS)/4_cts.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/global_route.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
+	SCAN_EN_FREE=1 $(LAYOUT) flow/global_route.tcl > $(RESULTS)/5_1_grt.log 2>&1 || { tail -20 $(RESULTS)/5_1_grt.log; exit 1; }
+
+# detailed route
+route: $(RESULTS)/5_2_route.odb
+
+$(STAMPS)/route: FORCE | $(RESULTS)/5_1_grt.odb
+	$(call stamp,$(RESULTS)/5_1_grt.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/detail_route.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route
+	SCAN_EN_FREE=1 $(LAYOUT) flow/detail_route.tcl > $(RESULTS)/5_2_route.log 2>&1 || { tail -20 $(RESULTS)/5_2_route.log; exit 1; }
+
+# fill, the final database, DEF and netlist, then the GDS merged by KLayout
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final: FORCE | $(RESULTS)/5_2_route.odb
+	$(call stamp,$(RESULTS)/5_2_route.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/final.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/6_final.def: $(STAMPS)/final
+	SCAN_EN_FREE=1 $(LAYOUT) flow/final.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }
+
+# The cells' GDS, and no GDS for the register files, whose LEF alone stands for them.
+CELL_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile.*
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def scripts/stream_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_def=$(RESULTS)/6_final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(abspath $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES))' \
+	  -rd gds='$(CELL_GDS_FILES)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r scripts/stream_gds.py > $(RESULTS)/6_final_gds.log 2>&1 || { tail -20 $(RESULTS)/6_final_gds.log; exit 1; }
+
 # placed timing in every mode at the slow corner
 timing: $(foreach mode,$(MODES),$(RESULTS)/reports/3_placed_$(mode).rpt)
 .SECONDARY: $(foreach mode,$(MODES),$(STAMPS)/timing_$(mode))
@@ -108,15 +161,16 @@ $(RESULTS)/reports/3_placed_%.rpt: $(STAMPS)/timing_%
 	MODE=$* STAGE=3_2_detail $(LAYOUT) flow/timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
-# layout picture, drawn by OpenROAD from the DEF
+# layout picture, drawn by OpenROAD from the final DEF and cut to 64 colours
 picture: doc/layout.png
 
-$(STAMPS)/picture: FORCE | $(RESULTS)/3_2_detail.odb
-	$(call stamp,$(RESULTS)/3_2_detail.def flow/picture.tcl,)
+$(STAMPS)/picture: FORCE | $(RESULTS)/6_final.def
+	$(call stamp,$(RESULTS)/6_final.def flow/picture.tcl,)
 
 doc/layout.png: $(STAMPS)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_2_detail.def PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE=$@ \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 || { tail -20 $(RESULTS)/picture.log; exit 1; }
+	magick $@ -colors 64 PNG8:$@
 
 # continuous integration: the flow through global placement and its checks
 ci-flow: $(RESULTS)/3_1_global.odb

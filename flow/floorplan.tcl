@@ -50,7 +50,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # M8 and M9 carry the supply mesh only
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Macros by master name, in name order
 set chunk_rams {}
@@ -92,7 +92,9 @@ for {set group 0} {$group < 4} {incr group} {
       place_macro -macro_name $name -location [list $right_x $y] -orientation R0
     }
   }
-  set x [snap [expr {$right_x + $chunk_width}] $site_width]
+  # Neighbouring pairs stand at least 0.04 um apart, because a sliver between their
+  # obstructions breaks the M1 to M3 spacing rules.
+  set x [snap [expr {$right_x + $chunk_width + 0.04}] $site_width]
 }
 set chunk_right $x
 
@@ -152,14 +154,66 @@ proc ports_matching {patterns} {
 
 set die_width [expr {$core_width + 2 * $margin}]
 set middle [snap [expr {$die_width / 2}] 0.048]
-place_pin -pin_name core_fast_clk -layer M5 -location [list [expr {$middle - 0.96}] 0] -pin_size {0.024 0.4}
-place_pin -pin_name core_slow_clk -layer M5 -location [list [expr {$middle + 0.96}] 0] -pin_size {0.024 0.4}
+# Both sit on M5 tracks (offset 0.012, pitch 0.048), or the router's wire into them runs off the grid.
+set m5_track [expr {$middle + 0.012}]
+place_pin -pin_name core_fast_clk -layer M5 -location [list [expr {$m5_track - 0.96}] 0] -pin_size {0.024 0.4}
+place_pin -pin_name core_slow_clk -layer M5 -location [list [expr {$m5_track + 0.96}] 0] -pin_size {0.024 0.4}
 
 set_io_pin_constraint -pin_names [ports_matching {dp_*}] -region left:*
 set_io_pin_constraint -pin_names [ports_matching {phy_*}] -region right:*
 set_io_pin_constraint -pin_names [ports_matching {ring_*}] -region top:*
 set_io_pin_constraint -pin_names [ports_matching {core_rst_n scan_*}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+
+# Root clock muxes beside their clock pins
+# The placer pulls each root mux towards the scan clock, which all four share, and so to the
+# middle of the die, from where every tree would start with a long trunk.
+set row_height 0.27
+proc overlaps_placed {block box} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set other [$inst getBBox]
+    if {[$other xMin] < [lindex $box 2] && [lindex $box 0] < [$other xMax]
+        && [$other yMin] < [lindex $box 3] && [lindex $box 1] < [$other yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set core_box [$block getCoreArea]
+foreach {mux port} {
+  u_clocks.u_core_mux.u_root core_fast_clk
+  u_clocks.u_dp_root.u_root dp_clk
+  u_clocks.u_phy_root.u_root phy_clk
+  u_clocks.u_ring_root.u_root ring_clk
+} {
+  set inst [$block findInst $mux]
+  set pin_box [[$block findBTerm $port] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set inset [expr {round(2.0 * $dbu)}]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset - $width)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset - $height)}]
+  set site [expr {round($site_width * $dbu)}]
+  set row [expr {round($row_height * $dbu)}]
+  set x [expr {[$core_box xMin] + ($x - [$core_box xMin]) / $site * $site}]
+  set y [expr {[$core_box yMin] + ($y - [$core_box yMin]) / $row * $row}]
+  while {[overlaps_placed $block [list $x $y [expr {$x + $width}] [expr {$y + $height}]]]} {
+    incr x $site
+  }
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts "floorplan: $mux at [um $x] [um $y] um"
+}
 
 # Scan flops
 source $::env(FLOW_DIR)/scan.tcl

@@ -2,7 +2,7 @@
 read_db $::env(RESULTS)/2_floorplan.odb
 source $::env(FLOW_DIR)/setup.tcl
 read_sdc $::env(FLOW_SDC)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 set density 0.62
 global_placement -density $density -timing_driven -pad_left 1 -pad_right 1

@@ -1,11 +1,13 @@
-# Layout picture from a DEF, supply nets hidden so the cells and macros show
+# Layout picture from a DEF: macros, cells and the clock nets, without the supply and signal wiring
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF_FILES) $::env(MACRO_LEF_FILES)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1600 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   $::env(PICTURE)

@@ -159,6 +159,11 @@ proc scan_is_sync_first {inst tree_of} {
   return 0
 }
 
+# Synthesis names a register with a synchronous reset after its $_SDFF or $_SDFFE cell.
+proc scan_is_reset {inst} {
+  return [string match {*$_SDFF*} [$inst getName]]
+}
+
 # Removes a net that nothing reads, with its driver and whatever then reads nothing.
 proc scan_sweep {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -280,7 +285,8 @@ proc scan_stitch_chains {chain_count} {
     }
   }
 
-  # no chain may end on the first stage of a synchronizer
+  # Every chain ends on a reset flop that is no synchronizer's first stage, so that scan_out
+  # is known once the resets have run and the crossing checks see no chain end on a first stage.
   set first_stages 0
   dict for {name tree} $tree_of {
     incr first_stages [scan_is_sync_first [$block findInst $name] $tree_of]
@@ -290,12 +296,13 @@ proc scan_stitch_chains {chain_count} {
   foreach chain $chains {
     set last [expr {[llength $chain] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-      if {![scan_is_sync_first [lindex $chain $index] $tree_of]} {
+      set inst [lindex $chain $index]
+      if {[scan_is_reset $inst] && ![scan_is_sync_first $inst $tree_of]} {
         break
       }
     }
     if {$index < 0} {
-      error "scan: every flop of a chain is a synchronizer's first stage"
+      error "scan: chain [llength $checked] has no reset flop to end on"
     }
     if {$index != $last} {
       set end [lindex $chain $index]
@@ -308,6 +315,7 @@ proc scan_stitch_chains {chain_count} {
 
   # stitch, with a lockup latch where the tree changes
   set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set and_master [$db findMaster AND2x2_ASAP7_75t_L]
   set index 0
   set lockups 0
   foreach chain $checked {
@@ -338,14 +346,23 @@ proc scan_stitch_chains {chain_count} {
       set previous_flop $inst
     }
 
-    # scan_out leaves its tie cell for the last flop
+    # scan_out leaves its tie cell for the last flop, through an AND with scan_en
+    # The gate keeps scan_out low while scan_en is low, as the RTL ties it, so the port
+    # shows the chain only while it shifts.
     set out [$block findBTerm "scan_out\[$index\]"]
     set old [$out getNet]
     if {$old ne "NULL"} {
       $out disconnect
       scan_sweep $old
     }
-    $out connect $previous
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+    $gate setLocation {*}[$previous_flop getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [scan_port_net scan_en]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    $out connect $gated
     puts "scan: chain $index has [llength $chain] flops, first on [dict get $tree_of [[lindex $chain 0] getName]]"
     incr index
   }

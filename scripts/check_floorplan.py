@@ -320,10 +320,11 @@ def check_scan(design):
         return None
 
     def source(net_name):
-        """The pin that drives a net, seen back through buffers and inverters."""
+        """The pin that drives a net, seen back through buffers, inverters and the scan_out gates."""
         for inst, pin in design["nets"][net_name]["connections"]:
             if inst != "PIN" and pin in ("Y", "QN", "Q"):
-                if is_buffer(inst) and (inst, "A") in net_of:
+                passes = is_buffer(inst) or inst.startswith("scan_out_gate_")
+                if passes and (inst, "A") in net_of:
                     return source(net_of[(inst, "A")])
                 return inst, pin
         return None

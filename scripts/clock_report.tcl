@@ -67,7 +67,20 @@ if {$mode eq "layout"} {
 # clocks of one functional mode
 read_sdc [file join [file dirname $::env(FLOW_DIR)] constraints $mode.sdc]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# extracted wires once the design is routed, estimates before
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # The timer carries the launch of the mux's enable flops through the AO222's enable legs
 # into the core tree, which would count as a latency of nearly a clock period. Only the
