@@ -196,3 +196,6 @@ FORCE:
 
 # own checks, last because they read the settings above
 include tools/checks.mk
+
+# landing checks
+include ci.mk
