@@ -97,16 +97,16 @@
       "+test=workload24",
       "+test=capacity",
       "+test=resets",
+      "+test=reset_sweep",
       "+test=ring",
       "+test=limits",
       "+test=rate_model",
       "+test=overflow",
       "+test=apply_running",
       "+test=seeds +seed=1",
-      "+test=seeds +seed=2",
-      "+test=seeds +seed=3"
+      "+test=seeds +seed=2"
     ],
-    "seconds": 13
+    "seconds": 25
   },
   "spec": "doc/specification.rst",
   "model": "model/*.sv",

@@ -131,7 +131,8 @@ and released through a synchronizer in its own domain.
      - out
      - scan_clk
      - south
-     - chain outputs; driven low in the RTL, connected when the chains are stitched
+     - chain outputs, low while ``scan_en`` is low; driven low in the RTL,
+       and each chain's last flop AND ``scan_en`` once the chains are stitched
 
 ``dp_frame_start`` implies ``dp_line_start``, and ``dp_line_start`` implies
 ``dp_slice_start``. The block treats a word with ``dp_frame_start`` as a line

@@ -10,6 +10,9 @@ global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/scan.tcl
 scan_stitch_chains $::env(SCAN_CHAINS)
 
+# supplies of the scan output gates
+global_connect
+
 # The chains add a net to every scan flop, so the placement is refined around them.
 global_placement -density $density -timing_driven -pad_left 1 -pad_right 1 -incremental
 

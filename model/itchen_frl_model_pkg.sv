@@ -57,6 +57,7 @@ package itchen_frl_model_pkg;
     bit first;
     bit last;
     bit broken;
+    bit stray;
   } dp_word_t;
 
   // line shapes, good and broken
@@ -66,6 +67,19 @@ package itchen_frl_model_pkg;
   localparam int SHAPE_EXTRA_CHUNK = 3;
   localparam int SHAPE_MISSING_CHUNK = 4;
   localparam int SHAPE_HOLE = 5;
+  localparam int SHAPE_TRAILING_WORD = 6;
+
+  // A chunk or a word after the line's last chunk is dropped and flagged,
+  // but the complete line before it is kept.
+  function automatic bit shape_breaks_line(int shape);
+    /* verilator no_inline_task */
+    return shape inside {SHAPE_SHORT, SHAPE_LONG, SHAPE_MISSING_CHUNK, SHAPE_HOLE};
+  endfunction
+
+  function automatic bit shape_has_stray(int shape);
+    /* verilator no_inline_task */
+    return shape inside {SHAPE_EXTRA_CHUNK, SHAPE_TRAILING_WORD};
+  endfunction
 
   // Words of one line: a chunk for each slice, packed densely unless some
   // words are cut short at random, and idle words between at random.
@@ -108,13 +122,25 @@ package itchen_frl_model_pkg;
         word.frame_start = (index == 0 && s == 0 && frame_start);
         word.serial = serial;
         word.first = (index == 0 && s == 0);
-        word.last = (index + count >= bytes && s == chunks - 1);
-        word.broken = (shape != SHAPE_GOOD);
+        word.last = (index + count >= bytes && s == chunks - 1 && shape != SHAPE_TRAILING_WORD);
+        word.broken = shape_breaks_line(shape);
+        word.stray = shape_has_stray(shape);
         words.push_back(word);
         index += count;
         if (idle_percent > 0 && $urandom_range(0, 99) < idle_percent)
           words.push_back(idle);
       end
+    end
+
+    // full word with no marker after the last chunk
+    if (shape == SHAPE_TRAILING_WORD) begin
+      word = '{default: 0};
+      word.data = {32'($urandom), 32'($urandom)};
+      word.valid = 8'hFF;
+      word.serial = serial;
+      word.last = 1;
+      word.stray = 1;
+      words.push_back(word);
     end
   endfunction
 
@@ -466,8 +492,9 @@ package itchen_frl_model_pkg;
     // Advance by one beat. payload_slice is -1 for any beat that is not
     // payload, and frame_start marks the first payload beat of a packet
     // with sequence number 0.
-    // A restart in beat n0 takes effect from that beat, so n0 itself never
-    // drains; the specification leaves this beat open.
+    // Beat n0 still drains as the model did before the restart, with the old
+    // fraction, and the restart clears the fraction only after it. The
+    // initial delay then counts from n0 + 1.
     function void step(int payload_slice, int payload_bytes, bit frame_start);
       /* verilator no_inline_task */
       longint result;
@@ -475,17 +502,22 @@ package itchen_frl_model_pkg;
       int drain;
       bit drain_beat;
       for (int s = 0; s < MAX_SLICES; s++) begin
-        if (s == payload_slice && frame_start) begin
-          running[s] = 1;
-          started[s] = beat;
-          fraction[s] = 0;
-        end
         drain_beat = draining(s);
         drain = 0;
         if (drain_beat) begin
           total = fraction[s] + config_value.drain[s];
           drain = total >> 12;
           fraction[s] = total & 'hFFF;
+        end
+        // A model that has decoded its frame idles until the next restart,
+        // so line timing applied later never wakes it.
+        if (running[s] && beat >= started[s] + 1 + config_value.delay[s] +
+            longint'(config_value.line_period) * lines_per_frame)
+          running[s] = 0;
+        if (s == payload_slice && frame_start) begin
+          running[s] = 1;
+          started[s] = beat;
+          fraction[s] = 0;
         end
         result = fullness[s] - drain;
         if (s == payload_slice)

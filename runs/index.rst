@@ -27,3 +27,12 @@ views are estimates. The record of each run gives its commit.
      - not run
      - 11,710 cells and macros
      - :doc:`first_placement`
+   * - first routed layout, 10 slices
+     - GDS, whole sign-off
+     - +59 (func48 SS)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 after the M6 cap (77 before)
+     - 22,427 die, 7,463 cells
+     - :doc:`first_signoff`

@@ -167,12 +167,24 @@ module itchen_frl_tb;
 
   initial begin
     scan_clk = 0;
-    forever #5.0 scan_clk = !scan_clk;
+    forever begin
+      #5.0;
+      if (scan_clock_run || scan_clk)
+        scan_clk = !scan_clk;
+    end
   end
 
-  assign scan_mode = 1'b0;
+  bit scan_clock_run = 1;
+  bit monitors_off = 0;
+
+  initial scan_mode = 1'b0;
   assign scan_en = 1'b0;
   assign scan_in = 8'h00;
+
+  // scan_out stays low in functional mode until the chains are stitched
+  always @(negedge scan_clk)
+    if ($realtime > 20.0)
+      check(scan_out === 8'h00, $sformatf("scan_out %h in functional mode", scan_out));
 
   //--------------------------------------------------------------------------
   // configuration as staged, and as each domain holds it
@@ -226,7 +238,11 @@ module itchen_frl_tb;
   end
 
   // Bytes driven at falling edge i must come back at falling edge i + 4.
-  always @(negedge ring_clk) begin
+  always @(negedge ring_clk)
+    if (!monitors_off)
+      ring_edge();
+
+  task automatic ring_edge();
     int j;
     logic [7:0] next_byte;
     ring_out_log[ring_index] = ring_out;
@@ -283,7 +299,7 @@ module itchen_frl_tb;
     ring_in <= next_byte;
     ring_in_log[ring_index] = next_byte;
     ring_index++;
-  end
+  endtask
 
   // Queue one frame; returns the falling-edge index of its first byte.
   function automatic int ring_send(logic [7:0] node, logic [7:0] command, logic [7:0] address, logic [31:0] data);
@@ -425,7 +441,7 @@ module itchen_frl_tb;
   endfunction
 
   // Decide what the block must do with a line, at its first word.
-  function automatic void line_begin(int serial, bit frame_start, bit broken, bit ignore_word);
+  function automatic void line_begin(int serial, bit frame_start, bit broken, bit stray, bit ignore_word);
     int label;
     int reason;
     if (frame_start && !ignore_word) begin
@@ -459,6 +475,11 @@ module itchen_frl_tb;
     end else begin
       frame_lines++;
       line_counted[serial] = 1;
+
+      // A stray chunk or word after the last chunk sets line_error whatever
+      // becomes of the line itself, which is judged as a good one.
+      if (stray)
+        expect_line_errors++;
       if (broken) begin
         label = DROP;
         reason = REASON_ERROR;
@@ -519,7 +540,7 @@ module itchen_frl_tb;
       dp_line_start <= word.line_start;
       dp_slice_start <= word.slice_start;
       if (word.first)
-        line_begin(word.serial, word.frame_start, word.broken, !dp_rst_n || dp_ignore_count > 0);
+        line_begin(word.serial, word.frame_start, word.broken, word.stray, !dp_rst_n || dp_ignore_count > 0);
       if (word.last)
         line_finish(word.serial);
     end else begin
@@ -621,6 +642,7 @@ module itchen_frl_tb;
   bit window_open = 0;
   bit window_armed = 0;
   bit phy_was_idle = 0;
+  int words_since_resume = 0;
   longint window_chars = 0;
   longint window_payload_chars = 0;
   longint window_gaps = 0;
@@ -993,7 +1015,25 @@ module itchen_frl_tb;
     beat_count++;
   endfunction
 
-  always @(negedge phy_clk) begin
+  // A beat is IDLE or GAP on every lane, a header with SOP on lane 0 alone,
+  // or data on every lane. A lane out of step breaks one of these.
+  function automatic bit beat_shape_ok(logic [16:0] characters [4]);
+    int flags;
+    flags = 0;
+    for (int i = 0; i < 4; i++)
+      flags += characters[i][16];
+    if (flags == 0)
+      return 1;
+    if (characters[0] == CHAR_IDLE || characters[0] == CHAR_GAP)
+      return characters[1] == characters[0] && characters[2] == characters[0] && characters[3] == characters[0];
+    return flags == 1 && is_sop(characters[0]);
+  endfunction
+
+  always @(negedge phy_clk)
+    if (!monitors_off)
+      phy_edge();
+
+  task automatic phy_edge();
     logic [33:0] lanes [4];
     logic [16:0] low [4];
     logic [16:0] high [4];
@@ -1020,6 +1060,14 @@ module itchen_frl_tb;
     // nothing is judged before the PHY reset has acted once
     if (phy_reset_seen && idle_count != 0 && idle_count != 8)
       fail($sformatf("IDLE on some lanes only: %h %h %h %h", lanes[0], lanes[1], lanes[2], lanes[3]));
+
+    // every lane carries its character of the same beat
+    if (phy_reset_seen && !$isunknown({lanes[0], lanes[1], lanes[2], lanes[3]})) begin
+      check(beat_shape_ok(low), $sformatf("first beat of the cycle differs across lanes: %h %h %h %h",
+                                          low[0], low[1], low[2], low[3]));
+      check(beat_shape_ok(high), $sformatf("second beat of the cycle differs across lanes: %h %h %h %h",
+                                           high[0], high[1], high[2], high[3]));
+    end
     if (phy_cycles_in_reset > 1)
       phy_reset_seen = 1;
     if ($isunknown({lanes[0], lanes[1], lanes[2], lanes[3]}) && stream_sync == SYNC_RUN)
@@ -1045,8 +1093,10 @@ module itchen_frl_tb;
           fail("no IDLE after a datapath reset");
       end
       SYNC_FILL: begin
-        if (idle_count == 0)
+        if (idle_count == 0) begin
           stream_sync = SYNC_RUN;
+          words_since_resume = 0;
+        end
       end
       default: ;
     endcase
@@ -1056,8 +1106,15 @@ module itchen_frl_tb;
         count_idle_cycles++;
         if (no_underrun)
           fail("lanes ran empty");
+
+        // Output resumes with 16 words stored and stops only when the FIFOs
+        // are empty, so every run of words is at least 16 cycles long.
+        if (words_since_resume > 0 && words_since_resume < LANE_START_LEVEL)
+          fail($sformatf("lanes ran empty after %0d words", words_since_resume));
+        words_since_resume = 0;
         phy_was_idle = 1;
       end else begin
+        words_since_resume++;
         if (window_open && phy_was_idle) begin
           restart_count++;
           restart_time_last = $realtime;
@@ -1078,7 +1135,7 @@ module itchen_frl_tb;
         process_beat(high);
       end
     end
-  end
+  endtask
 
 
   //--------------------------------------------------------------------------
@@ -1222,8 +1279,7 @@ module itchen_frl_tb;
       check(status[0] == (room_drops > 0), $sformatf("overflow flag %0d with %0d lines dropped for room", status[0], room_drops));
     check(status[1] == (expect_line_errors > 0), $sformatf("line_error flag %0d, %0d broken lines sent", status[1], expect_line_errors));
     check(status[2] == (expect_frame_errors > 0), $sformatf("frame_error flag %0d, %0d frame errors sent", status[2], expect_frame_errors));
-    if (!expect_underrun)
-      check(status[3] == 0, "underrun flag set");
+    check(status[3] == expect_underrun, $sformatf("underrun flag %0d, expected %0d", status[3], expect_underrun));
   endtask
 
   task automatic check_model_flags();
@@ -1265,7 +1321,8 @@ module itchen_frl_tb;
   task automatic summary();
     $display("lines checked %0d, headers %0d, payload beats %0d, gap beats %0d, parity beats %0d, idle cycles %0d",
              count_lines_checked, count_headers, count_payload_beats, count_gap_beats, count_parity, count_idle_cycles);
-    $display("threshold checks %0d, gap checks %0d, checks %0d", count_qualify_checks, count_gap_checks, checks);
+    $display("threshold checks %0d, gap checks %0d, checks %0d, %0.0f ns", count_qualify_checks, count_gap_checks, checks,
+             $realtime);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1297,13 +1354,14 @@ module itchen_frl_tb;
     phy_period = 6.0;
     #200;
 
-    // five lines from empty at the full rate are never dropped
+    // Four lines from empty at the full rate are never dropped. The fifth
+    // may be, so the rest of the frame follows only once the pool has room.
     force_admit = 1;
-    send_frame(5);
+    send_frame(4);
     wait_dp_idle();
     force_admit = 0;
     push_idle(2500);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       void'(push_line(0));
       push_idle(900);
     end
@@ -1354,6 +1412,10 @@ module itchen_frl_tb;
       $display("FIGURE chars_per_cycle %0.3f", real'(restart_chars_last - restart_chars_first) / cycles);
       $display("FIGURE payload_chars_per_cycle %0.3f", real'(restart_payload_last - restart_payload_first) / cycles);
       check(real'(restart_payload_last - restart_payload_first) / cycles <= 3.78 + 0.01, "payload characters above 3.78 a cycle");
+
+      // 480-byte chunks are whole words, so the core sends a beat every cycle
+      check(real'(restart_chars_last - restart_chars_first) / cycles >= 4.0 - 0.02,
+            $sformatf("%0.3f characters a core cycle with whole-word chunks", real'(restart_chars_last - restart_chars_first) / cycles));
     end
     wait_dp_idle();
     stop_ingest();
@@ -1564,6 +1626,35 @@ module itchen_frl_tb;
     check_configured("after ring reset");
     wait_output(5000.0);
     check_status();
+    scan_freeze();
+  endtask
+
+  // With scan_mode high, scan_clk replaces every root. Holding scan_clk low
+  // in mid-traffic must then stop every flop, so no output may move while
+  // the functional clocks run on. The monitors stop first and the run ends
+  // here.
+  task automatic scan_freeze();
+    logic [33:0] lanes [4];
+    logic [7:0] ring_value;
+    logic [7:0] scan_value;
+    send_frame(4, 20);
+    #1500;
+    @(negedge scan_clk);
+    scan_clock_run = 0;
+    monitors_off = 1;
+    scan_mode = 1'b1;
+    #2.0;
+    lanes = '{phy_lane0_data, phy_lane1_data, phy_lane2_data, phy_lane3_data};
+    ring_value = ring_out;
+    scan_value = scan_out;
+    for (int i = 0; i < 100; i++) begin
+      @(negedge phy_clk);
+      check(lanes[0] === phy_lane0_data && lanes[1] === phy_lane1_data && lanes[2] === phy_lane2_data &&
+            lanes[3] === phy_lane3_data, "lanes moved in scan mode with scan_clk held");
+      check(ring_out === ring_value, "ring_out moved in scan mode with scan_clk held");
+      check(scan_out === scan_value, "scan_out moved in scan mode with scan_clk held");
+    end
+    check(!$isunknown({lanes[0], lanes[1], lanes[2], lanes[3]}), "lanes unknown when scan mode began");
   endtask
 
   task automatic run_ring();
@@ -1606,8 +1697,8 @@ module itchen_frl_tb;
           end
         end
       endcase
-      // APPLY reads drained as 1 after reset, since the ingest is stopped
-      // and every region empty; the reset column gives only the written bit.
+      // APPLY reads 8 after reset, drained alone, since the ingest is
+      // stopped and every region empty.
       check(answer == (used ? 8'h82 : 8'hC2), $sformatf("read of %h answered %h", a, answer));
       check(value == expected, $sformatf("register %h reads %h after reset, expected %h", a, value, expected));
     end
@@ -1819,8 +1910,8 @@ module itchen_frl_tb;
     void'(push_line(1));
     void'(push_line(0, SHAPE_SHORT));
     void'(push_line(0, SHAPE_LONG));
-    // A chunk past slices_per_line breaks its line even after the line's
-    // last regular chunk is complete, so the whole line must be discarded.
+    // A chunk past slices_per_line is dropped alone. Its line is already
+    // complete and may be visible to the core, so the line must come out.
     void'(push_line(0, SHAPE_EXTRA_CHUNK));
     void'(push_line(0, SHAPE_MISSING_CHUNK));
     void'(push_line(0, SHAPE_HOLE));
@@ -1831,6 +1922,12 @@ module itchen_frl_tb;
     push_idle(300);
     send_frame(6, 100);
     push_idle(300);
+    void'(push_line(0));
+    push_idle(300);
+
+    // the frame's last line cut short by a line start beyond the frame
+    send_frame(5, 100);
+    void'(push_line(0, SHAPE_MISSING_CHUNK));
     void'(push_line(0));
     push_idle(300);
     wait_output(8000.0);
@@ -1938,6 +2035,82 @@ module itchen_frl_tb;
     reg_read(REG_MODEL_LOW, value);
     check(value[3:0] == 4'h0, $sformatf("MODEL_LOW %h after clearing", value));
     check_status();
+
+    // One full packet into a buffer of exactly its size, drained to exactly
+    // zero after the delay. Neither edge may set a flag.
+    clear_all_flags();
+    staged = config_reset();
+    staged.ingest_enable = 1;
+    staged.chunk_size = PACKET_BYTES;
+    staged.lines_per_frame = 1;
+    staged.core.rc_size = 8 * PACKET_BYTES;
+    staged.core.line_period = 600;
+    staged.core.line_active = PACKET_BYTES;
+    for (int s = 0; s < num_slices; s++) begin
+      staged.core.drain[s] = 8 << 12;
+      staged.core.delay[s] = 100;
+    end
+    apply();
+    void'(push_line(1));
+    wait_output(6000.0);
+    wait_models_idle(10000.0);
+    check_model_flags();
+    reg_read(REG_MODEL_HIGH, value);
+    check(value == 0, $sformatf("MODEL_HIGH %h with fullness reaching RC_SIZE exactly", value));
+    reg_read(REG_MODEL_LOW, value);
+    check(value == 0, $sformatf("MODEL_LOW %h with fullness drained to zero exactly", value));
+
+    // A frame planned at 130 lines and closed after three. The models
+    // decode to the planned end, so every one of them runs dry and sets its
+    // MODEL_LOW bit.
+    staged.chunk_size = 128;
+    staged.lines_per_frame = 130;
+    staged.core.rc_size = 'hFFFFF;
+    staged.core.line_period = 40;
+    staged.core.line_active = 40;
+    for (int s = 0; s < num_slices; s++) begin
+      staged.core.drain[s] = 2 << 12;
+      staged.core.delay[s] = 0;
+    end
+    relayout();
+    send_frame(3, 16);
+    wait_dp_idle();
+    stop_ingest();
+    wait_output(6000.0);
+    wait_models_idle(10000.0);
+    check_model_flags();
+    reg_read(REG_MODEL_LOW, value);
+    check(value == (1 << num_slices) - 1, $sformatf("MODEL_LOW %h after a frame closed early", value));
+    clear_all_flags();
+
+    // Every slice held at a threshold a little above one packet, with a slow
+    // fractional drain, so each packet start rests on the exact fullness
+    // and fraction of its beat. The thresholds are spread so that slices
+    // qualify one at a time and none waits behind another's packet. The PHY
+    // runs faster than the core, as in the capacity run, so the core sends
+    // a beat in every cycle and the lanes underrun. The models still decode
+    // at the end, so this phase comes last.
+    staged.chunk_size = 128;
+    staged.lines_per_frame = 10;
+    staged.core.rc_size = 'hFFFFF;
+    staged.core.line_period = 60000;
+    staged.core.line_active = 60000;
+    for (int s = 0; s < num_slices; s++) begin
+      staged.core.drain[s] = 4096 + 1234 + 97 * s;
+      staged.core.delay[s] = 0;
+      staged.core.threshold[s] = 8 * PACKET_BYTES + 300 + 300 * s;
+    end
+    relayout();
+    phy_period = 1.6;
+    send_frame(10, 16);
+    wait_output(20000.0);
+
+    // The second frame starts while every model still decodes the first,
+    // so its beat n0 drains under the old state.
+    send_frame(10, 16);
+    wait_output(20000.0);
+    check_model_flags();
+    check_status(1);
   endtask
 
   task automatic run_overflow();
@@ -2045,8 +2218,110 @@ module itchen_frl_tb;
     check_status(0, 1);
   endtask
 
+  // A reset in one cycle of an apply crossing. The apply must not stay
+  // pending, and the reset domain must read unconfigured.
+  task automatic reset_in_apply(string which, realtime delay);
+    int first;
+    logic [31:0] value;
+    staged.core.threshold[0] = 'hFFFFF - (staged.core.threshold[0] == 'hFFFFF);
+    stage();
+    @(posedge ring_clk);
+    first = ring_send(NODE, CMD_WRITE, REG_APPLY, 32'h1);
+    wait (ring_index == first + 8);
+    #(delay);
+    pulse_reset(which, 48.0);
+    for (int i = 0; i < 20; i++) begin
+      reg_read(REG_APPLY, value);
+      if (!value[0])
+        break;
+    end
+    check(!value[0], $sformatf("apply left pending after a %s reset %0.1f ns into it", which, delay));
+    check(which == "dp" ? !value[1] : !value[2],
+          $sformatf("APPLY reads %h after a %s reset %0.1f ns into an apply", value, which, delay));
+    apply();
+  endtask
+
+  task automatic traffic_after(string where);
+    longint mark;
+    mark = count_lines_checked;
+    send_frame(4, 20);
+    wait_output(5000.0);
+    check_progress(mark, where);
+  endtask
+
+  task automatic run_reset_sweep();
+    int serial;
+    stage_workload(4);
+    apply();
+
+    // dp and core resets in every cycle of an apply crossing
+    for (int step = 0; step < 20; step++)
+      reset_in_apply("dp", step * dp_period);
+    traffic_after("after the dp apply sweep");
+    for (int step = 0; step < 24; step++)
+      reset_in_apply("core", step * fast_period);
+    traffic_after("after the core apply sweep");
+
+    // phy reset in every core cycle of a lane word crossing
+    for (int step = 0; step < 12; step++) begin
+      send_frame(2);
+      #(700.0 + step * fast_period);
+      pulse_reset("phy", 48.0);
+      wait_dp_idle();
+      #300;
+    end
+    traffic_after("after the phy sweep");
+
+    // dp reset in every dp cycle of a line queue push and its crossing
+    for (int step = 0; step < 12; step++) begin
+      serial = push_line(1);
+      void'(push_line(0));
+      while (!(line_end.exists(serial) && line_end[serial] < 1.0e8))
+        @(negedge dp_clk);
+      #(step * dp_period);
+      pulse_reset("dp", 48.0);
+      wait_dp_idle();
+      apply();
+    end
+    traffic_after("after the line queue sweep");
+
+    // core reset in every core cycle after a line reaches the core
+    for (int step = 0; step < 12; step++) begin
+      serial = push_line(1);
+      void'(push_line(0));
+      while (!(line_end.exists(serial) && line_end[serial] < 1.0e8))
+        @(negedge dp_clk);
+      #(6 * dp_period + step * fast_period);
+      pulse_reset("core", 48.0);
+      wait_dp_idle();
+      apply();
+    end
+    traffic_after("after the core release sweep");
+    check_status();
+  endtask
+
   task automatic run_seeds();
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0)
+        clear_all_flags();
+      seed_round(round);
+    end
+  endtask
+
+  // write ones to every sticky flag once the block is quiet
+  task automatic clear_all_flags();
+    logic [31:0] value;
+    reg_write(REG_STATUS, 32'h1F);
+    reg_write(REG_MODEL_HIGH, 32'hFFF);
+    reg_write(REG_MODEL_LOW, 32'hFFF);
+    clear_expected_flags();
+    reg_read(REG_STATUS, value);
+    check(value == 0, $sformatf("STATUS %h after clearing every flag", value));
+  endtask
+
+  task automatic seed_round(int round);
     int frames;
+    staged = config_reset();
     staged.ingest_enable = 1;
     staged.slices_per_line = $urandom_range(1, num_slices);
     staged.chunk_size = $urandom_range(64, 700);
@@ -2075,8 +2350,8 @@ module itchen_frl_tb;
     // end of its frame, so a binding threshold never holds a slice for good.
     for (int s = 0; s < num_slices; s++)
       staged.core.drain[s] = (staged.chunk_size * 8 * 4096) / staged.core.line_active * (100 + $urandom_range(0, 3)) / 100;
-    $display("seed %0d: %0d slices, chunk %0d, %0d lines a frame", seed, staged.slices_per_line, staged.chunk_size,
-             staged.lines_per_frame);
+    $display("seed %0d round %0d: %0d slices, chunk %0d, %0d lines a frame", seed, round, staged.slices_per_line,
+             staged.chunk_size, staged.lines_per_frame);
     for (int s = 0; s < staged.slices_per_line; s++)
       if (staged.region_size[s] < chunk_words(staged.chunk_size))
         staged.slices_per_line = s;
@@ -2091,7 +2366,7 @@ module itchen_frl_tb;
       lines = staged.lines_per_frame + ($urandom_range(0, 5) == 0 ? 1 : 0) - ($urandom_range(0, 5) == 0 ? 1 : 0);
       for (int i = 0; i < lines; i++) begin
         void'(push_line(i == 0, (i < lines - 1 && i < staged.lines_per_frame - 1 && $urandom_range(0, 9) == 0) ?
-                              $urandom_range(1, 5) : SHAPE_GOOD));
+                              $urandom_range(SHAPE_SHORT, SHAPE_TRAILING_WORD) : SHAPE_GOOD));
         push_idle($urandom_range(0, 400));
       end
       push_idle($urandom_range(0, 600));
@@ -2120,7 +2395,7 @@ module itchen_frl_tb;
     debug = $test$plusargs("debug");
     errors = 0;
     checks = 0;
-    limit = 150000.0;
+    limit = (test_name == "reset_sweep") ? 400000.0 : 150000.0;
     dp_rst_n = 0;
     core_rst_n = 0;
     phy_rst_n = 0;
@@ -2165,6 +2440,7 @@ module itchen_frl_tb;
       "overflow": run_overflow();
       "apply_running": run_apply_running();
       "seeds": run_seeds();
+      "reset_sweep": run_reset_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
