@@ -29,3 +29,24 @@ ci-early: $(RESULTS)/3_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global.def --out $(CI_OUT)/signoff_early -j 8
 
 ci-equivalence: equivalence
+
+# hand-off views: Liberty at both corners, LEF, SPEF, netlist, SDC by mode, GDS
+HANDOFF := $(RESULTS)/handoff
+.PHONY: handoff signoff own-checks
+
+handoff: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast sdc; do \
+	  VIEW_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/itchen_frl.gds
+
+# the project's own checks on the final layout and the RTL
+own-checks: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift clock-report
+
+# everything from a clean checkout to GDS, the views, the sign-off command and the own checks
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/itchen_frl; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

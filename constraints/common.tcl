@@ -8,7 +8,11 @@ proc make_clock {name port period} {
 }
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without it, since the chip's own
+# drivers stand at the ports there.
+if {![info exists ::env(HANDOFF_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation
