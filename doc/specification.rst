@@ -192,14 +192,16 @@ Each slice's model tracks the sink decoder's rate buffer in bits:
 where A_s(n) is 8 times the valid payload bytes of beat n if beat n is a
 payload beat of slice s (0 otherwise), D_s(n) the slice's drain in beat n and
 R the ``RC_SIZE`` field. A result above R sets the slice's ``MODEL_HIGH``
-flag, and a result below 0 sets ``MODEL_LOW`` if the slice was draining.
+flag, and a result below 0 sets ``MODEL_LOW`` if the slice was draining. A
+result of exactly R or exactly 0 sets neither.
 
 The drain follows the sink's decoding. Each model starts idle. At the first
 payload beat of a frame (a payload beat of a packet with sequence number 0),
 beat n0, the model restarts. Beat n0 itself still drains as the model did
 before it, and then beats n0 + 1 to n0 + ``DELAY_s`` wait, and from beat n0 +
 1 + ``DELAY_s`` the model decodes ``lines_per_frame`` lines of
-``line_period`` beats each, then idles again. It drains in the first
+``line_period`` beats each, then idles again, and only the next first payload beat wakes it, not an
+apply of new timing. It drains in the first
 ``line_active`` beats of each line. The drain per beat is fractional: a
 12-bit fraction accumulator, cleared when the model restarts, adds
 ``DRAIN_s`` in each draining beat, and D_s(n) is the integer carry out. The
