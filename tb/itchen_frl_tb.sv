@@ -38,27 +38,27 @@ module itchen_frl_tb;
   localparam logic [7:0] CMD_READ = 8'h02;
 
   // ports
-  logic        dp_clk;
+  logic        dp_clk = 1'b0;
   logic        dp_rst_n;
   logic [63:0] dp_data;
   logic [7:0]  dp_byte_valid;
   logic        dp_frame_start;
   logic        dp_line_start;
   logic        dp_slice_start;
-  logic        phy_clk;
+  logic        phy_clk = 1'b0;
   logic        phy_rst_n;
   logic [33:0] phy_lane0_data;
   logic [33:0] phy_lane1_data;
   logic [33:0] phy_lane2_data;
   logic [33:0] phy_lane3_data;
-  logic        ring_clk;
+  logic        ring_clk = 1'b0;
   logic        ring_rst_n;
   logic [7:0]  ring_in;
   logic [7:0]  ring_out;
-  logic        core_fast_clk;
-  logic        core_slow_clk;
+  logic        core_fast_clk = 1'b0;
+  logic        core_slow_clk = 1'b0;
   logic        core_rst_n;
-  logic        scan_clk;
+  logic        scan_clk = 1'b0;
   logic        scan_mode;
   logic        scan_en;
   logic [7:0]  scan_in;
@@ -2339,8 +2339,13 @@ module itchen_frl_tb;
         end
       end
     end
+    // A threshold below a frame's payload and one packet can leave a model
+    // idle above it while the frame still arrives, which holds the slice for
+    // good as the specification allows, so the random ones stay above that.
     for (int s = 0; s < num_slices; s++) begin
-      staged.core.threshold[s] = $urandom_range(0, 3) ? 'hFFFFF : $urandom_range(12000, 40000);
+      int frame_bits;
+      frame_bits = 8 * staged.chunk_size * staged.lines_per_frame + 8 * 504;
+      staged.core.threshold[s] = $urandom_range(0, 3) ? 'hFFFFF : $urandom_range(frame_bits, frame_bits + 28000);
       staged.core.delay[s] = $urandom_range(0, 1000);
     end
     staged.core.line_period = $urandom_range(200, 600);
