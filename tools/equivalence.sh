@@ -23,6 +23,9 @@ EQUIVALENCE_NETLIST=$netlist EQUIVALENCE_COPY=$work/in/netlist.v \
 
 cp -r "$stages" "$work/in/stages"
 
+# The reference reads per-slice arrays at slice numbers past NUM_SLICES as x
+# (its findings list them), and synthesis may give those reads any value, so
+# an x of the reference lets any value pass.
 libraries=$(for lib in $LIB_FILES $MACRO_LIB_FILES; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -32,7 +35,7 @@ verilog_design1_top: '$DESIGN_TOP'
 verilog_design2_top: '$DESIGN_TOP'
 liberty_files: [${libraries%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [core_fast_clk, core_slow_clk, dp_clk, phy_clk, ring_clk, scan_clk]
 control_rule: off
