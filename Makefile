@@ -101,7 +101,7 @@ $(RESULTS)/3_2_detail.odb: $(STAMPS)/place
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/tree: FORCE | $(RESULTS)/3_2_detail.odb
-	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl,$(CTS_ARGS) $(LAYOUT_VERSION))
 
 $(RESULTS)/4_1_tree.odb: $(STAMPS)/tree
 	SCAN_EN_FREE=1 $(LAYOUT) flow/cts.tcl > $(RESULTS)/4_1_tree.log 2>&1 || { tail -20 $(RESULTS)/4_1_tree.log; exit 1; }
@@ -125,7 +125,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
 route: $(RESULTS)/5_2_route.odb
 
 $(STAMPS)/route: FORCE | $(RESULTS)/5_1_grt.odb
-	$(call stamp,$(RESULTS)/5_1_grt.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/detail_route.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/5_1_grt.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/detail_route.tcl,$(EXTRACT_ARGS) $(LAYOUT_VERSION))
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 	SCAN_EN_FREE=1 $(LAYOUT) flow/detail_route.tcl > $(RESULTS)/5_2_route.log 2>&1 || { tail -20 $(RESULTS)/5_2_route.log; exit 1; }
@@ -134,7 +134,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 final: $(RESULTS)/6_final.gds
 
 $(STAMPS)/final: FORCE | $(RESULTS)/5_2_route.odb
-	$(call stamp,$(RESULTS)/5_2_route.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/final.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/5_2_route.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/final.tcl,$(EXTRACT_ARGS) $(LAYOUT_VERSION))
 
 $(RESULTS)/6_final.def: $(STAMPS)/final
 	SCAN_EN_FREE=1 $(LAYOUT) flow/final.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }

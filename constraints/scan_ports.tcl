@@ -18,10 +18,9 @@ if {$scan_enable_free} {
 } elseif {[llength $scan_flops]} {
   set scan_period 10000
   # The chains carry nothing while scan_en is low, and no clock of these modes
-  # times the test controller, so the ports keep only a bound of one scan_clk
-  # period. Shift times them against scan_clk.
+  # times the test controller, so scan_in keeps only a bound of one scan_clk
+  # period. Shift times the ports against scan_clk. scan_out needs nothing
+  # here, since its gate holds it low while scan_en is low.
   set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $scan_period
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $scan_period
-  set_false_path -hold -to [get_ports {scan_out[*]}]
 }

@@ -54,8 +54,8 @@ set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_A
 clock_tree_synthesis \
   -buf_list $buffers \
   -root_buf BUFx12f_ASAP7_75t_SL \
-  -max_skew 30 \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$::env(CTS_ARGS)
 
 source $::env(FLOW_DIR)/macro_clocks.tcl
 hang_macro_gates $gates

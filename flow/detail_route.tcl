@@ -18,5 +18,5 @@ report_cell_count 5_2_route
 write_db $::env(RESULTS)/5_2_route.odb
 write_def $::env(RESULTS)/5_2_route.def
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
 report_scenes 5_2_route

@@ -17,7 +17,7 @@ write_verilog $::env(RESULTS)/6_final.v
 source $::env(FLOW_DIR)/scenes.tcl
 set ::clock_tree_built 1
 read_mode_constraints
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
 report_scenes 6_final
 foreach mode $modes {
   foreach corner {slow fast} {

@@ -17,8 +17,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # mesh
 # Each M8 strap sits in the 4.7 um gap between two M6 strap pairs, so the stacked vias from M5
-# land on bare M6 and M7 pads and M7 keeps no strap of its own.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.75
+# land on bare M6 and M7 pads and M7 keeps no strap of its own. M8 runs at half the pitch of
+# M9, because those stacks have only four cuts each and carry all the current down to M5.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.75
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.75
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -37,5 +38,8 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+# The core straps stop at each macro's halo, so without stacks of its own the chunk buffer
+# would be fed from M8 only in its channels.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 
 pdngen
