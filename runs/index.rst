@@ -36,3 +36,12 @@ views are estimates. The record of each run gives its commit.
      - 0 after the M6 cap (77 before)
      - 22,427 die, 7,463 cells
      - :doc:`first_signoff`
+   * - power grid over the chunk buffer
+     - GDS, partial sign-off
+     - +29 (func48 SS)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 22,427 die, 7,495 cells
+     - :doc:`power_grid`
