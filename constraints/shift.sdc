@@ -37,6 +37,8 @@ bound_reset ring_rst_n scan_clk
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 if {[llength $scan_flops]} {
   # With scan_en high every scan flop takes SI, so its D input carries nothing
-  # in this mode. The flops' Liberty checks D even so.
+  # in this mode. The flops' Liberty checks D even so. The scan shift
+  # simulation of the final netlist shifts a pattern through every chain with
+  # scan_en high and checks each bit, which no D input could pass unseen.
   set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }

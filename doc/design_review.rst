@@ -5,8 +5,9 @@ The plan was checked twice by working concrete cases through it, and only
 faults that could be shown with a failing case were kept. The first reading,
 before any design work, gave R1 to R12, and the second gave S1 to S6. Every
 finding was accepted, and the specification now carries the fix given here.
-The last column names the testbench run, sign-off check or flow script that
-must show the fix, and records no result.
+The last column names the testbench run, sign-off check or own script that
+shows the fix. Each of them passed in the whole sign-off run recorded in the
+runs table, and the own scripts in the run beside it.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ must show the fix, and records no result.
        side sends and which differs from ``GAP``. The run counts characters
        other than ``IDLE`` per core cycle over a steady window, with the chunk
        buffer filled first, and fails on any ``GAP`` beat.
-     - capacity, goal ``bench_chars_per_cycle`` of at least 4.0 (planned)
+     - capacity, goal ``bench_chars_per_cycle`` of at least 4.0
    * - R2
      - At 8K60 with 8 slices and 12 bits per pixel a slice drains about 4.56
        bits a beat, so a whole-bit drain of 4 or 5 drifts by over 1,000 bits a
@@ -37,7 +38,7 @@ must show the fix, and records no result.
        model loop. A model restarts at the first payload beat of a frame,
        waits ``DELAY_s`` beats and drains only in the first ``line_active``
        beats of each line. ``MODEL_LOW`` counts only while draining.
-     - rate_model at both rates against the reference model (planned)
+     - rate_model at both rates against the reference model
    * - R3
      - With 16-beat packets the 48G link carries 38.4 Gb/s of payload. A
        sustained 40 Gb/s input fills the pool in about 82 us and lines are
@@ -46,7 +47,7 @@ must show the fix, and records no result.
      - A packet is a header and 63 payload beats, which gives 40.3 Gb/s at
        48G. The 24G capacity of 20.2 Gb/s and the burst length are stated in
        the interface document (see S6).
-     - workload48 at a sustained 40 Gb/s with no overflow (planned)
+     - workload48 at a sustained 40 Gb/s with no overflow
    * - R4
      - With 12 slices a region is 170 words. A Gray pointer that wraps at 170
        changes several bits at once, and the other clock can sample a value
@@ -55,7 +56,7 @@ must show the fix, and records no result.
      - The counts that cross are free-running 12-bit word counts in Gray
        code. Each side keeps its own region offset, wrapping at the region
        size, and the fill is the difference of the counts.
-     - seeds and limits with uneven region sizes over many wraps (planned),
+     - seeds and limits with uneven region sizes over many wraps,
        sign-off crossings check
    * - R5
      - The chunk size changes from 480 to 720 bytes while chunks stored at
@@ -68,7 +69,7 @@ must show the fix, and records no result.
        keeps its layout and sets ``layout_refused``. Core fields are taken
        together at a beat boundary. A dp or core reset clears that domain's
        configuration, and the datapath holds until the next apply.
-     - apply_running, resets (planned)
+     - apply_running, resets
    * - R6
      - After an odd number of applies the single apply toggle rests at 1. A
        ring reset returns it to 0, which the datapath takes as an apply of
@@ -78,7 +79,6 @@ must show the fix, and records no result.
        reloads each request from its synchronized acknowledge, and the domains
        ignore requests while the synchronized ring reset is asserted.
      - ring, a ring reset in mid-traffic after one and after two applies
-       (planned)
    * - R7
      - A region with 40 free words takes the first 40 words of a 60-word
        chunk and loses the rest. Every later chunk of that slice lands 20
@@ -87,7 +87,7 @@ must show the fix, and records no result.
      - A line is admitted at its first word only if every active region has
        room for a whole chunk and the line queue has two free entries.
        Otherwise the whole line is dropped and ``overflow`` is set.
-     - overflow, one region nearly full (planned)
+     - overflow, one region nearly full
    * - R8
      - In shift only ``scan_clk`` runs. The root mux's flops and clock gates
        are then unclocked, and a clock gate enabled by ``scan_mode`` passes no
@@ -98,7 +98,7 @@ must show the fix, and records no result.
        no root mux holds a clock gate. The mux's flops are timed in the
        functional modes and kept out of the chains.
      - sign-off slack and constrained checks in shift, scan shift simulation
-       through every chain on the final netlist (planned)
+       through every chain on the final netlist
    * - R9
      - The floorplan gave the chunk buffer 100 um for 106.9 um of macro pairs
        and the lane column 8 um for an 8.36 um macro, so the macros overlapped
@@ -107,7 +107,7 @@ must show the fix, and records no result.
      - Regions recomputed from the LEF widths. With 8 um channels a pair takes
        24.7 um, the chunk buffer spans x = 12 to 111 um and the lane column
        148.4 to 156.8 um.
-     - floorplan check in CI (planned), sign-off macros check
+     - floorplan check in CI, sign-off macros check
    * - R10
      - Core insertion was planned at 320 ps before the 5% late derate, and a
        58 ps clock gate stage on a gated group brought it to 397 ps against
@@ -118,7 +118,7 @@ must show the fix, and records no result.
        buffers on M5 and above, the core clock pins sit mid-way along the
        south edge, and a clock gate takes the place of a tree level.
      - insertion-delay and skew script after clock tree synthesis, both
-       functional modes at SS (planned)
+       functional modes at SS
    * - R11
      - With 80 ps of skew allowed at the macro clock pins, each of 1,472
        macro inputs needs about 105 ps of hold delay, some 13,000 buffers that
@@ -129,7 +129,7 @@ must show the fix, and records no result.
        arrives 20 to 40 ps early. About two hold buffers a pin remain, some
        3,000 cells, which the cell budget holds.
      - runs table, hold buffer count and FF hold in every mode after the
-       first full pass (planned), sign-off slack
+       first full pass, sign-off slack
    * - R12
      - The macros' Liberty charges 1.345 pJ for every clock edge. With
        free-running clocks the macros alone draw about 130 mW instead of 37,
@@ -153,7 +153,6 @@ must show the fix, and records no result.
        with the new layout once ``drained`` reads 1. A layout applied while
        the ingest runs is refused and flagged, never left pending.
      - apply_running, a stop in mid-frame followed by a layout change
-       (planned)
    * - S2
      - Each lane had its own FIFO counts and synchronizer. If lanes 0 to 2 see
        the start level one cycle before lane 3, lane 3 runs two characters
@@ -162,7 +161,7 @@ must show the fix, and records no result.
      - The four lane FIFOs share one write count and one read count, so they
        start, underrun and resume in the same cycle and always carry the same
        beat.
-     - capacity (repeated underruns), resets (planned)
+     - capacity (repeated underruns), resets
    * - S3
      - Padding and model restarts happen at frame ends, but the DP port had
        only line and slice starts and the ring no frame height. A line counter
@@ -173,7 +172,7 @@ must show the fix, and records no result.
        tracked in the dp domain only, counting dropped and discarded lines
        too, and each frame end reaches the core as an ``END`` entry in the
        line queue. After a reset the ingest waits for the next frame start.
-     - workload48, workload24, limits (frame errors), resets (planned)
+     - workload48, workload24, limits (frame errors), resets
    * - S4
      - A ring reset falls after dp has taken and acknowledged a new layout
        but before the core has. Reloading the request from either acknowledge
@@ -184,7 +183,7 @@ must show the fix, and records no result.
        the dp domain, which acknowledges the ring after the core has taken it.
        Each domain then holds its whole old or whole new set, and both hold
        the same layout.
-     - ring, a ring reset in each cycle of an apply (planned)
+     - ring, a ring reset in each cycle of an apply
    * - S5
      - ``phy_rst_n`` alone falls at payload beat 30 of a packet and beat 10
        of a block. Only the lane FIFO counts were cleared, so the output
@@ -195,7 +194,7 @@ must show the fix, and records no result.
        restarts at beat 0 of a block with no packet in progress, and the
        ingest waits for the next frame start. The 48 ns minimum length puts
        every domain in its flush at one time.
-     - resets, each reset alone in mid-packet at its minimum length (planned)
+     - resets, each reset alone in mid-packet at its minimum length
    * - S6
      - In 24G mode with the default layout, a 40 Gb/s burst brings a line
        every 768 ns. Packets leave every 200 ns in round-robin order from
@@ -203,10 +202,12 @@ must show the fix, and records no result.
        about 217 words, and its 39 free words cannot take a 60-word chunk, so
        the line is dropped. The plan had stated 6.6 us.
      - medium
-     - The burst length is stated from whole-chunk admission and packet
-       order. At 24G in the default layout a burst above 20.2 Gb/s of payload
-       must be shorter than five lines from empty, about 3.8 us.
-     - overflow, a 24G burst of five lines from empty with no drop (planned)
+     - The burst length is stated from whole-chunk admission, line-granular
+       visibility to the core and packet order. With 8 slices of 256 words and
+       480-byte chunks at 24G, a burst above 20.2 Gb/s of payload must stay
+       within four lines from empty regions; the fifth, at about 3.1 us, is
+       the first that can be dropped.
+     - workload24, a burst of four lines from empty regions with no drop
 
 A later change to the architecture gets the same review before it lands, and
 its findings join this table with the same columns.

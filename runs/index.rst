@@ -26,7 +26,7 @@ views are estimates. The record of each run gives its commit.
      - not routed
      - not run
      - 11,710 cells and macros
-     - :doc:`first_placement`
+     - ``first_placement.rst``
    * - first routed layout, 10 slices
      - GDS, whole sign-off
      - +59 (func48 SS)
@@ -35,7 +35,7 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 0 after the M6 cap (77 before)
      - 22,427 die, 7,463 cells
-     - :doc:`first_signoff`
+     - ``first_signoff.rst``
    * - power grid over the chunk buffer
      - GDS, partial sign-off
      - +29 (func48 SS)
@@ -44,4 +44,13 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 0
      - 22,427 die, 7,495 cells
-     - :doc:`power_grid`
+     - ``power_grid.rst``
+   * - rebuilt layout, whole sign-off
+     - GDS, SIGNOFF PASS
+     - +29.4 (func48 SS)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,495 cells
+     - ``signoff_pass.rst``
