@@ -1617,7 +1617,7 @@ module itchen_frl_tb;
 
     // ring reset alone, with a frame offered in the first cycle after it
     send_frame(4, 20);
-    pulse_reset("ring", 40.0);
+    pulse_reset("ring", 80.0);
     void'(ring_send(NODE, CMD_WRITE, REG_FRAME, 32'h0000_0033));
     wait (ring_queue.size() == 0);
     #200;
@@ -1731,6 +1731,25 @@ module itchen_frl_tb;
       check(value == mask, $sformatf("register %h reads %h after writing ones, expected %h", addresses[i], value, mask));
     end
 
+    // each field of a slice keeps its own value when another is written
+    for (int s = 0; s < num_slices; s++) begin
+      reg_post(8'('h13 + 4 * s), 32'(16'h1234 + s));
+      reg_post(8'('h11 + 4 * s), 32'(20'h5_6780 + s));
+      reg_post(8'('h12 + 4 * s), 32'(20'h9_ABC0 + s));
+      reg_post(8'('h10 + 4 * s), {4'h0, 12'(16 + s), 5'h0, 11'(32 * s)});
+    end
+    ring_wait_posted();
+    for (int s = 0; s < num_slices; s++) begin
+      reg_read(8'('h13 + 4 * s), value);
+      check(value == 32'(16'h1234 + s), $sformatf("DELAY_%0d reads %h after its slice's other writes", s, value));
+      reg_read(8'('h11 + 4 * s), value);
+      check(value == 32'(20'h5_6780 + s), $sformatf("DRAIN_%0d reads %h after its slice's other writes", s, value));
+      reg_read(8'('h12 + 4 * s), value);
+      check(value == 32'(20'h9_ABC0 + s), $sformatf("THRESHOLD_%0d reads %h after its slice's other writes", s, value));
+      reg_read(8'('h10 + 4 * s), value);
+      check(value == {4'h0, 12'(16 + s), 5'h0, 11'(32 * s)}, $sformatf("REGION_%0d reads %h after its slice's other writes", s, value));
+    end
+
     // frames for other nodes pass unchanged, idle bytes too
     ring_idle_random = 1;
     @(posedge ring_clk);
@@ -1744,7 +1763,7 @@ module itchen_frl_tb;
     repeat (8) @(posedge ring_clk);
 
     // a ring reset restores the staged values
-    pulse_reset("ring", 40.0);
+    pulse_reset("ring", 80.0);
     repeat (6) @(posedge ring_clk);
     reg_read(REG_CHUNK, value);
     check(value == image_of(config_reset(), REG_CHUNK, num_slices), $sformatf("CHUNK reads %h after ring reset", value));
@@ -1803,7 +1822,7 @@ module itchen_frl_tb;
       mark = count_lines_checked;
       send_frame(4, 60);
       #900;
-      pulse_reset("ring", 40.0);
+      pulse_reset("ring", 80.0);
       wait_output(6000.0);
       check_progress(mark, "ring reset in traffic");
       check_configured("after ring reset in traffic");
@@ -1829,7 +1848,7 @@ module itchen_frl_tb;
       @(posedge ring_clk);
       frame_first = ring_send(NODE, CMD_WRITE, REG_APPLY, 32'h1);
       wait (ring_index == frame_first + 8 + step);
-      pulse_reset("ring", 40.0);
+      pulse_reset("ring", 80.0);
       #300;
       reg_read(REG_APPLY, value);
       dp_took = value[1];
