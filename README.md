@@ -41,7 +41,7 @@ Targets and results
 | control outputs known after reset | 0 unknown | 0 (RTL and final netlist) | own four-state simulation |
 | scan shift through every chain | all 8 chains | 8 chains, 9,399 flops, no error | own scan shift simulation |
 | coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (28 of 30 in the recorded run, before the ring test below) | sign-off mutants (CI run of `f72f2c3`) |
 | power at the 48G workload | | 68.17 mW, of which 48.81 mW the macros (estimate: typical macro views) | sign-off power |
 | DRC, LVS, routing | no violation | 0 markers judged, LVS clean, 0 router violations | sign-off drc, lvs, routing |
 
@@ -56,12 +56,12 @@ What stays open or is known weak:
   in the core domain (latest minus earliest arrival at register and macro
   clock pins, late derate on both). The two measures differ, and the
   difference has not been looked into.
-- Four mutants survive: a case match in the ring's `DELAY_s` write path
-  (`itchen_ring.sv:317`), an inverted write-clock gate input, the scan
+- Three mutants survive: an inverted write-clock gate input, the scan
   gating of the slow clock enable in the core mux, and the slice reader's
-  issue condition. The first calls for a ring test that writes and reads
-  every field of every slice with distinct values; the others were judged
-  unobservable at the ports in functional simulation, which is not proved.
+  issue condition. They were judged unobservable at the ports in functional
+  simulation, which is not proved. A fourth, a case match in the ring's
+  `DELAY_s` write path, is now caught by the ring run, which writes and reads
+  every field of every slice with distinct values.
 - The DRC deck ran on 51 of the die's 252 windows.
 - 64 of 31,335 compare points of sign-off's RTL check (the Reed-Solomon
   parity) rest on 20,000 random cycles rather than a proof.
