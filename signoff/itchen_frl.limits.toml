@@ -88,3 +88,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_chars_per_cycle"   # FIGURE chars_per_cycle from the sustained workload
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"   # the outline at RTL freeze: 53% starting utilization, aspect 1.3:1 (die 170.64 x 131.76 um)
+max = 22484.0
