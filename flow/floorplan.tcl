@@ -22,7 +22,13 @@ proc snap {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-# Outline from the synthesized area
+# Outline
+# The outline was sized at RTL freeze for 53% starting utilization at an aspect
+# of 1.3, and stays fixed from then on, so that a netlist change cannot move it.
+set core_width 168.48
+set core_height 129.60
+set margin 1.08
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,13 +40,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set utilization 0.53
-set aspect 1.3
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.54]
-set core_width [snap [expr {$core_area / $core_height}] 0.432]
-set margin 1.08
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
 

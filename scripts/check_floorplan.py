@@ -20,6 +20,8 @@ CHUNK_MASTER = "fakeregfile_128x64"
 LANE_MASTER = "fakeregfile_64x64"
 START_UTILIZATION = 0.53
 ASPECT = 1.3
+CORE_SIZE = (168.48, 129.60)
+DIE_SIZE = (170.64, 131.76)
 MAX_PLACED_UTILIZATION = 0.70
 CHANNEL = 8.0
 SCAN_CHAINS = int(os.environ.get("SCAN_CHAINS", 8))
@@ -47,16 +49,15 @@ def read_settings():
     """Keep-outs, utilization and aspect as the floorplan script sets them."""
     text = (ROOT / "flow" / "floorplan.tcl").read_text()
     settings = {}
-    for name in ("halo_x", "halo_y", "utilization", "aspect", "channel"):
+    for name in ("halo_x", "halo_y", "core_width", "core_height", "channel"):
         match = re.search(rf"^set {name} (\S+)$", text, re.M)
         if not match:
             fail(f"floorplan.tcl sets no {name}")
             continue
         settings[name] = float(match.group(1))
-    if settings.get("utilization") != START_UTILIZATION:
-        fail(f"floorplan.tcl starts at utilization {settings.get('utilization')}, target {START_UTILIZATION}")
-    if settings.get("aspect") != ASPECT:
-        fail(f"floorplan.tcl sets aspect {settings.get('aspect')}, target {ASPECT}")
+    if (settings.get("core_width"), settings.get("core_height")) != CORE_SIZE:
+        fail(f"floorplan.tcl sets a core of {settings.get('core_width')} x {settings.get('core_height')} um, "
+             f"fixed at {CORE_SIZE[0]} x {CORE_SIZE[1]}")
     if settings.get("channel") != CHANNEL:
         fail(f"floorplan.tcl sets {settings.get('channel')} um channels, target {CHANNEL}")
     return settings
@@ -141,8 +142,23 @@ def check_outline(floorplan_log, design, sizes):
         fail(f"no outline line in {floorplan_log}")
         return
     cells, macros, width, height = map(float, match.groups())
+    die_width = design["die"][2] - design["die"][0]
+    die_height = design["die"][3] - design["die"][1]
+    core_width = design["core"][2] - design["core"][0]
+    core_height = design["core"][3] - design["core"][1]
+    print(f"check_floorplan: die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.1f} um2), "
+          f"core {core_width:.2f} x {core_height:.2f} um")
+    if abs(die_width - DIE_SIZE[0]) > 0.005 or abs(die_height - DIE_SIZE[1]) > 0.005:
+        fail(f"die {die_width:.3f} x {die_height:.3f} um, fixed at {DIE_SIZE[0]} x {DIE_SIZE[1]}")
+    if abs(core_width - CORE_SIZE[0]) > 0.06 or abs(core_height - CORE_SIZE[1]) > 0.005:
+        fail(f"core {core_width:.3f} x {core_height:.3f} um, fixed at {CORE_SIZE[0]} x {CORE_SIZE[1]}")
+    if abs(width - CORE_SIZE[0]) > 0.005 or abs(height - CORE_SIZE[1]) > 0.005:
+        fail(f"floorplan log gives a core of {width} x {height} um, fixed at {CORE_SIZE[0]} x {CORE_SIZE[1]}")
+
+    # A netlist that has grown or shrunk by more than a few points no longer suits
+    # the fixed outline, so the starting utilization is held near its target.
     start = (cells + macros) / (width * height)
-    if abs(start - START_UTILIZATION) > 0.01:
+    if abs(start - START_UTILIZATION) > 0.03:
         fail(f"starting utilization {start:.3f}, target {START_UTILIZATION}")
     if abs(width / height - ASPECT) > 0.02:
         fail(f"aspect {width / height:.3f}, target {ASPECT}")
@@ -155,8 +171,8 @@ def check_outline(floorplan_log, design, sizes):
         if width_height and not component["master"].startswith(("FILLER", "DECAP")):
             placed += width_height[0] * width_height[1]
     utilization = placed / core_area
-    print(f"check_floorplan: starting utilization {start:.3f}, aspect {width / height:.3f}, "
-          f"placed utilization {utilization:.3f}")
+    print(f"check_floorplan: starting utilization {start:.3f} (target {START_UTILIZATION}), "
+          f"aspect {width / height:.3f} (target {ASPECT}), placed utilization {utilization:.3f}")
     if utilization > MAX_PLACED_UTILIZATION:
         fail(f"placed utilization {utilization:.3f} over {MAX_PLACED_UTILIZATION}")
 
