@@ -388,8 +388,10 @@ The core clock pins sit mid-way along the south edge. Macros keep R0, MY, MX
 or R180, so their M4 pins stay on horizontal tracks. The power grid uses M1 and
 M2 rails, M5 and M6 straps that also cross the macros' M4 supply pins, and an
 M8 and M9 mesh whose top straps are the block's supply pins. M7 carries
-signals only, apart from the via stacks between M6 and M8. The outline is
-fixed at RTL freeze from the synthesized area.
+signals only, apart from the via stacks between M6 and M8. The outline was
+sized at RTL freeze for 53% starting utilization at an aspect of 1.3, and is
+fixed from then on: a core of 168.48 x 129.60 um inside a die of 170.64 x
+131.76 um (22,483.5 um^2).
 
 Timing budgets
 --------------
@@ -417,8 +419,18 @@ functional modes after the 5% late derate, so the tree aims at 340 ps before
 it: port and driver 25, AO222 45, trunk 45, three buffer levels 120, leaf 40
 and leaf wire 15, about 290 ps. The core tree and its gates use SLVT buffers
 on M5 and above. The PHY tree drives about 200 flops and four macros and must
-stay at or below 350 ps. Skew is at most 80 ps in each domain, over every
-register and macro clock pin.
+stay at or below 350 ps.
+
+Skew is at most 80 ps in each domain. It is the spread of the late clock
+arrival over every register and macro clock pin that the clock reaches, at SS
+with the 5% late derate, on the routed layout with extracted parasitics, in
+each mode in which the clock runs. The macro clock pins count even though
+they are placed early on purpose (see below), so the figure bounds the whole
+tree. In shift, scan_clk runs every tree through its root mux, so its skew is
+taken both over all the trees together and over each tree apart. The scan leg
+of each root mux carries delay buffers that bring the trees' mean arrivals in
+shift to within one buffer of the core tree's. The functional trees are not
+touched by this, since the buffers sit ahead of the mux.
 
 Each macro input needs 50 ps of hold and 8 ps of uncertainty at every corner,
 against a clock to Q of about 33 ps at FF. The launch registers therefore sit

@@ -59,6 +59,12 @@ clock_tree_synthesis \
 
 source $::env(FLOW_DIR)/macro_clocks.tcl
 hang_macro_gates $gates
+
+source $::env(FLOW_DIR)/scan_clock.tcl
+set_mode shift
+set_propagated_clock [all_clocks]
+balance_scan_roots
+set_mode func48
 detailed_placement
 
 set_propagated_clock [all_clocks]

@@ -1,4 +1,4 @@
-# Insertion delay and skew of one mode's clocks after the tree, or the Vt mix, utilization and aspect
+# Insertion delay and skew of one mode's clocks on the routed layout, or the Vt mix, utilization and aspect
 read_db $::env(CLOCK_DB)
 source $::env(FLOW_DIR)/setup.tcl
 
@@ -92,8 +92,22 @@ foreach enable_pin {A2 B2 C2} {
 # limits after the SDC's late derate
 set insertion_limits {core_fast 380.0 core_slow 380.0 phy_clk 350.0}
 set skew_limit 80.0
-set expected [dict get {func48 {core_fast dp_clk phy_clk ring_clk} func24 {core_slow dp_clk phy_clk ring_clk}} $mode]
+set expected [dict get {func48 {core_fast dp_clk phy_clk ring_clk} func24 {core_slow dp_clk phy_clk ring_clk} \
+  shift {scan_clk}} $mode]
 set reported {}
+
+# In shift, scan_clk reaches the sinks through the root mux of each functional tree.
+set roots {u_clocks.u_dp_root.u_root dp u_clocks.u_phy_root.u_root phy u_clocks.u_ring_root.u_root ring
+  u_clocks.u_core_mux.u_root core}
+proc root_of {path} {
+  foreach pin [$path pins] {
+    set instance [file dirname [get_full_name $pin]]
+    if {[dict exists $::roots $instance]} {
+      return [dict get $::roots $instance]
+    }
+  }
+  return ""
+}
 
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -104,6 +118,8 @@ foreach clock [all_clocks] {
   set earliest_pin ""
   set sinks 0
   set untimed 0
+  set tree_latest {}
+  set tree_earliest {}
 
   foreach pin [all_registers -clock $name -clock_pins] {
     set pin_name [get_full_name $pin]
@@ -127,6 +143,15 @@ foreach clock [all_clocks] {
     }
     set arrival [sta::time_sta_ui [$path arrival]]
     incr sinks
+    set tree [root_of $path]
+    if {$tree ne ""} {
+      if {![dict exists $tree_latest $tree] || $arrival > [dict get $tree_latest $tree]} {
+        dict set tree_latest $tree $arrival
+      }
+      if {![dict exists $tree_earliest $tree] || $arrival < [dict get $tree_earliest $tree]} {
+        dict set tree_earliest $tree $arrival
+      }
+    }
     if {$arrival > $latest} {
       set latest $arrival
       set latest_pin $pin_name
@@ -157,6 +182,22 @@ foreach clock [all_clocks] {
     judge "$mode $name insertion (ps)" $latest [dict get $insertion_limits $name]
   }
   judge "$mode $name skew (ps)" $skew $skew_limit
+
+  # scan_clk over each functional tree apart
+  if {$mode eq "shift"} {
+    foreach tree {dp phy ring core} {
+      if {![dict exists $tree_latest $tree]} {
+        puts "clock_report: FAIL $mode $name reaches no sink through the $tree root"
+        incr misses
+        continue
+      }
+      set tree_skew [expr {[dict get $tree_latest $tree] - [dict get $tree_earliest $tree]}]
+      puts [format "clock_report: %s %s through the %s root, earliest %.1f ps, latest %.1f ps" \
+        $mode $name $tree [dict get $tree_earliest $tree] [dict get $tree_latest $tree]]
+      figure ${mode}_${name}_${tree}_skew_ps [format %.1f $tree_skew]
+      judge "$mode $name $tree tree skew (ps)" $tree_skew $skew_limit
+    }
+  }
 }
 
 foreach name $expected {
