@@ -62,21 +62,19 @@ bound_crossing core_fast core_slow
 bound_crossing core_slow core_fast
 
 # crossings between dp_clk and the core
+# The idle core clock reaches only the mux's own flops past the root, so the
+# datapath crossings name the running one alone.
 # Gray counts of written, released and queued words pass through two-flop
 # synchronizers, and the layout and line entry types are held still behind a
 # synchronized toggle.
-bound_crossing dp_clk core_fast
-bound_crossing dp_clk core_slow
-bound_crossing core_fast dp_clk
-bound_crossing core_slow dp_clk
+bound_crossing dp_clk $core_clock
+bound_crossing $core_clock dp_clk
 
 # crossings between the core and phy_clk
 # The lane FIFO write and read counts cross in Gray code, and the flushes and
 # the underrun toggle pass through two-flop synchronizers.
-bound_crossing core_fast phy_clk
-bound_crossing core_slow phy_clk
-bound_crossing phy_clk core_fast
-bound_crossing phy_clk core_slow
+bound_crossing $core_clock phy_clk
+bound_crossing phy_clk $core_clock
 
 # crossings between dp_clk and phy_clk
 # Only the synchronized flushes cross here, each through two flops.
@@ -88,9 +86,7 @@ bound_crossing phy_clk dp_clk
 # their acknowledges, the status toggles, the configured levels and the ring
 # reset through two-flop synchronizers.
 bound_crossing ring_clk dp_clk
-bound_crossing ring_clk core_fast
-bound_crossing ring_clk core_slow
+bound_crossing ring_clk $core_clock
 bound_crossing dp_clk ring_clk
-bound_crossing core_fast ring_clk
-bound_crossing core_slow ring_clk
+bound_crossing $core_clock ring_clk
 bound_crossing phy_clk ring_clk

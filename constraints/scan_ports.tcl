@@ -2,18 +2,16 @@
 
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 if {$scan_enable_free} {
-  # The flow's own variant. scan_en, scan_in and scan_out are timed against
-  # every tree that the chains use. Inputs launch at the clock pin with no
-  # latency, so hold repair gives them at least one insertion delay. Shift
-  # counts scan_out from the mean arrival over every tree, which stays below
-  # the 380 ps core insertion limit, so scan_out must arrive that late here.
+  # The flow's own variant. scan_en and scan_in are timed against every tree
+  # that the chains use. Inputs launch at the clock pin with no latency, so
+  # hold repair gives them at least one insertion delay. scan_out is left to
+  # the shift scene, which times it against scan_clk from the mean arrival as
+  # sign-off does. A bound here would have to hold at the slow corner's
+  # latency at both corners, about 190 ps more than shift needs at FF.
   set scan_inputs [get_ports {scan_en scan_in[*]}]
-  set scan_outputs [get_ports {scan_out[*]}]
   foreach clock [list $core_clock dp_clk phy_clk ring_clk] {
     set_input_delay -clock $clock -add_delay -max 0 $scan_inputs
     set_input_delay -clock $clock -add_delay -min 0 $scan_inputs
-    set_output_delay -clock $clock -add_delay -max 0 $scan_outputs
-    set_output_delay -clock $clock -add_delay -min -380 $scan_outputs
   }
 } elseif {[llength $scan_flops]} {
   set scan_period 10000
