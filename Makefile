@@ -101,7 +101,7 @@ $(RESULTS)/3_2_detail.odb: $(STAMPS)/place
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/tree: FORCE | $(RESULTS)/3_2_detail.odb
-	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl,$(CTS_ARGS) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl flow/scan_clock.tcl,$(CTS_ARGS) $(LAYOUT_VERSION))
 
 $(RESULTS)/4_1_tree.odb: $(STAMPS)/tree
 	SCAN_EN_FREE=1 $(LAYOUT) flow/cts.tcl > $(RESULTS)/4_1_tree.log 2>&1 || { tail -20 $(RESULTS)/4_1_tree.log; exit 1; }
@@ -130,14 +130,15 @@ $(STAMPS)/route: FORCE | $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 	SCAN_EN_FREE=1 $(LAYOUT) flow/detail_route.tcl > $(RESULTS)/5_2_route.log 2>&1 || { tail -20 $(RESULTS)/5_2_route.log; exit 1; }
 
-# fill, the final database, DEF and netlist, then the GDS merged by KLayout
+# repair on the routed wires, fill, the final database, DEF and netlist, then the GDS merged
+# by KLayout
 final: $(RESULTS)/6_final.gds
 
 $(STAMPS)/final: FORCE | $(RESULTS)/5_2_route.odb
-	$(call stamp,$(RESULTS)/5_2_route.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/final.tcl,$(EXTRACT_ARGS) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/5_2_route.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/eco.tcl,$(EXTRACT_ARGS) $(LAYOUT_VERSION))
 
 $(RESULTS)/6_final.def: $(STAMPS)/final
-	SCAN_EN_FREE=1 $(LAYOUT) flow/final.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }
+	SCAN_EN_FREE=1 $(LAYOUT) flow/eco.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }
 
 # The cells' GDS, and no GDS for the register files, whose LEF alone stands for them.
 CELL_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -199,3 +200,6 @@ include tools/checks.mk
 
 # landing checks
 include ci.mk
+
+# timing analysis records
+include reports.mk
