@@ -30,23 +30,58 @@ ci-early: $(RESULTS)/3_1_global.odb
 
 ci-equivalence: equivalence
 
-# hand-off views: Liberty at both corners, LEF, SPEF, netlist, SDC by mode, GDS
-HANDOFF := $(RESULTS)/handoff
-.PHONY: handoff signoff own-checks
+# hand-off views: Liberty by mode and corner, LEF, SPEF, netlist, SDC by mode, GDS
+HANDOFF ?= $(RESULTS)/handoff
+VIEW_CORNERS := slow fast
+MODEL_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_MODELS := $(foreach view,$(MODEL_VIEWS),$(HANDOFF)/itchen_frl_$(view).lib)
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/itchen_frl_$(mode).sdc)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF)/itchen_frl.lef $(HANDOFF)/itchen_frl.v $(HANDOFF)/itchen_frl.spef $(HANDOFF_SDCS)
+COMMITTED_VIEWS := itchen_frl.lef $(notdir $(HANDOFF_MODELS) $(HANDOFF_SDCS))
+.PHONY: handoff views check-views signoff own-checks
 
-handoff: $(RESULTS)/6_final.gds
+handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF)/itchen_frl.gds
+
+$(STAMPS)/handoff: FORCE | $(RESULTS)/6_final.gds
+	$(call stamp,$(RESULTS)/6_final.odb $(CONSTRAINT_FILES) $(SDC_HELPER_DIR)/sdc.tcl flow/handoff.tcl,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(EXTRACT_ARGS) $(LAYOUT_VERSION))
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(STAMPS)/handoff
 	@mkdir -p $(HANDOFF)
-	for corner in slow fast sdc; do \
-	  VIEW_CORNER=$$corner $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/itchen_frl.gds
+	VIEW=layout HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/layout.log 2>&1 || \
+	  { rm -f $(HANDOFF_LAYOUT_VIEWS); tail -20 $(HANDOFF)/layout.log; exit 1; }
+
+$(HANDOFF)/itchen_frl_%.lib: $(STAMPS)/handoff
+	@mkdir -p $(HANDOFF)
+	VIEW=$* HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 || \
+	  { rm -f $@; tail -20 $(HANDOFF)/$*.log; exit 1; }
+
+$(HANDOFF)/itchen_frl.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# the committed copies of the text views
+views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+
+# port arcs of the committed models against the final layout's own timing
+MODEL_DIR ?= views
+VIEWS_CHECK ?= build/views_check
+
+check-views:
+	$(call require_file,$(RESULTS)/6_final.odb,check-views)
+	python3 scripts/check_timing_model.py --layout '$(LAYOUT)' --views $(MODEL_DIR) --out $(VIEWS_CHECK)/check
 
 # the project's own checks on the final layout and the RTL
 own-checks: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift clock-report
+	$(MAKE) --no-print-directory -k mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift macro-clocks \
+	  clock-report check-views
 
-# everything from a clean checkout to GDS, the views, the sign-off command and the own checks
+# everything from a clean checkout to GDS, the views, the sign-off command and the own checks;
+# SIGNOFF_FLAGS=--release gives the release bars
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/itchen_frl; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
