@@ -209,9 +209,16 @@ accumulator lies outside the one-cycle loop of add, compare and select.
 
 The drains must carry a frame's payload within the frame's decoding, that is
 ``DRAIN_s`` x ``line_active`` at least 8 x ``chunk_size`` in every line.
-Otherwise a model can end its frame above its threshold less one packet. It
-then idles without draining, so the slice is held until an apply raises the
-threshold or a reset flushes the datapath, and ``drained`` does not rise.
+A model can still end its frame above its threshold less one packet, either
+because its drains are smaller or because the frame's lines arrive more
+slowly than one every ``line_period`` beats, so that the model finishes its
+frame while part of it is still to come. For example, with 597-byte chunks,
+six lines a frame and a ``line_period`` of 231 beats, every model has
+finished its frame within about 3.6 us of the first payload beat, while a
+stream with long idle gaps between lines takes about 10 us to bring the frame
+in. In either case the model then idles without draining, so the
+slice is held until an apply raises the threshold or a reset flushes the
+datapath, and ``drained`` does not rise.
 
 Reed-Solomon encoder
 ~~~~~~~~~~~~~~~~~~~~

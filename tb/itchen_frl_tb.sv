@@ -177,6 +177,17 @@ module itchen_frl_tb;
   bit scan_clock_run = 1;
   bit monitors_off = 0;
 
+  // Register file clock pins, judged once reset has acted by the checker
+  // that tb/macro_clock_check.sv binds into the macros. The sign-off bench
+  // may not reach inside the design, so that file joins only the project's
+  // own runs, which add +macro_clocks.
+  bit macro_checks_on = 0;
+  longint macro_clock_edges = 0;
+
+  function automatic void macro_clock_fault(string message);
+    fail(message);
+  endfunction
+
   initial scan_mode = 1'b0;
   assign scan_en = 1'b0;
   assign scan_in = 8'h00;
@@ -1153,6 +1164,7 @@ module itchen_frl_tb;
     phy_rst_n = 1;
     ingest_state = INGEST_OFF;
     #60;
+    macro_checks_on = 1;
   endtask
 
   // apply the staged set and wait for both acknowledges
@@ -1344,8 +1356,8 @@ module itchen_frl_tb;
   endtask
 
   task automatic run_workload24();
-    staged.rate = 1;
     stage_workload(10);
+    staged.rate = 1;
     staged.core.line_period = 256;
     staged.core.line_active = 240;
     for (int s = 0; s < num_slices; s++)
@@ -1367,6 +1379,7 @@ module itchen_frl_tb;
     end
     wait_output(15000.0);
     check_status();
+    scan_freeze(0);
   endtask
 
   task automatic run_capacity();
@@ -1629,20 +1642,43 @@ module itchen_frl_tb;
     scan_freeze();
   endtask
 
-  // With scan_mode high, scan_clk replaces every root. Holding scan_clk low
-  // in mid-traffic must then stop every flop, so no output may move while
+  // With scan_mode high, scan_clk replaces every root, so the core sends at
+  // most one beat a scan_clk cycle while the PHY side takes two. Once the
+  // FIFOs have run dry the lanes carry one word every other cycle, whichever
+  // core clock was selected. The functional clocks keep running throughout.
+  task automatic scan_capture(int cycles);
+    int words;
+    words = 0;
+    repeat (cycles) begin
+      @(negedge scan_clk);
+      if (phy_lane0_data[16:0] != CHAR_IDLE)
+        words++;
+    end
+    if (debug)
+      $display("%0.1f %0d lane words in %0d scan_clk cycles", $realtime, words, cycles);
+    check(words <= cycles / 2 + LANE_WORDS + 1,
+          $sformatf("%0d lane words in %0d scan_clk cycles, more than the core sends on scan_clk", words, cycles));
+    check(words >= cycles / 2 - 2 * LANE_START_LEVEL,
+          $sformatf("only %0d lane words in %0d scan_clk cycles", words, cycles));
+  endtask
+
+  // Scan mode entered in mid-traffic. After a capture phase on scan_clk,
+  // holding scan_clk low must stop every flop, so no output may move while
   // the functional clocks run on. The monitors stop first and the run ends
   // here.
-  task automatic scan_freeze();
+  task automatic scan_freeze(bit with_traffic = 1);
     logic [33:0] lanes [4];
     logic [7:0] ring_value;
     logic [7:0] scan_value;
-    send_frame(4, 20);
-    #1500;
+    if (with_traffic) begin
+      send_frame(4, 20);
+      #1500;
+    end
     @(negedge scan_clk);
-    scan_clock_run = 0;
     monitors_off = 1;
     scan_mode = 1'b1;
+    scan_capture(400);
+    scan_clock_run = 0;
     #2.0;
     lanes = '{phy_lane0_data, phy_lane1_data, phy_lane2_data, phy_lane3_data};
     ring_value = ring_out;
@@ -2404,12 +2440,166 @@ module itchen_frl_tb;
     check_status();
   endtask
 
+  // Longest time for stored lines to come out once the input stops: the
+  // whole of every active region at the slower of the core and the lanes,
+  // a padded packet for each slice, and the longest model frame, plus 2 us
+  // for the crossings.
+  function automatic realtime output_limit();
+    real beat_time;
+    real beats;
+    int longest_delay;
+    beat_time = dp_config.rate ? 2 * fast_period : fast_period;
+    if (phy_period / 2 > beat_time)
+      beat_time = phy_period / 2;
+    beats = 0;
+    longest_delay = 0;
+    for (int s = 0; s < dp_config.slices_per_line; s++) begin
+      beats += (dp_config.region_size[s] + PAYLOAD_BEATS + 1) * 64.0 / 63 * 25.0 / 24;
+      if (core_config.delay[s] > longest_delay)
+        longest_delay = core_config.delay[s];
+    end
+    beats += longest_delay + real'(dp_config.lines_per_frame) * core_config.line_period;
+    return beats * beat_time + 2000.0;
+  endfunction
+
+  // slice s has yet to send bytes of a closed frame
+  function automatic bit slice_owes(int s);
+    if (cursor_serial[s] != 0)
+      return 1;
+    for (int k = search_from[s]; k < serial_next; k++)
+      if (k > serial_flushed && line_label[k] == ADMIT && line_slices[k] > s && frame_close_time.exists(line_frame[k]))
+        return 1;
+    return 0;
+  endfunction
+
+  // A slice may wait for good only when its model has decoded its frame and
+  // idles above the threshold less the slice's next packet.
+  function automatic bit slice_held(int s);
+    int bytes;
+    bytes = available_certain(s, $realtime - 64 * phy_period - 300.0);
+    if (bytes > PACKET_BYTES)
+      bytes = PACKET_BYTES;
+    return !model.running[s] && bytes > 0 && !model.qualifies(s, bytes);
+  endfunction
+
+  // The configuration that the seeds run drew for seed 2 from an all-ones
+  // start, before its clocks started low. Lines reach the core far slower
+  // than the models decode, so each model ends its frame early and idles
+  // while the rest of the frame arrives. Slices 1 and 4 then sit above their
+  // thresholds less a packet and are held until an apply raises them.
+  task automatic run_held_slice();
+    int drains [10] = '{107176, 107176, 107176, 105095, 107176, 104055, 107176, 106136, 105095, 104055};
+    int thresholds [10] = '{'hFFFFF, 13819, 'hFFFFF, 'hFFFFF, 19012, 'hFFFFF, 'hFFFFF, 'hFFFFF, 'hFFFFF, 32051};
+    int delays [10] = '{159, 626, 471, 998, 830, 102, 56, 759, 4, 701};
+    int gaps [3][7] = '{'{66, 274, 373, 286, 303, 63, 377}, '{358, 203, 139, 324, 31, 394, 338},
+                        '{76, 145, 175, 361, 386, 10, 338}};
+    int held [$];
+    bit settled;
+    logic [31:0] value;
+    realtime limit;
+    realtime start;
+
+    staged.ingest_enable = 1;
+    staged.rate = 0;
+    staged.chunk_size = 597;
+    staged.slices_per_line = (num_slices < 10) ? num_slices : 10;
+    staged.lines_per_frame = 6;
+    staged.core.line_period = 231;
+    staged.core.line_active = 188;
+    staged.core.rc_size = 'hFFFFF;
+    for (int s = 0; s < staged.slices_per_line; s++) begin
+      staged.region_base[s] = 204 * s;
+      staged.region_size[s] = 204;
+      staged.core.drain[s] = drains[s];
+      staged.core.threshold[s] = thresholds[s];
+      staged.core.delay[s] = delays[s];
+    end
+    apply();
+
+    // three frames of six lines, the fifth line of the first one short
+    partial_percent = 22;
+    idle_percent = 8;
+    for (int frame = 0; frame < 3; frame++) begin
+      for (int i = 0; i < 6; i++) begin
+        void'(push_line(i == 0, (frame == 0 && i == 4) ? SHAPE_SHORT : SHAPE_GOOD));
+        push_idle(gaps[frame][i]);
+      end
+      push_idle(gaps[frame][6]);
+    end
+    wait_dp_idle();
+
+    // every slice that still owes bytes must be held by its idle model
+    limit = output_limit();
+    if (debug)
+      $display("%0.1f output limit %0.0f ns", $realtime, limit);
+    start = $realtime;
+    do begin
+      #100;
+      settled = 1;
+      for (int s = 0; s < dp_config.slices_per_line; s++)
+        if (slice_owes(s) && !slice_held(s))
+          settled = 0;
+    end while (!settled && $realtime - start < limit);
+    for (int s = 0; s < dp_config.slices_per_line; s++)
+      if (slice_owes(s)) begin
+        if (slice_held(s))
+          held.push_back(s);
+        else
+          fail($sformatf("slice %0d still owes bytes %0.0f ns after the input stopped: fullness %0d threshold %0d, model running %0d",
+                         s, limit, model.fullness[s], core_config.threshold[s], model.running[s]));
+      end
+    check(held.size() > 0, "no slice was held by an idle model");
+    if (debug)
+      $display("%0.1f held slices %p", $realtime, held);
+
+    // drained stays low while a held slice keeps its region
+    staged.ingest_enable = 0;
+    apply();
+    close_frame();
+    frame_full = 0;
+    start = $realtime;
+    while ($realtime - start < 2000.0) begin
+      reg_read(REG_APPLY, value);
+      check(value[3] == 0, "drained rose while a slice was held");
+    end
+
+    // an apply that raises the thresholds releases the held slices
+    foreach (held[i])
+      staged.core.threshold[held[i]] = 'hFFFFF;
+    apply();
+    start = $realtime;
+    do
+      reg_read(REG_APPLY, value);
+    while (!value[3] && $realtime - start < limit);
+    check(value[3] == 1, $sformatf("drained not set %0.0f ns after the held slices were released", limit));
+    wait_output(limit);
+    foreach (held[i])
+      check(!slice_owes(held[i]), $sformatf("held slice %0d kept bytes after its release", held[i]));
+    if (model_valid)
+      check_model_flags();
+    check_status();
+  endtask
+
+  // all four resets together, and the bench back to its state after reset
+  task automatic restart_block();
+    pulse_reset("all", 100.0);
+    #200;
+    phy_period = 3.0;
+    force_admit = 0;
+    force_drop = 0;
+    no_underrun = 0;
+    partial_percent = 0;
+    idle_percent = 0;
+    staged = config_reset();
+  endtask
+
   //--------------------------------------------------------------------------
   // main
 
   initial begin
     realtime limit;
     logic [31:0] value;
+    string tests [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload48";
     if (!$value$plusargs("seed=%d", seed))
@@ -2453,23 +2643,41 @@ module itchen_frl_tb;
     core_config = staged.core;
     model.config_value = core_config;
 
-    case (test_name)
-      "workload48": run_workload48();
-      "workload24": run_workload24();
-      "capacity": run_capacity();
-      "resets": run_resets();
-      "ring": run_ring();
-      "limits": run_limits();
-      "rate_model": run_rate_model();
-      "overflow": run_overflow();
-      "apply_running": run_apply_running();
-      "seeds": run_seeds();
-      "reset_sweep": run_reset_sweep();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Several tests may share one run, separated by commas, each after a
+    // reset of the whole block.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
+    foreach (tests[i]) begin
+      if (i > 0)
+        restart_block();
+      case (tests[i])
+        "workload48": run_workload48();
+        "workload24": run_workload24();
+        "capacity": run_capacity();
+        "resets": run_resets();
+        "ring": run_ring();
+        "limits": run_limits();
+        "rate_model": run_rate_model();
+        "overflow": run_overflow();
+        "held_slice": run_held_slice();
+        "apply_running": run_apply_running();
+        "seeds": run_seeds();
+        "reset_sweep": run_reset_sweep();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     summary();
     check(checks > 100, "too few checks ran");
+    if ($test$plusargs("macro_clocks"))
+      check(macro_clock_edges > 0, "no register file clock edge was seen");
     if (errors == 0)
       $display("BENCH PASS");
     else begin
