@@ -11,7 +11,7 @@ CHECK_RTL_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wild
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_STITCH_LOG ?= $(RESULTS)/3_1_global.log
-CLOCK_STAGE ?= 4_cts
+CLOCK_STAGE ?= 6_final
 
 # Gate models come from the slow Liberty files. Liberty leaves out the clock gate, whose
 # model stands in tb/cells, and the cells without logic, which get empty modules.
@@ -37,7 +37,7 @@ define require_file
 	@test -f $(1) || { echo "check: $(2) cannot run, $(1) is missing"; exit 1; }
 endef
 
-.PHONY: mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift clock-report
+.PHONY: mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift clock-report macro-clocks
 
 $(CELL_MODELS): $(LIB_FILES) tools/checks.mk
 	@mkdir -p $(@D)
@@ -72,14 +72,22 @@ scan-shift: $(CELL_MODELS)
 	  $$(sed -n 's/^scan: chain \([0-9]*\) has \([0-9]*\) flops.*/+chain_length\1=\2/p' $(SCAN_STITCH_LOG)) \
 	  $(CHECK_NETLIST_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv)
 
-# insertion delay and skew in each functional mode, then the Vt mix, utilization and aspect
+# insertion delay and skew in each mode on the final layout, then the Vt mix, utilization and aspect
 clock-report:
 	$(call require_file,$(RESULTS)/$(CLOCK_STAGE).odb,clock-report)
 	@mkdir -p $(CHECKS)/clock_report
-	@status=0; for mode in func48 func24 layout; do \
+	@status=0; for mode in func48 func24 shift layout; do \
 	  CLOCK_DB=$(RESULTS)/$(CLOCK_STAGE).odb MODE=$$mode $(LAYOUT) scripts/clock_report.tcl \
 	    > $(CHECKS)/clock_report/$$mode.log 2>&1 || status=1; \
 	  grep -h '^FIGURE\|^clock_report: FAIL' $(CHECKS)/clock_report/$$mode.log || { echo "check: clock-report $$mode printed nothing"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check: clock-report failed"; exit 1; fi; \
 	echo "check: clock-report passed"
+
+# register file clock pins against their roots and enables, with the checker bound into the
+# macro models, over the 48G and 24G workloads
+MACRO_CLOCK_TESTS := workload48,workload24
+
+macro-clocks:
+	$(call check_simulation,macro_clocks,--top itchen_frl_tb +test=$(MACRO_CLOCK_TESTS) +macro_clocks \
+	  $(CHECK_RTL_FILES) model/itchen_frl_model_pkg.sv tb/itchen_frl_tb.sv tb/macro_clock_check.sv)
