@@ -115,7 +115,8 @@ package itchen_frl_model_pkg;
         for (int k = 0; k < 8; k++)
           word.data[8*k +: 8] = (k < count) ? line_byte(serial, s, index + k) : 8'($urandom);
         word.valid = 8'((1 << count) - 1);
-        if (shape == SHAPE_HOLE && s == 0 && index == 8)
+        // Partial words can step over byte 8, so the hole goes in the word that holds it.
+        if (shape == SHAPE_HOLE && s == 0 && index <= 8 && index + count > 8)
           word.valid = 8'hBF;
         word.slice_start = (index == 0);
         word.line_start = (index == 0 && s == 0);
