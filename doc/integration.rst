@@ -4,9 +4,206 @@ Itchen-FRL integration notes
 Itchen-FRL sits between the DisplayPort receive link layer, which abuts its
 west edge, and the HDMI TX PHY on its east edge. The register ring enters on
 the north edge, and the core clocks, core reset and scan ports on the south.
-It is one flat ASAP7 block on a single supply, with no partition inside. Port
-behaviour and the register map are in the Itchen-FRL interface document, and
-the internals in the Itchen-FRL design specification.
+It is one flat ASAP7 block of 170.64 x 131.76 um on a single supply, with no
+partition inside. Port behaviour and the register map are in the Itchen-FRL
+interface document, and the internals in the Itchen-FRL design
+specification. This document gives what the chip must provide around the
+block, and the firmware sequences.
+
+Figures here come from the layout of commit ``7b217bf``, rebuilt from the
+committed files (final DEF sha256 ``2e3422d2``), and the whole sign-off run on
+it, which passed. The own checks named below ran on the same layout. Figures that rest on the register files' typical-only views are
+marked as estimates.
+
+Pins
+----
+
+Pin positions are pin centres in the final layout, in um from the die's
+lower left corner. The LEF gives the same shapes. Buses are not in bit order
+along the edge, so only their ranges are given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``dp_clk``
+     - west
+     - M4
+     - y 38.172
+   * - ``dp_rst_n``
+     - west
+     - M4
+     - y 39.516
+   * - ``dp_data[0..63]``
+     - west
+     - M4
+     - y 45.660 to 71.772
+   * - ``dp_byte_valid[0..7]``
+     - west
+     - M4
+     - y 95.580 to 96.924
+   * - ``dp_line_start``
+     - west
+     - M4
+     - y 97.500
+   * - ``dp_slice_start``
+     - west
+     - M4
+     - y 97.692
+   * - ``dp_frame_start``
+     - west
+     - M4
+     - y 97.884
+   * - ``phy_lane0_data[0..33]``
+     - east
+     - M4
+     - y 4.956 to 11.292
+   * - ``phy_lane1_data[0..33]``
+     - east
+     - M4
+     - y 35.100 to 41.628
+   * - ``phy_clk``
+     - east
+     - M4
+     - y 38.172
+   * - ``phy_rst_n``
+     - east
+     - M4
+     - y 41.820
+   * - ``phy_lane2_data[0..33]``
+     - east
+     - M4
+     - y 66.204 to 72.540
+   * - ``phy_lane3_data[0..33]``
+     - east
+     - M4
+     - y 96.924 to 103.260
+   * - ``ring_clk``
+     - north
+     - M5
+     - x 99.996
+   * - ``ring_rst_n``
+     - north
+     - M5
+     - x 103.068
+   * - ``ring_in[0..7]``
+     - north
+     - M5
+     - x 103.260 to 104.604
+   * - ``ring_out[0..7]``
+     - north
+     - M5
+     - x 104.796 to 108.636
+   * - ``scan_en``
+     - south
+     - M5
+     - x 0.732
+   * - ``scan_in[0..4]``
+     - south
+     - M5
+     - x 0.924 to 1.692
+   * - ``core_fast_clk``
+     - south
+     - M5
+     - x 84.396
+   * - ``core_slow_clk``
+     - south
+     - M5
+     - x 86.316
+   * - ``scan_mode``
+     - south
+     - M5
+     - x 99.996
+   * - ``scan_clk``
+     - south
+     - M5
+     - x 100.188
+   * - ``scan_out[0..7]``
+     - south
+     - M5
+     - x 102.108 to 103.452
+   * - ``core_rst_n``
+     - south
+     - M5
+     - x 104.028
+   * - ``scan_in[5..7]``
+     - south
+     - M5
+     - x 169.308 to 169.692
+
+The supply pins are described under Supplies and power.
+
+Port timing
+-----------
+
+Every budget is the time the chip may use outside the block, counted from
+the mean arrival of the reference clock at the block's own registers. The
+PHY outputs are the exception, and are counted from the ``phy_clk`` pin,
+because the PHY captures on its own tree without deskew. The written SDC of
+each mode names the register whose clock pin stands for the mean arrival.
+In shift every budget counts from the mean arrival of scan_clk. Hold is
+checked with 0 ps at every timed port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - func48
+     - func24
+     - shift (against scan_clk)
+   * - ``dp_data``, ``dp_byte_valid``, ``dp_frame_start``,
+       ``dp_line_start``, ``dp_slice_start``
+     - dp_clk
+     - input 40%, 640 ps
+     - input 40%, 640 ps
+     - input 30%, 3000 ps
+   * - ``phy_lane0_data`` to ``phy_lane3_data``
+     - phy_clk pin
+     - output 55%, 1650 ps
+     - output 55%, 3300 ps
+     - output 30%, 3000 ps
+   * - ``ring_in``
+     - ring_clk
+     - input 50%, 5000 ps
+     - input 50%, 5000 ps
+     - input 30%, 3000 ps
+   * - ``ring_out``
+     - ring_clk
+     - output 50%, 5000 ps
+     - output 50%, 5000 ps
+     - output 30%, 3000 ps
+   * - ``scan_in``
+     - 
+     - pin to first flop within 10 ns
+     - pin to first flop within 10 ns
+     - input 30%, 3000 ps
+   * - ``scan_out``
+     - 
+     - held low
+     - held low
+     - output 30%, 3000 ps
+   * - ``scan_mode``, ``scan_en``
+     - 
+     - static 0
+     - static 0
+     - static 1
+   * - ``dp_rst_n``, ``core_rst_n``, ``phy_rst_n``, ``ring_rst_n``
+     - 
+     - asynchronous
+     - asynchronous
+     - asynchronous
+
+A reset is asserted at any time and released through a synchronizer, so the
+chip need not time it. Inside the block each reset reaches its synchronizer
+within one period of its clock.
+
+The block's own sign-off drives every input with a BUFx4f_ASAP7_75t_L and
+loads every output with 5 fF. The Liberty models leave the driver out, so the
+chip times its own drivers and loads against them.
 
 Clocks
 ------
@@ -18,111 +215,144 @@ Clocks
      - Port
      - Frequency
      - Source
-     - Relation
+     - Runs
    * - core_fast
      - ``core_fast_clk``
      - 1.125 GHz
      - chip PLL
-     - drives the core while ``rate`` is 0
+     - always in functional operation, drives the core while ``rate`` is 0
    * - core_slow
      - ``core_slow_clk``
      - 562.5 MHz
      - chip PLL, divided
-     - drives the core while ``rate`` is 1, exclusive with core_fast past the
-       block's clock mux
+     - always in functional operation, drives the core while ``rate`` is 1
    * - dp_clk
      - ``dp_clk``
      - 625 MHz
      - DP link layer
-     - asynchronous
+     - functional operation
    * - phy_clk
      - ``phy_clk``
-     - 333.3 MHz (48G), 166.7 MHz (24G)
+     - 333.3 MHz in func48, 166.7 MHz in func24
      - HDMI TX PHY
-     - asynchronous, frequency set by the mode
+     - functional operation
    * - ring_clk
      - ``ring_clk``
      - 100 MHz
      - chip control
-     - asynchronous
+     - functional operation
    * - scan_clk
      - ``scan_clk``
      - 100 MHz
      - test controller
-     - replaces every root while ``scan_mode`` is high
+     - shift only, on every root
 
 No phase relation is needed between any two clocks, because every crossing
-inside the block is synchronized. Both core clocks must run whenever the block
-is in functional operation. The glitch-free mux stops the old clock on its own
-falling edge before it starts the new one, so a rate change or a core reset
-(which returns the mux to core_fast) stalls if either clock is stopped.
+inside the block is synchronized.
 
-``scan_mode`` is static and must be held low in functional operation. While it
-is high, ``scan_clk`` reaches every root through one cell. ``scan_en`` is low
-in functional operation and high during shift.
+Core clock mux
+~~~~~~~~~~~~~~
 
-The chip's clock unit balances the block against its neighbours, so it needs
-the insertion delay from each clock pin to the registers. The specification
-caps it after the 5% late derate.
+The core runs on one of the two core clocks, chosen by ``rate`` in
+``CONTROL`` through a glitch-free mux. A change takes effect at the beat
+boundary after its apply reaches the core. The mux then stops the old clock
+on its own falling edge and starts the new one, so both core clocks must run
+whenever the block is in functional operation. A rate change or a core reset
+(which returns the mux to core_fast) stalls while either clock is stopped.
+
+The own mode-switch test on the final netlist of the run measured the switch
+from the edge on which the core's rate register changes to the first edge of
+the new clock at the mux output.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Insertion delay limit at SS
-     - Measured
-   * - core (core_fast and core_slow, both functional modes)
-     - 380 ps
-     - to be filled from the runs
-   * - phy_clk
-     - 350 ps
-     - to be filled from the runs
-   * - dp_clk, ring_clk
+   * - Figure
+     - Limit
+     - Result
+   * - switch to core_slow
+     - 8 core_slow cycles
+     - 4.25 core_slow cycles
+   * - switch to core_fast
+     - 8 core_slow cycles
+     - 3.75 core_slow cycles
+   * - shortest phase at the mux output
+     - 444 ps (half a core_fast period)
+     - 444.4 ps
+
+phy_clk is switched by the chip, in the order given under Rate change
+below.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock unit balances the block against its neighbours with the
+insertion delay from each clock pin to the registers. The Liberty models
+carry this latency as clock-tree arcs on each clock pin, so a chip clock tree
+that reads them balances the block without further numbers. The table gives
+the own clock report on the final layout, at SS with the 5% late derate.
+Insertion is the latest arrival at a register or register file clock pin, and
+skew the spread between latest and earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Mode
+     - Sinks
+     - Insertion (ps)
+     - Limit (ps)
+     - Skew (ps)
+   * - core (core_fast)
+     - func48
+     - 5,152
+     - 278.5
+     - 380
+     - 52.4
+   * - core (core_slow)
+     - func24
+     - 5,152
+     - 290.6
+     - 380
+     - 52.4
+   * - dp_clk
+     - func48, func24
+     - 2,991
+     - 232.3
      - none
-     - to be filled from the runs
+     - 10.1
+   * - phy_clk
+     - func48, func24
+     - 185
+     - 181.4
+     - 350
+     - 22.8
+   * - ring_clk
+     - func48, func24
+     - 1,099
+     - 139.4
+     - none
+     - 5.5
+   * - scan_clk, all trees
+     - shift
+     - 9,427
+     - 343.7
+     - none
+     - 55.9
 
-Skew is at most 80 ps in each domain.
-
-Port timing
------------
-
-Input and output budgets count from the mean arrival of the clock at the
-block's own registers, except the PHY outputs, which are timed against the
-``phy_clk`` pin because the PHY captures on its own tree without deskew. Hold
-is checked with 0 ps at every port.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Budget outside the block
-   * - ``dp_data``, ``dp_byte_valid``, ``dp_frame_start``,
-       ``dp_line_start``, ``dp_slice_start``
-     - dp_clk
-     - input delay up to 640 ps (40%)
-   * - ``phy_lane0_data`` to ``phy_lane3_data``
-     - phy_clk
-     - output delay 55% of the period at the pin (1.65 ns in 48G, 3.3 ns in
-       24G)
-   * - ``ring_in``, ``ring_out``
-     - ring_clk
-     - 5 ns each way (50%)
-   * - ``scan_in``, ``scan_out``, and every other data port in shift
-     - scan_clk
-     - 3 ns each way (30%)
-
-The block is timed with every input driven by a BUFx4f_ASAP7_75t_L and every
-output loaded with 5 fF. A heavier load or a weaker driver at the chip level
-must be checked against the block's Liberty view.
+Skew is limited to 80 ps in each domain, and in shift both over all trees
+together and over each tree apart. In shift the trees keep their functional
+skews (core 52.4, dp 10.1, phy 22.8, ring 5.5 ps).
 
 Resets
 ------
 
-Every reset is active low, may be asserted at any time and is released through
-a synchronizer in its own domain. A dp, core or phy reset flushes the whole
-datapath, so the stream restarts at a block boundary with no packet in
-progress and the ingest waits for the next frame start.
+Every reset is active low, may be asserted at any time and is released
+through a synchronizer in its own domain. A dp, core or phy reset flushes the
+whole datapath in every datapath domain: the chunk buffer, the line queue,
+packet and Reed-Solomon state, the rate models and the lane FIFOs. The stream
+then restarts at beat 0 of a block with no packet in progress, and the ingest
+waits for the next frame start.
 
 .. list-table::
    :header-rows: 1
@@ -138,129 +368,49 @@ progress and the ingest waits for the next frame start.
      - core configuration cleared, apply needed, core clock back on core_fast
    * - ``phy_rst_n``
      - 48 ns
-     - kept
+     - kept, lanes send ``IDLE`` until 16 words are stored
    * - ``ring_rst_n``
-     - 40 ns
+     - 80 ns
      - datapath runs on as applied, staged registers and flags at reset
-       values
+       values, ``ring_out`` sends ``00``
 
-The 48 ns minimum is eight cycles of phy_clk in 24G mode, so that every
-datapath domain is in its flush at one time. It holds only while dp_clk,
-phy_clk and the selected core clock run. A reset given while one of them is
-stopped must last until that clock has run for 48 ns. For three cycles after a
-reset ends, the domain ignores its inputs, so DP words and ring bytes offered
-then are lost.
+The 48 ns minimum is eight cycles of phy_clk in func24, so that every
+datapath domain is in its flush at one time, and the 80 ns ring minimum is
+eight ring_clk cycles. Each holds only while its clocks run (dp_clk, phy_clk
+and the selected core clock for the first three, ring_clk for the ring). A
+reset given while one of them is stopped must last until that clock has run
+for the minimum. During a reset, and for three cycles of the domain's clock
+after it ends, the domain ignores its inputs, so DP words and ring bytes
+offered then are lost.
 
-At power-up all four resets are held together until every clock runs, and can
-then be released in any order.
+At power-up all four resets are held low together until every clock runs for
+the minimum, and can then be released in any order. Firmware then brings the
+block up as described under Firmware.
 
 Register ring
 -------------
 
 The block is one node of the chip's register ring and answers to node address
 ``10`` (hex), which is fixed in the RTL. No other node on the ring may use it.
-The node adds four ``ring_clk`` cycles to the ring's loop delay. During its own
-ring reset, and for three cycles after, it sends ``00`` on ``ring_out``, so any
-frame passing through in that time is lost and the ring master has to send it
-again.
-
-Supplies and power
-------------------
-
-The block has one supply, ``VDD`` and ``VSS``. The power grid is an M8 and M9
-mesh over M5 and M6 straps, and its top straps on M9 are the block's supply
-pins. The chip connects its own grid to them. Signals use M1 to M7 only, and
-M7 carries no supply apart from the via stacks between M6 and M8.
-
-The block keeps static IR drop within 3% on each rail, measured from its M9
-pins, at the power of the 48G workload with 2.0 mW added for each chunk_ram
-and 1.2 mW for each lane_ram. The chip's own drop up to the pins adds to this
-and must be budgeted separately.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - power on the 48G workload
-     - to be filled from the runs
-   * - static IR drop, VDD and VSS
-     - to be filled from the runs
-
-Floorplan and pins
-------------------
-
-The outline is a rectangle of aspect 1.3:1 (width to height), sized for 53%
-starting utilization and fixed at RTL freeze from the synthesized area. The
-estimate in the specification is a core of about 168 x 129 um. Data enters on
-the west edge and leaves on the east edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - die width and height
-     - to be filled from the runs
-   * - core width and height
-     - to be filled from the runs
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - west
-     - ``dp_clk``, ``dp_rst_n``, ``dp_data``, ``dp_byte_valid``,
-       ``dp_frame_start``, ``dp_line_start``, ``dp_slice_start``
-   * - east
-     - ``phy_clk``, ``phy_rst_n``, ``phy_lane0_data`` to ``phy_lane3_data``
-   * - north
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
-   * - south
-     - ``core_fast_clk`` and ``core_slow_clk`` mid-way along the edge,
-       ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-
-Exact pin positions and layers are those of the delivered LEF.
-
-Delivered views
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Content
-   * - GDS
-     - final layout
-   * - LEF
-     - outline, signal pins, M9 supply pins and obstructions
-   * - Liberty
-     - timing model of the ports at SS (0.63 V, 100 C) and FF, for each
-       functional mode
-   * - netlist
-     - final Verilog netlist, scan chains stitched
-   * - SPEF
-     - parasitics of the final layout at maximum and minimum RC
-   * - SDC
-     - one for each mode (func48, func24 and shift)
-   * - register map
-     - the Register map section of the Itchen-FRL interface document
-
-The chunk_ram and lane_ram macros are ASAP7's fakeregfile_128x64 and
-fakeregfile_64x64. These have LEF and Liberty views but no layout, so they are
-empty cells in the GDS. Their Liberty is typical only and timed with a 10%
-derate, so every figure that rests on them is an estimate.
-
-The eight scan chains pass through inverting scan flops, so test patterns must
-be generated from the delivered netlist.
+The node adds four ``ring_clk`` cycles to the ring's loop delay. During its
+own ring reset, and for three cycles after it, the node sends ``00`` on
+``ring_out``, so a frame passing through in that time is lost and the ring
+master must send it again.
 
 Firmware
 --------
 
-The node answers every ring write in its command byte, with ``80`` or'ed in
-when done and ``C0`` when refused. Firmware checks the answer to every write,
+The frame format is in the Register ring section of the Itchen-FRL interface
+document, the registers in its Register map section, and the rules of an
+apply in its Apply section. In short, configuration registers are staged in
+the ring node, and a write of 1 to ``APPLY`` sends them to the dp and core
+domains as one set each. Layout fields (``CHUNK``, ``FRAME``, ``REGION_s``)
+are taken only while the ingest is stopped and every region empty. Core
+fields (``rate``, ``LINE``, ``RC_SIZE``, ``DRAIN_s``, ``THRESHOLD_s``,
+``DELAY_s``) are taken at any time, together at a beat boundary.
+
+The node answers every write in its command byte, with ``80`` or'ed in when
+done and ``C0`` when refused. Firmware checks the answer to every write,
 because writes to configuration registers are refused while an apply is
 pending.
 
@@ -269,7 +419,7 @@ Bring-up
 
 #. Hold all four resets low with ``scan_mode`` and ``scan_en`` low, and start
    every clock, with phy_clk at the frequency of the first mode. Keep the
-   resets low for at least 48 ns with the clocks running, then release them.
+   resets low for at least 80 ns with the clocks running, then release them.
 #. Read ``ID``. It returns ``49``, ``46``, NUM_SLICES and the version ``01``
    from the top byte down.
 #. Write ``CHUNK``, ``FRAME``, ``REGION_s`` of every active slice, ``LINE``,
@@ -292,9 +442,7 @@ Apply
 #. If the layout was changed, read ``STATUS`` and check that
    ``layout_refused`` is 0.
 
-Core fields (``rate``, ``LINE``, ``RC_SIZE``, ``DRAIN_s``, ``THRESHOLD_s``,
-``DELAY_s``) can be applied while packets flow, and take effect together at a
-beat boundary.
+Core fields can be applied this way while packets flow.
 
 Layout change
 ~~~~~~~~~~~~~
@@ -351,6 +499,48 @@ neither phase shorter than 1.5 ns. If the PHY cannot promise that, the chip
 holds ``phy_rst_n`` low across the change. That flushes the datapath but
 keeps the configuration, so no apply is needed afterwards.
 
+Status and recovery
+~~~~~~~~~~~~~~~~~~~
+
+The flags in ``STATUS``, ``MODEL_HIGH`` and ``MODEL_LOW`` are sticky until
+written with ones. The datapath recovers from each event by itself, so a flag
+calls for a change of configuration or of the source rather than a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Meaning
+     - Firmware action
+   * - ``overflow``
+     - lines dropped whole for lack of room
+     - check the source's bursts against the Burst capacity section of the
+       interface document, and the thresholds
+   * - ``line_error``, ``frame_error``
+     - the source broke the line or frame format
+     - check the source and the layout (``CHUNK``, ``FRAME``)
+   * - ``underrun``
+     - the lane FIFOs ran empty and the lanes sent ``IDLE``
+     - check that ``rate`` matches phy_clk, and that a rate change kept
+       the order given under Rate change
+   * - ``layout_refused``
+     - a layout was applied while the ingest ran
+     - repeat it as a layout change
+   * - ``MODEL_HIGH`` bit s
+     - slice s's model saturated at ``RC_SIZE``
+     - check ``THRESHOLD_s`` against ``RC_SIZE``
+   * - ``MODEL_LOW`` bit s
+     - slice s's model reached 0 while draining
+     - expected after a frame cut short, otherwise check ``DRAIN_s`` and
+       ``LINE``
+
+A slice whose model ends a frame above its threshold less one packet is held
+until its threshold rises or the datapath is flushed, and ``drained`` then
+does not rise. If ``drained`` stays low past its timeout, firmware raises the
+held slices' ``THRESHOLD_s`` and applies, or, as a last resort, pulses
+``dp_rst_n``, ``core_rst_n`` and ``phy_rst_n`` together and applies once
+more.
+
 After a reset
 ~~~~~~~~~~~~~
 
@@ -370,3 +560,246 @@ before the next apply, since that apply would otherwise send the reset values.
 If the ring reset may have cut an apply short, each domain holds either its
 whole old or its whole new set, so firmware applies the rewritten values once
 more.
+
+Supplies and power
+------------------
+
+The block has one supply, ``VDD`` and ``VSS``. The power grid is an M8 and M9
+mesh over M5 and M6 straps. Signals use M1 to M7 only, and M7 carries no
+supply apart from the via stacks between M6 and M8. The LEF gives each rail's
+pins on both M8 and M9, so the chip can drop its grid onto either layer, and
+blocks M1 to M7 over the whole die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M9 pins (vertical, 1.6 um wide, y 1.071 to 130.689)
+     - M8 pins (horizontal, 1.6 um wide, x about 1.3 to 169.0)
+   * - ``VDD``
+     - 8, left edges at x 8.43 + 21.6 k
+     - 12, lower edges at y 8.43 + 10.8 k
+   * - ``VSS``
+     - 8, left edges at x 3.03 + 21.6 k
+     - 12, lower edges at y 3.03 + 10.8 k
+
+The block keeps static IR drop within 3% on each rail, measured from its M9
+pins, at the power of the 48G workload. The chip's own drop up to the pins
+adds to this and must be budgeted separately. The register files' Liberty is
+typical only and charges them only for their clock edges (1.345 pJ an edge),
+so the power run adds 2.0 mW for each chunk_ram and 1.2 mW for each lane_ram.
+Every figure below therefore includes the macros on that basis and is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Value (estimate)
+   * - power on the 48G workload at TT
+     - 
+     - 67.7 mW
+   * - of which the register files
+     - 
+     - 48.8 mW, 36.8 mW of it the added allowance
+   * - static IR drop, ``VDD``
+     - 3%
+     - 1.47% (10.3 mV)
+   * - static IR drop, ``VSS``
+     - 3%
+     - 1.26% (8.8 mV)
+
+Scan
+----
+
+All flops but the reset synchronizers and the core clock mux's flops are
+scan flops, stitched into eight chains by location, each within one clock
+tree. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
+invert (SDFH), so test patterns must be generated from the delivered netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flops
+   * - 0, 1, 2
+     - core
+     - 1,284 each
+   * - 3
+     - core
+     - 1,282
+   * - 4
+     - dp_clk
+     - 1,495
+   * - 5
+     - dp_clk
+     - 1,494
+   * - 6
+     - ring_clk
+     - 1,097
+   * - 7
+     - phy_clk
+     - 179
+
+The chains hold 9,399 flops together. The own scan shift simulation of the
+run's final netlist shifted a pattern through every chain without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func48, func24
+     - 0
+     - 0
+     - functional clocks, scan_clk unused
+   * - shift
+     - 1
+     - 1
+     - scan_clk on every root, core clock ports held low
+
+With ``scan_mode`` high, ``scan_clk`` reaches every clock root through one
+cell, the core mux and the dp, phy and ring root muxes, and both core clock
+enables are forced low. Each ``scan_out`` bit is its chain's last flop AND
+``scan_en``, so it stays low whenever ``scan_en`` is low. Capture cycles
+(``scan_mode`` high, ``scan_en`` low) are not one of the three timed modes.
+
+Timing of the known risks
+-------------------------
+
+The requirements named the chunk buffer read and the rate-model loop as risks
+to setup at func48, and the clock trees as a risk to hold at FF in func24 and
+shift. The table gives the figure that closes each in the run. Sign-off
+reports only the worst paths of each clock, so the chunk read and the
+register file paths come from the worst-path analysis (``make worst-paths``)
+of the same final layout, which classes every endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Path
+     - Slack (ps)
+     - Source
+   * - chunk buffer read, func48 at SS
+     - register file through the bank mux to the read data register
+     - 272.5 (estimate)
+     - worst-path analysis
+   * - chunk buffer read, func48 at SS
+     - bank select to the read data register
+     - 129.5
+     - worst-path analysis
+   * - rate-model loop, func48 at SS
+     - within one model's drain accumulator (``fraction_next``), the worst
+       setup path of the run
+     - 50.3
+     - sign-off
+   * - rate-model loop, func48 at SS
+     - one model's fullness to another's
+     - 42.0
+     - worst-path analysis
+   * - clock-tree hold, func24 at FF
+     - ``ring_in`` to its input register, the worst hold path of func24
+     - 4.1
+     - sign-off
+   * - clock-tree hold, func24 at FF
+     - between registers (chunk buffer read address, core_slow)
+     - 5.4
+     - sign-off
+   * - clock-tree hold, shift at FF
+     - into the lane_ram write data, the worst hold path of shift
+     - 4.3 (estimate)
+     - sign-off
+   * - clock-tree hold, shift at FF
+     - between registers (chunk buffer read address, scan_clk)
+     - 5.4
+     - sign-off
+
+The sign-off and the worst-path analysis time the same layout with their own
+sessions, so their slacks for one path class can differ by a few ps.
+
+Delivered views
+---------------
+
+``make handoff`` writes every view from the final layout into the build's
+hand-off folder, and ``make views`` copies the text views into ``views/`` of
+the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Committed
+     - Content
+   * - LEF
+     - ``itchen_frl.lef``
+     - yes
+     - outline, signal pins, M8 and M9 supply pins, M1 to M7 blocked
+   * - Liberty
+     - ``itchen_frl_MODE_slow.lib``, ``itchen_frl_MODE_fast.lib``
+     - yes
+     - timing model of the ports for each mode (func48, func24, shift) at
+       SS (0.63 V, 100 C) and FF
+   * - SDC
+     - ``itchen_frl_MODE.sdc``
+     - yes
+     - each mode's constraints as read, standing alone, with the reference
+       registers of the port budgets resolved on this layout
+   * - GDS
+     - ``itchen_frl.gds``
+     - no
+     - final layout
+   * - netlist
+     - ``itchen_frl.v``
+     - no
+     - final Verilog netlist, scan chains stitched
+   * - SPEF
+     - ``itchen_frl.spef``
+     - no
+     - parasitics of the final layout, one extraction with the kit's rules
+
+Each Liberty model is written in a session of its own, with one corner
+loaded, from that mode's constraints. The port drivers are left to the chip,
+so the input arcs carry no driving cell of the block's own. The
+clock-to-output and clock-tree arcs carry no OCV derate, because the chip
+applies its own 5% to them as to any cell, while the setup and hold arcs
+carry the block's 5%. The model writer drops exceptions given with ``-to``
+or ``-through``. The shift models therefore carry setup and hold arcs from
+the data ports to scan flop D pins, which shift does not use, and these arcs
+are pessimistic.
+
+``make check-views`` times 48 port arcs of the committed models against the
+final layout, and holds each within 2 ps or 1% of the arc. The arcs are
+setup and hold of an input, or maximum and minimum delay of an output, at
+the edge that agrees worse, for five ports in each functional mode and two
+in shift, at both corners. On the run's layout all 48 passed, the largest
+difference being 1.1 ps, and sign-off found the committed views equal to the
+ones built from it.
+
+The chunk_ram and lane_ram macros are ASAP7's fakeregfile_128x64 and
+fakeregfile_64x64. These have LEF and Liberty views but no layout, so they are
+empty cells in the GDS. Their Liberty is typical only and timed with a 10%
+derate, so every figure that rests on them is an estimate.
+
+Known limits
+------------
+
+The limits of this release are kept in the Itchen-FRL README under "What
+stays open or is known weak". In the run they stand as follows.
+
+- Sign-off's clock skew figure (66.3 ps) and the own clock report (52.4 ps
+  in the core) measure skew differently, and the difference has not been
+  looked into. Both are within the 80 ps limit.
+- Two mutants survive, an inverted write-clock gate input and the slice
+  reader's issue condition. They were judged unobservable at the ports in
+  functional simulation, which is not proved.
+- The DRC deck ran on 51 of the die's 252 windows.
+- 64 of 31,335 compare points of sign-off's RTL check (the Reed-Solomon
+  parity) rest on 20,000 random cycles rather than a proof.
+- The false path on scan flop D inputs in shift is justified by the cells'
+  function and the scan shift simulation, not by a formal proof.
