@@ -54,3 +54,30 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 22,484 die, 7,495 cells
      - ``signoff_pass.rst``
+   * - ECO trial, global-route hold repair taken out
+     - GDS, flow timer only
+     - +7.0 after the ECO (func48 SS)
+     - 0
+     - +2.1 after (FF), -25.5 before
+     - 0
+     - not run
+     - not recorded
+     - ``eco.rst``
+   * - closure rebuild of ``7b217bf``, release 1.0
+     - GDS, SIGNOFF PASS, release run PASS
+     - +50.3 (func48 SS)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,432 cells
+     - ``closure.rst``
+   * - earlier macro clocks, trial
+     - GDS, flow timer only
+     - +29.3 (func48 SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - not run
+     - 7,463 cells
+     - ``hold_buffers.rst``
