@@ -13,8 +13,9 @@ ten slices tracked at once.
 
 ![layout](doc/layout.png)
 
-Release 1.0 is the layout rebuilt from the committed files of commit
-`7b217bf` (ECO stage, scan clock balance, constraints as committed there).
+Release 1.0 is commit `b804a58`, tagged `v1.0`. Its layout is the one
+rebuilt from the committed files of `7b217bf`, whose flow, constraints and RTL
+it keeps unchanged (ECO stage, scan clock balance).
 Its whole sign-off run with `--record` gave **SIGNOFF PASS** (30 checks
 passed; frozen, antenna, levels and record not applicable), and the own
 checks passed beside it. Its figures are in `runs/signoff.csv` and
