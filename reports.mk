@@ -58,3 +58,25 @@ hold-buffers: $(HOLD_SESSIONS)
 	  --typical-libs '$(TYPICAL_LIB_FILES)' >> $(ANALYSIS_DIR)/hold_buffers.txt || \
 	  { cat $(ANALYSIS_DIR)/hold_buffers.txt; exit 1; }
 	@cat $(ANALYSIS_DIR)/hold_buffers.txt
+
+# Power by class and the IR drop against an earlier layout, both from sign-off folders
+POWER_SIGNOFF ?= build/signoff/itchen_frl
+POWER_DIR ?= $(RESULTS)/reports/power
+IR_BEFORE ?=
+IR_AFTER ?= $(POWER_SIGNOFF)
+
+.PHONY: power-table ir-compare
+
+power-table:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_table.py --signoff $(POWER_SIGNOFF) --liberty $(TYPICAL_LIB_FILES) $(MACRO_LIB_FILES) \
+	  --csv $(POWER_DIR)/power_table.csv > $(POWER_DIR)/power_table.txt || { cat $(POWER_DIR)/power_table.txt; exit 1; }
+	@cat $(POWER_DIR)/power_table.txt
+
+# IR_BEFORE names the sign-off folder of the earlier layout, which must hold its ir and power checks.
+ir-compare:
+	@test -n "$(IR_BEFORE)" || { echo "ir-compare: IR_BEFORE must name the sign-off folder of the earlier layout"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/ir_compare.py --before $(IR_BEFORE) --after $(IR_AFTER) --png $(POWER_DIR) \
+	  > $(POWER_DIR)/ir_compare.txt || { cat $(POWER_DIR)/ir_compare.txt; exit 1; }
+	@cat $(POWER_DIR)/ir_compare.txt
