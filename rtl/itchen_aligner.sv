@@ -8,6 +8,7 @@ module itchen_aligner #(
   parameter int DEPTH = 8
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  clear,
 
   input  logic                  entry_valid,
@@ -114,10 +115,17 @@ module itchen_aligner #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      held <= total[3] ? high : low;
-    end
+  logic held_gated_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_gated_clk)
+  );
+
+  always_ff @(posedge held_gated_clk) begin
+    held <= total[3] ? high : low;
   end
 
   // word release and free slots
@@ -141,9 +149,22 @@ module itchen_aligner #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   fill;
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      fifo[write_pointer] <= low;
+  // one gate a FIFO entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_load;
+    logic entry_gated_clk;
+
+    assign entry_load = emit && (write_pointer == POINTER_BITS'(i));
+
+    clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_gated_clk)
+    );
+
+    always_ff @(posedge entry_gated_clk) begin
+      fifo[i] <= low;
     end
   end
 

@@ -5,13 +5,15 @@
 // macro pins is met on one clock leaf. A read returns three core cycles
 // after the core's address register: the per-macro input register, the macro,
 // then a 4:1 mux per group of four macros and a 4:1 mux over the groups into
-// the read data register, which holds its value between reads.
+// the read data register, which holds its value between reads. A macro's
+// address and data registers are clocked only for that macro's own access.
 module itchen_chunk_buffer (
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [10:0] write_address,
   input  logic [63:0] write_data,
   input  logic        read_clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [10:0] read_address,
   output logic [63:0] read_data
@@ -30,20 +32,50 @@ module itchen_chunk_buffer (
   logic [1:0] group_select;
 
   for (genvar k = 0; k < BANKS; k++) begin : bank
+    logic        write_select;
+    logic        write_gated_clk;
     logic        write_enable_q;
     logic [6:0]  write_address_q;
     logic [63:0] write_data_q;
+    logic        read_select;
+    logic        read_gated_clk;
     logic        read_enable_q;
     logic [6:0]  read_address_q;
 
+    assign write_select = write_enable && (write_address[3:0] == k);
+    assign read_select = read_enable && (read_address[3:0] == k);
+
+    // The enables stay on the free clocks, so that they return to 0.
     always_ff @(posedge write_clk) begin
-      write_enable_q  <= write_enable && (write_address[3:0] == k);
+      write_enable_q <= write_select;
+    end
+
+    always_ff @(posedge read_clk) begin
+      read_enable_q <= read_select;
+    end
+
+    // write inputs
+    clock_gate u_write_gate (
+      .clk         (write_clk),
+      .enable      (write_select),
+      .test_enable (scan_en),
+      .gated_clk   (write_gated_clk)
+    );
+
+    always_ff @(posedge write_gated_clk) begin
       write_address_q <= write_address[10:4];
       write_data_q    <= write_data;
     end
 
-    always_ff @(posedge read_clk) begin
-      read_enable_q  <= read_enable && (read_address[3:0] == k);
+    // read address
+    clock_gate u_read_gate (
+      .clk         (read_clk),
+      .enable      (read_select),
+      .test_enable (scan_en),
+      .gated_clk   (read_gated_clk)
+    );
+
+    always_ff @(posedge read_gated_clk) begin
       read_address_q <= read_address[10:4];
     end
 
@@ -85,10 +117,17 @@ module itchen_chunk_buffer (
   end
 
   // last mux level into the read data register
-  always_ff @(posedge read_clk) begin
-    if (read_done) begin
-      read_data <= group_read_data[group_select];
-    end
+  logic read_data_gated_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (read_clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_gated_clk)
+  );
+
+  always_ff @(posedge read_data_gated_clk) begin
+    read_data <= group_read_data[group_select];
   end
 
 endmodule

@@ -3,6 +3,7 @@ module itchen_core #(
   parameter int NUM_SLICES = 8
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst,
   input  logic                        flush,
   input  logic                        ring_rst,
@@ -53,6 +54,7 @@ module itchen_core #(
 
   // applied configuration
   logic                        config_take;
+  logic                        fields_loaded;
   logic [15:0]                 line_period;
   logic [15:0]                 line_active;
   logic [19:0]                 rc_size;
@@ -68,6 +70,7 @@ module itchen_core #(
 
   itchen_core_config #(.NUM_SLICES(NUM_SLICES)) u_config (
     .clk                    (clk),
+    .scan_en                (scan_en),
     .rst                    (rst),
     .flush                  (flush),
     .ring_rst               (ring_rst),
@@ -90,6 +93,7 @@ module itchen_core #(
     .core_rate              (core_rate),
     .configured             (configured),
     .config_take            (config_take),
+    .fields_loaded          (fields_loaded),
     .line_period            (line_period),
     .line_active            (line_active),
     .rc_size                (rc_size),
@@ -115,13 +119,16 @@ module itchen_core #(
   logic [NUM_SLICES-1:0]      slice_ready;
   logic [NUM_SLICES-1:0][8:0] slice_bytes;
   logic [NUM_SLICES-1:0]      slice_first;
+  logic [NUM_SLICES-1:0]      slice_bytes_loaded;
 
   itchen_scheduler #(.NUM_SLICES(NUM_SLICES)) u_scheduler (
     .clk              (clk),
+    .scan_en          (scan_en),
     .clear            (clear),
     .ring_rst         (ring_rst),
     .configured       (configured),
     .config_take      (config_take),
+    .fields_loaded    (fields_loaded),
     .line_period      (line_period),
     .line_active      (line_active),
     .rc_size          (rc_size),
@@ -133,6 +140,7 @@ module itchen_core #(
     .slice_ready      (slice_ready),
     .slice_bytes      (slice_bytes),
     .slice_first      (slice_first),
+    .slice_bytes_loaded (slice_bytes_loaded),
     .credit           (credit),
     .queue_room       (queue_room),
     .beat_issue       (beat_issue),
@@ -151,6 +159,7 @@ module itchen_core #(
 
   itchen_packetizer #(.NUM_SLICES(NUM_SLICES)) u_packetizer (
     .clk                     (clk),
+    .scan_en                 (scan_en),
     .clear                   (clear),
     .layout_change           (layout_change),
     .chunk_size              (chunk_size),
@@ -167,6 +176,7 @@ module itchen_core #(
     .slice_ready             (slice_ready),
     .slice_bytes             (slice_bytes),
     .slice_first             (slice_first),
+    .slice_bytes_loaded      (slice_bytes_loaded),
     .take_valid              (take_valid),
     .take_slice              (take_slice),
     .take_bytes              (take_bytes),
@@ -194,6 +204,7 @@ module itchen_core #(
 
   itchen_lanes u_lanes (
     .clk            (clk),
+    .scan_en        (scan_en),
     .clear          (clear),
     .ring_rst       (ring_rst),
     .beat_issue     (beat_issue),

@@ -10,6 +10,7 @@ module itchen_core_config
   parameter int NUM_SLICES = 8
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst,
   input  logic                        flush,
   input  logic                        ring_rst,
@@ -35,6 +36,7 @@ module itchen_core_config
   output logic                        core_rate,
   output logic                        configured,
   output logic                        config_take,
+  output logic                        fields_loaded,
   output logic [15:0]                 line_period,
   output logic [15:0]                 line_active,
   output logic [19:0]                 rc_size,
@@ -94,16 +96,41 @@ module itchen_core_config
     end
   end
 
+  // The rate select feeds the core clock mux, so it stays on the free clock.
   always_ff @(posedge clk) begin
     if (rst) begin
       configured <= 1'b0;
       core_rate <= 1'b0;
-      line_period <= DEFAULT_LINE_PERIOD;
-      line_active <= DEFAULT_LINE_ACTIVE;
-      rc_size <= DEFAULT_RC_SIZE;
     end else if (apply_pending) begin
       configured <= 1'b1;
       core_rate <= cfg_rate;
+    end
+  end
+
+  // applied fields
+  logic apply_load;
+  logic apply_gated_clk;
+
+  assign apply_load = rst || apply_pending;
+
+  clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (apply_load),
+    .test_enable (scan_en),
+    .gated_clk   (apply_gated_clk)
+  );
+
+  // marks the cycle after a load, for registers computed from the fields
+  always_ff @(posedge clk) begin
+    fields_loaded <= apply_load;
+  end
+
+  always_ff @(posedge apply_gated_clk) begin
+    if (rst) begin
+      line_period <= DEFAULT_LINE_PERIOD;
+      line_active <= DEFAULT_LINE_ACTIVE;
+      rc_size <= DEFAULT_RC_SIZE;
+    end else begin
       line_period <= cfg_line_period;
       line_active <= cfg_line_active;
       rc_size <= cfg_rc_size;
@@ -111,12 +138,12 @@ module itchen_core_config
   end
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice_fields
-    always_ff @(posedge clk) begin
+    always_ff @(posedge apply_gated_clk) begin
       if (rst) begin
         drain[s] <= '0;
         threshold[s] <= DEFAULT_THRESHOLD;
         delay[s] <= '0;
-      end else if (apply_pending) begin
+      end else begin
         drain[s] <= cfg_drain[s];
         threshold[s] <= cfg_threshold[s];
         delay[s] <= cfg_delay[s];
@@ -158,14 +185,24 @@ module itchen_core_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (layout_clear || layout_pending) begin
-      chunk_size <= layout_chunk_size;
-      slices_per_line <= layout_slices_per_line;
-      lines_per_frame <= layout_lines_per_frame;
-      region_base <= layout_region_base;
-      region_size <= layout_region_size;
-    end
+  logic layout_load;
+  logic layout_gated_clk;
+
+  assign layout_load = layout_clear || layout_pending;
+
+  clock_gate u_layout_gate (
+    .clk         (clk),
+    .enable      (layout_load),
+    .test_enable (scan_en),
+    .gated_clk   (layout_gated_clk)
+  );
+
+  always_ff @(posedge layout_gated_clk) begin
+    chunk_size <= layout_chunk_size;
+    slices_per_line <= layout_slices_per_line;
+    lines_per_frame <= layout_lines_per_frame;
+    region_base <= layout_region_base;
+    region_size <= layout_region_size;
   end
 
 endmodule

@@ -173,6 +173,7 @@ module itchen_frl #(
 
   itchen_ingest #(.NUM_SLICES(NUM_SLICES)) u_ingest (
     .clk                     (dp_root_clk),
+    .scan_en                 (scan_en),
     .rst                     (dp_rst),
     .flush                   (dp_flush),
     .ring_rst                (dp_ring_rst),
@@ -217,6 +218,7 @@ module itchen_frl #(
     .write_address (chunk_write_address),
     .write_data    (chunk_write_data),
     .read_clk      (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (chunk_read_enable),
     .read_address  (chunk_read_address),
     .read_data     (chunk_read_data)
@@ -224,6 +226,7 @@ module itchen_frl #(
 
   itchen_core #(.NUM_SLICES(NUM_SLICES)) u_core (
     .clk                     (core_clk),
+    .scan_en                 (scan_en),
     .rst                     (core_rst),
     .flush                   (core_flush),
     .ring_rst                (core_ring_rst),

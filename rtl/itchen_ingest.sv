@@ -8,6 +8,7 @@ module itchen_ingest #(
   parameter int NUM_SLICES = 8
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst,
   input  logic                        flush,
   input  logic                        ring_rst,
@@ -153,6 +154,7 @@ module itchen_ingest #(
 
   itchen_ingest_config #(.NUM_SLICES(NUM_SLICES)) u_config (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .rst                 (rst),
     .ring_rst            (ring_rst),
     .drained             (drained),
@@ -195,6 +197,7 @@ module itchen_ingest #(
 
   itchen_ingest_tracker #(.NUM_SLICES(NUM_SLICES)) u_tracker (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .flush               (flush),
     .running             (running),
     .word_data           (word_data),

@@ -8,6 +8,7 @@ module itchen_ingest_config #(
   parameter int NUM_SLICES = 8
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        rst,
   input  logic                        ring_rst,
   input  logic                        drained,
@@ -108,7 +109,19 @@ module itchen_ingest_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic layout_load;
+  logic layout_gated_clk;
+
+  assign layout_load = rst || (apply_take && layout_accept);
+
+  clock_gate u_layout_gate (
+    .clk         (clk),
+    .enable      (layout_load),
+    .test_enable (scan_en),
+    .gated_clk   (layout_gated_clk)
+  );
+
+  always_ff @(posedge layout_gated_clk) begin
     if (rst) begin
       chunk_size      <= DEFAULT_CHUNK_SIZE;
       slices_per_line <= 4'(NUM_SLICES);
@@ -117,7 +130,7 @@ module itchen_ingest_config #(
         region_base[s] <= 11'(s * (POOL_WORDS / NUM_SLICES));
         region_size[s] <= 12'(POOL_WORDS / NUM_SLICES);
       end
-    end else if (apply_take && layout_accept) begin
+    end else begin
       chunk_size      <= cfg_chunk_size;
       slices_per_line <= cfg_slices_per_line;
       lines_per_frame <= cfg_lines_per_frame;
@@ -138,8 +151,29 @@ module itchen_ingest_config #(
     end
   end
 
-  // derived layout
+  // The derived fields settle in the two cycles after a layout load, and are
+  // clocked only then.
+  logic layout_loaded;
+  logic layout_settled;
+  logic derived_load;
+  logic derived_gated_clk;
+
   always_ff @(posedge clk) begin
+    layout_loaded  <= layout_load;
+    layout_settled <= layout_loaded;
+  end
+
+  assign derived_load = layout_loaded || layout_settled;
+
+  clock_gate u_derived_gate (
+    .clk         (clk),
+    .enable      (derived_load),
+    .test_enable (scan_en),
+    .gated_clk   (derived_gated_clk)
+  );
+
+  // derived layout
+  always_ff @(posedge derived_gated_clk) begin
     chunk_words <= 10'((13'(chunk_size) + 13'd7) >> 3);
     last_line   <= lines_per_frame - 16'd1;
     for (int s = 0; s < NUM_SLICES; s++) begin

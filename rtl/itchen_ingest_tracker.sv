@@ -12,6 +12,7 @@ module itchen_ingest_tracker #(
   parameter int NUM_SLICES = 8
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        flush,
   input  logic                        running,
 
@@ -283,12 +284,23 @@ module itchen_ingest_tracker #(
     end
   end
 
+  // line in progress
+  logic line_gated_clk;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (start_line),
+    .test_enable (scan_en),
+    .gated_clk   (line_gated_clk)
+  );
+
+  always_ff @(posedge line_gated_clk) begin
+    line_index   <= word_frame_mark ? 16'd0 : line_index + 16'd1;
+    on_last_line <= word_last_line;
+    line_stored  <= admit;
+  end
+
   always_ff @(posedge clk) begin
-    if (start_line) begin
-      line_index   <= word_frame_mark ? 16'd0 : line_index + 16'd1;
-      on_last_line <= word_last_line;
-      line_stored  <= admit;
-    end
     first_line_last <= (last_line == 16'd0);
     next_line_last  <= (line_index + 16'd1 == last_line);
   end
@@ -304,6 +316,28 @@ module itchen_ingest_tracker #(
       hold_count <= 3'(merged_count);
       pointer    <= emit_first ? following_address : word_address;
     end
+    if (chunk_end_sum >= 12'(chunk_base) + chunk_region_size) begin
+      chunk_next_start <= 11'(chunk_end_sum - chunk_region_size);
+    end else begin
+      chunk_next_start <= chunk_end_sum[10:0];
+    end
+  end
+
+  // A chunk starts only on a word with a marker, so the chunk fields are
+  // clocked only on such words.
+  logic chunk_marked;
+  logic chunk_gated_clk;
+
+  assign chunk_marked = line_word && word_slice_mark;
+
+  clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (chunk_marked),
+    .test_enable (scan_en),
+    .gated_clk   (chunk_gated_clk)
+  );
+
+  always_ff @(posedge chunk_gated_clk) begin
     if (take_bytes && start_chunk) begin
       slice               <= start_line ? '0 : slice + 1'b1;
       slice_last          <= start_line ? first_slice_last : (5'(slice) + 5'd2 == 5'(slices_per_line));
@@ -312,11 +346,6 @@ module itchen_ingest_tracker #(
       chunk_last          <= word_last;
       chunk_region_size   <= word_size;
       chunk_start_address <= word_address;
-    end
-    if (chunk_end_sum >= 12'(chunk_base) + chunk_region_size) begin
-      chunk_next_start <= 11'(chunk_end_sum - chunk_region_size);
-    end else begin
-      chunk_next_start <= chunk_end_sum[10:0];
     end
   end
 
@@ -341,8 +370,22 @@ module itchen_ingest_tracker #(
     end
   end
 
+  // Region state moves only at the end of a chunk, so the whole group is
+  // clocked on a word that ends its chunk, besides a flush or a new layout.
+  logic region_load;
+  logic region_gated_clk;
+
+  assign region_load = flush || layout_taken || (line_word && ends_chunk);
+
+  clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      (region_load),
+    .test_enable (scan_en),
+    .gated_clk   (region_gated_clk)
+  );
+
   // region state of every slice
-  always_ff @(posedge clk) begin
+  always_ff @(posedge region_gated_clk) begin
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (flush || layout_taken) begin
         slice_address[s] <= region_base[s];

@@ -7,6 +7,7 @@ module itchen_lanes
   import itchen_frl_pkg::*;
 (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             clear,
   input  logic             ring_rst,
 
@@ -48,17 +49,39 @@ module itchen_lanes
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && !pair_full) begin
-      pair_first <= in_chars;
-    end
+  // first beat of a pair
+  logic first_load;
+  logic first_gated_clk;
+
+  assign first_load = in_valid && !pair_full;
+
+  clock_gate u_pair_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_gated_clk)
+  );
+
+  always_ff @(posedge first_gated_clk) begin
+    pair_first <= in_chars;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && pair_full) begin
-      for (int i = 0; i < 4; i++) begin
-        write_data[i] <= {in_chars[i], pair_first[i]};
-      end
+  // paired word
+  logic word_load;
+  logic word_gated_clk;
+
+  assign word_load = in_valid && pair_full;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_gated_clk)
+  );
+
+  always_ff @(posedge word_gated_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      write_data[i] <= {in_chars[i], pair_first[i]};
     end
   end
 

@@ -11,6 +11,7 @@ module itchen_packetizer
   parameter int NUM_SLICES = 8
 ) (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          clear,
 
   input  logic                          layout_change,
@@ -30,6 +31,7 @@ module itchen_packetizer
   output logic [NUM_SLICES-1:0]         slice_ready,
   output logic [NUM_SLICES-1:0][8:0]    slice_bytes,
   output logic [NUM_SLICES-1:0]         slice_first,
+  output logic [NUM_SLICES-1:0]         slice_bytes_loaded,
   input  logic                          take_valid,
   input  logic [$clog2(NUM_SLICES)-1:0] take_slice,
   input  logic [8:0]                    take_bytes,
@@ -96,7 +98,20 @@ module itchen_packetizer
     assign taken = take ? 16'(take_bytes) : 16'd0;
     assign passed[s] = !active[s] || (position[s] != line_released);
 
-    always_ff @(posedge clk) begin
+    // The counts move only on a visible entry or a packet taken.
+    logic account_load;
+    logic account_gated_clk;
+
+    assign account_load = clear || !active[s] || visible || take;
+
+    clock_gate u_account_gate (
+      .clk         (clk),
+      .enable      (account_load),
+      .test_enable (scan_en),
+      .gated_clk   (account_gated_clk)
+    );
+
+    always_ff @(posedge account_gated_clk) begin
       if (clear || !active[s]) begin
         position[s] <= line_released;
         available[s] <= '0;
@@ -114,7 +129,28 @@ module itchen_packetizer
       end
     end
 
+    // The status follows the counts a cycle later, and with no visible entry
+    // it depends on the counts alone, so it can move only in the cycle of an
+    // account load or the one after.
+    logic account_loaded;
+    logic status_load;
+    logic status_gated_clk;
+
     always_ff @(posedge clk) begin
+      account_loaded <= account_load;
+      slice_bytes_loaded[s] <= status_load;
+    end
+
+    assign status_load = account_load || account_loaded;
+
+    clock_gate u_status_gate (
+      .clk         (clk),
+      .enable      (status_load),
+      .test_enable (scan_en),
+      .gated_clk   (status_gated_clk)
+    );
+
+    always_ff @(posedge status_gated_clk) begin
       if (clear) begin
         slice_ready[s] <= 1'b0;
         slice_bytes[s] <= '0;
@@ -159,12 +195,19 @@ module itchen_packetizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_valid) begin
-      start_slice <= take_slice;
-      start_bytes <= take_bytes;
-      start_sequence <= sequence_number[take_slice];
-    end
+  logic start_gated_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (take_valid),
+    .test_enable (scan_en),
+    .gated_clk   (start_gated_clk)
+  );
+
+  always_ff @(posedge start_gated_clk) begin
+    start_slice <= take_slice;
+    start_bytes <= take_bytes;
+    start_sequence <= sequence_number[take_slice];
   end
 
   // reader and aligner
@@ -192,6 +235,7 @@ module itchen_packetizer
     .SLOTS      (BEAT_SLOTS)
   ) u_reader (
     .clk             (clk),
+    .scan_en         (scan_en),
     .clear           (clear),
     .layout_change   (layout_change),
     .chunk_size      (chunk_size),
@@ -225,6 +269,7 @@ module itchen_packetizer
     .DEPTH      (BEAT_SLOTS)
   ) u_aligner (
     .clk           (clk),
+    .scan_en       (scan_en),
     .clear         (clear),
     .entry_valid   (entry_valid),
     .entry_slice   (entry_slice),
@@ -247,9 +292,20 @@ module itchen_packetizer
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_release
     logic [11:0] released_next;
 
-    assign released_next = released_words[s] + 12'(release_valid && release_slice == SLICE_BITS'(s));
+    logic release_load;
+    logic release_gated_clk;
 
-    always_ff @(posedge clk) begin
+    assign released_next = released_words[s] + 12'(release_valid && release_slice == SLICE_BITS'(s));
+    assign release_load = clear || (release_valid && release_slice == SLICE_BITS'(s));
+
+    clock_gate u_release_gate (
+      .clk         (clk),
+      .enable      (release_load),
+      .test_enable (scan_en),
+      .gated_clk   (release_gated_clk)
+    );
+
+    always_ff @(posedge release_gated_clk) begin
       if (clear) begin
         released_words[s] <= '0;
         release_count_gray[s] <= '0;
@@ -273,10 +329,17 @@ module itchen_packetizer
   assign head_valid = queue_fill != 5'd0;
   assign head_kind = queue[queue_read];
 
-  always_ff @(posedge clk) begin
-    if (beat_issue) begin
-      queue[queue_write] <= beat_kind;
-    end
+  logic queue_gated_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (beat_issue),
+    .test_enable (scan_en),
+    .gated_clk   (queue_gated_clk)
+  );
+
+  always_ff @(posedge queue_gated_clk) begin
+    queue[queue_write] <= beat_kind;
   end
 
   always_ff @(posedge clk) begin
@@ -313,25 +376,32 @@ module itchen_packetizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      case (head_kind)
-        KIND_HEADER: begin
-          out_chars[0] <= {1'b1, K_SOP_HIGH, 4'h0, 4'(header_slice)};
-          out_chars[1] <= {1'b0, header_sequence};
-          out_chars[2] <= {1'b0, header_offset};
-          out_chars[3] <= {1'b0, 7'd0, header_bytes};
+  logic out_gated_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (out_gated_clk)
+  );
+
+  always_ff @(posedge out_gated_clk) begin
+    case (head_kind)
+      KIND_HEADER: begin
+        out_chars[0] <= {1'b1, K_SOP_HIGH, 4'h0, 4'(header_slice)};
+        out_chars[1] <= {1'b0, header_sequence};
+        out_chars[2] <= {1'b0, header_offset};
+        out_chars[3] <= {1'b0, 7'd0, header_bytes};
+      end
+      KIND_PAYLOAD: begin
+        for (int i = 0; i < 4; i++) begin
+          out_chars[i] <= {1'b0, beat_data[16*i +: 16]};
         end
-        KIND_PAYLOAD: begin
-          for (int i = 0; i < 4; i++) begin
-            out_chars[i] <= {1'b0, beat_data[16*i +: 16]};
-          end
-        end
-        default: begin
-          out_chars <= {4{K_GAP}};
-        end
-      endcase
-    end
+      end
+      default: begin
+        out_chars <= {4{K_GAP}};
+      end
+    endcase
   end
 
 endmodule

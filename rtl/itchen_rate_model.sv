@@ -5,6 +5,7 @@
 // only the add, the saturation compare and the select.
 module itchen_rate_model (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        ring_rst,
   input  logic        refresh,
@@ -13,6 +14,7 @@ module itchen_rate_model (
   input  logic        beat,
   input  logic [6:0]  payload_bits,
   input  logic        restart,
+  input  logic        restart_armed,
 
   input  logic [19:0] drain,
   input  logic [15:0] delay,
@@ -24,6 +26,7 @@ module itchen_rate_model (
 
   input  logic        ready,
   input  logic [8:0]  packet_bytes,
+  input  logic        limit_load,
   output logic        qualify,
 
   output logic        event_high,
@@ -59,7 +62,20 @@ module itchen_rate_model (
   assign below_zero = level[21];
   assign above_size = !level_over[21] && (level_over != 22'sd0);
 
-  always_ff @(posedge clk) begin
+  // The level and the line schedule move only on a beat, a refresh or a clear.
+  logic level_load;
+  logic level_gated_clk;
+
+  assign level_load = clear || refresh || beat;
+
+  clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (level_load),
+    .test_enable (scan_en),
+    .gated_clk   (level_gated_clk)
+  );
+
+  always_ff @(posedge level_gated_clk) begin
     if (clear) begin
       fullness <= '0;
       headroom <= -$signed({2'b00, rc_size});
@@ -106,7 +122,18 @@ module itchen_rate_model (
   logic signed [20:0] limit;
   logic               limit_ready;
 
-  always_ff @(posedge clk) begin
+  // The threshold and packet bytes are registers, and limit_load marks the
+  // cycle after either was clocked, the only time that the limit can move.
+  logic limit_gated_clk;
+
+  clock_gate u_limit_gate (
+    .clk         (clk),
+    .enable      (limit_load),
+    .test_enable (scan_en),
+    .gated_clk   (limit_gated_clk)
+  );
+
+  always_ff @(posedge limit_gated_clk) begin
     limit <= $signed({1'b0, threshold}) - $signed({9'd0, packet_bytes, 3'b000});
   end
 
@@ -131,21 +158,17 @@ module itchen_rate_model (
   // still drains under the state it found. A new line timing or delay is
   // loaded when the next line or wait starts, so a line in progress keeps its
   // length.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge level_gated_clk) begin
     if (clear) begin
       phase <= PHASE_IDLE;
       draining <= 1'b0;
-      wait_left <= '0;
       line_left <= '0;
       active_left <= '0;
-      lines_left <= '0;
     end else if (beat && restart) begin
       phase <= (delay == 16'd0) ? PHASE_DECODE : PHASE_WAIT;
       draining <= (delay == 16'd0) && (line_active != 16'd0);
-      wait_left <= delay;
       line_left <= line_period;
       active_left <= line_active;
-      lines_left <= lines_per_frame;
     end else if (beat) begin
       case (phase)
         PHASE_WAIT: begin
@@ -154,9 +177,6 @@ module itchen_rate_model (
             draining <= line_active != 16'd0;
             line_left <= line_period;
             active_left <= line_active;
-            lines_left <= lines_per_frame;
-          end else begin
-            wait_left <= wait_left - 16'd1;
           end
         end
         PHASE_DECODE: begin
@@ -168,7 +188,6 @@ module itchen_rate_model (
               draining <= line_active != 16'd0;
               line_left <= line_period;
               active_left <= line_active;
-              lines_left <= lines_left - 16'd1;
             end
           end else begin
             draining <= active_left > 16'd1;
@@ -185,8 +204,53 @@ module itchen_rate_model (
     end
   end
 
+  // The wait and line counts move only at a restart, in a wait and at the
+  // end of a line. The gates take the restart from registers alone, a little
+  // early, to keep the beat decision off their enable paths.
+  logic frame_load;
+  logic frame_gated_clk;
+
+  assign frame_load = clear || (beat && (restart_armed || (phase == PHASE_WAIT) || ((phase == PHASE_DECODE) && (line_left == 16'd1))));
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_gated_clk)
+  );
+
+  always_ff @(posedge frame_gated_clk) begin
+    if (clear) begin
+      wait_left <= '0;
+      lines_left <= '0;
+    end else if (beat && restart) begin
+      wait_left <= delay;
+      lines_left <= lines_per_frame;
+    end else if (beat && phase == PHASE_WAIT) begin
+      if (wait_left == 16'd1) begin
+        lines_left <= lines_per_frame;
+      end else begin
+        wait_left <= wait_left - 16'd1;
+      end
+    end else if (beat && phase == PHASE_DECODE && line_left == 16'd1 && lines_left != 16'd1) begin
+      lines_left <= lines_left - 16'd1;
+    end
+  end
+
   // fraction accumulator, one draining beat ahead
-  always_ff @(posedge clk) begin
+  logic fraction_load;
+  logic fraction_gated_clk;
+
+  assign fraction_load = clear || refresh || (beat && (restart_armed || draining));
+
+  clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (fraction_load),
+    .test_enable (scan_en),
+    .gated_clk   (fraction_gated_clk)
+  );
+
+  always_ff @(posedge fraction_gated_clk) begin
     if (clear) begin
       fraction <= '0;
       fraction_next <= {1'b0, drain};

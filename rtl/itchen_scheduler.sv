@@ -11,11 +11,13 @@ module itchen_scheduler
   parameter int NUM_SLICES = 8
 ) (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          clear,
   input  logic                          ring_rst,
 
   input  logic                          configured,
   input  logic                          config_take,
+  input  logic                          fields_loaded,
   input  logic [15:0]                   line_period,
   input  logic [15:0]                   line_active,
   input  logic [19:0]                   rc_size,
@@ -28,6 +30,7 @@ module itchen_scheduler
   input  logic [NUM_SLICES-1:0]         slice_ready,
   input  logic [NUM_SLICES-1:0][8:0]    slice_bytes,
   input  logic [NUM_SLICES-1:0]         slice_first,
+  input  logic [NUM_SLICES-1:0]         slice_bytes_loaded,
 
   input  logic                          credit,
   input  logic                          queue_room,
@@ -179,11 +182,14 @@ module itchen_scheduler
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_model
     logic own_payload;
+    logic restart_armed;
 
     assign own_payload = payload_beat && (packet_slice == SLICE_BITS'(s));
+    assign restart_armed = payload_first && packet_first && (packet_slice == SLICE_BITS'(s));
 
     itchen_rate_model u_model (
       .clk             (clk),
+      .scan_en         (scan_en),
       .clear           (clear),
       .ring_rst        (ring_rst),
       .refresh         (config_take),
@@ -191,6 +197,7 @@ module itchen_scheduler
       .beat            (beat_issue),
       .payload_bits    (own_payload ? {beat_bytes, 3'b000} : 7'd0),
       .restart         (own_payload && payload_first && packet_first),
+      .restart_armed   (restart_armed),
       .drain           (drain[s]),
       .delay           (delay[s]),
       .line_period     (line_period),
@@ -200,6 +207,7 @@ module itchen_scheduler
       .threshold       (threshold[s]),
       .ready           (slice_ready[s]),
       .packet_bytes    (slice_bytes[s]),
+      .limit_load      (fields_loaded || slice_bytes_loaded[s]),
       .qualify         (qualify[s]),
       .event_high      (event_model_high[s]),
       .event_low       (event_model_low[s])

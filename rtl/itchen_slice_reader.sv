@@ -12,6 +12,7 @@ module itchen_slice_reader
   parameter int SLOTS = 8
 ) (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          clear,
   input  logic                          layout_change,
   input  logic [11:0]                   chunk_size,
@@ -124,7 +125,22 @@ module itchen_slice_reader
   assign start_left = (stored_left == 12'd0) ? chunk_size : stored_left;
   assign start_ready = !active && !header_valid;
 
-  always_ff @(posedge clk) begin
+  // packet start and the reads that move on
+  logic start_take;
+  logic packet_load;
+  logic packet_gated_clk;
+
+  assign start_take = start_valid && start_ready;
+  assign packet_load = start_take || (issue && bytes_to_read != 9'd0);
+
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (packet_load),
+    .test_enable (scan_en),
+    .gated_clk   (packet_gated_clk)
+  );
+
+  always_ff @(posedge packet_gated_clk) begin
     if (start_valid && start_ready) begin
       slice <= start_slice;
       offset <= region_offset[start_slice];
@@ -152,18 +168,25 @@ module itchen_slice_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_valid && start_ready) begin
-      header_slice <= start_slice;
-      header_sequence <= start_sequence;
-      header_bytes <= start_bytes;
-      if (start_at_chunk) begin
-        header_offset <= 16'd0;
-      end else if (start_left < 12'(start_bytes)) begin
-        header_offset <= 16'(start_left);
-      end else begin
-        header_offset <= 16'hFFFF;
-      end
+  logic header_gated_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (start_take),
+    .test_enable (scan_en),
+    .gated_clk   (header_gated_clk)
+  );
+
+  always_ff @(posedge header_gated_clk) begin
+    header_slice <= start_slice;
+    header_sequence <= start_sequence;
+    header_bytes <= start_bytes;
+    if (start_at_chunk) begin
+      header_offset <= 16'd0;
+    end else if (start_left < 12'(start_bytes)) begin
+      header_offset <= 16'(start_left);
+    end else begin
+      header_offset <= 16'hFFFF;
     end
   end
 
@@ -191,8 +214,21 @@ module itchen_slice_reader
 
   assign write_back = issue && (bytes_to_read != 9'd0) && (bytes_next == 9'd0);
 
+  // A slice's state is clocked only while its packet is read.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
-    always_ff @(posedge clk) begin
+    logic state_load;
+    logic state_gated_clk;
+
+    assign state_load = clear || layout_change || (issue && slice == SLICE_BITS'(s));
+
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (state_load),
+      .test_enable (scan_en),
+      .gated_clk   (state_gated_clk)
+    );
+
+    always_ff @(posedge state_gated_clk) begin
       if (clear || layout_change) begin
         region_offset[s] <= '0;
         byte_offset[s] <= '0;
@@ -216,15 +252,22 @@ module itchen_slice_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_address <= address;
-      entry_slice <= slice;
-      entry_offset <= byte_index;
-      entry_count <= (bytes_to_read != 9'd0) ? count : 4'd0;
-      entry_flush <= bytes_to_read == 9'd0;
-      entry_done <= (bytes_to_read != 9'd0) && word_done;
-    end
+  logic entry_gated_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (entry_gated_clk)
+  );
+
+  always_ff @(posedge entry_gated_clk) begin
+    read_address <= address;
+    entry_slice <= slice;
+    entry_offset <= byte_index;
+    entry_count <= (bytes_to_read != 9'd0) ? count : 4'd0;
+    entry_flush <= bytes_to_read == 9'd0;
+    entry_done <= (bytes_to_read != 9'd0) && word_done;
   end
 
 endmodule

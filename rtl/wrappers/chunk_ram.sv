@@ -15,15 +15,17 @@ module chunk_ram (
 
   // The Liberty charges every clock edge, so each port is clocked only when used.
   clock_gate u_write_gate (
-    .clk       (write_clk),
-    .enable    (write_enable),
-    .gated_clk (write_gated_clk)
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_gated_clk)
   );
 
   clock_gate u_read_gate (
-    .clk       (read_clk),
-    .enable    (read_enable),
-    .gated_clk (read_gated_clk)
+    .clk         (read_clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_gated_clk)
   );
 
   fakeregfile_128x64 u_macro (

@@ -1,14 +1,15 @@
-// Integrated clock gate
+// Integrated clock gate; test_enable opens it for scan shift
 module clock_gate (
   input  logic clk,
   input  logic enable,
+  input  logic test_enable,
   output logic gated_clk
 );
 
   ICGx2_ASAP7_75t_SL u_icg (
     .CLK  (clk),
     .ENA  (enable),
-    .SE   (1'b0),
+    .SE   (test_enable),
     .GCLK (gated_clk)
   );
 

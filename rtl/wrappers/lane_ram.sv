@@ -15,15 +15,17 @@ module lane_ram (
   logic [63:0] macro_read_data;
 
   clock_gate u_write_gate (
-    .clk       (write_clk),
-    .enable    (write_enable),
-    .gated_clk (write_gated_clk)
+    .clk         (write_clk),
+    .enable      (write_enable),
+    .test_enable (1'b0),
+    .gated_clk   (write_gated_clk)
   );
 
   clock_gate u_read_gate (
-    .clk       (read_clk),
-    .enable    (read_enable),
-    .gated_clk (read_gated_clk)
+    .clk         (read_clk),
+    .enable      (read_enable),
+    .test_enable (1'b0),
+    .gated_clk   (read_gated_clk)
   );
 
   fakeregfile_64x64 u_macro (
