@@ -17,12 +17,21 @@ report_cell_count 3_2_detail
 # Each gate drives one macro clock pin, which must arrive 20 to 40 ps before the registers
 # that launch into the macro. The tree builder would balance the gate with those registers,
 # so the gates are left out here and hung higher up the finished tree below.
+# Register clock gates stay in the tree, which builds their own branches behind them.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set clock_pin [$inst findITerm CLK]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set drives_macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {$drives_macro} {
     lappend gates $inst
-    $clock_pin disconnect
+    [$inst findITerm CLK] disconnect
   }
 }
 puts "cts: [llength $gates] macro clock gates left out of the tree"

@@ -15,7 +15,7 @@ report_scenes 4_1_tree
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 report_cell_count 4_setup
 set hold_start [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 5
+repair_hold 5
 puts "cts: hold repair added [expr {[llength [[ord::get_db_block] getInsts]] - $hold_start}] cells"
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 

@@ -109,7 +109,7 @@ while {$violations > 0 && $round < 3} {
   repair_timing -setup -setup_margin 5 -skip_pin_swap
   # Only ends that miss hold are mended. With a 5 ps margin the six misses of the release
   # layout took 646 buffers, and without it 3.
-  repair_timing -hold -hold_margin -0.001
+  repair_hold -0.001
   repair_timing -setup -setup_margin 5 -skip_pin_swap
 
   # Cells that the repair left alone are locked while the new and resized ones are

@@ -43,7 +43,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 # The tree stage already kept 5 ps of hold in hand, so only ends that now miss are mended.
-repair_timing -hold -hold_margin -0.001
+repair_hold -0.001
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

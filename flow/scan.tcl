@@ -192,17 +192,52 @@ proc scan_sweep {net} {
   }
 }
 
-# Orders flops along serpentine bands 5 um high, so that a chain runs short hops.
+# register clock gate above a flop's clock pin, or "free"
+proc scan_clock_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return free
+    }
+    set driver [scan_net_driver $net]
+    if {$driver eq "NULL" || [string match "*BTerm*" $driver]} {
+      return free
+    }
+    set gate [$driver getInst]
+    set master [$gate getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return [$gate getName]
+    }
+    if {![scan_is_buffer $master]} {
+      return free
+    }
+    set iterm [$gate findITerm A]
+  }
+}
+
+# Orders flops along serpentine bands 5 um high, so that a chain runs short hops. Flops
+# behind one register clock gate go together, in the order of their first flop, because
+# a hop between two gated branches is where the shift path's hold is tightest.
 proc scan_by_location {flops} {
   set dbu [[ord::get_db_block] getDefUnits]
   set band [expr {5 * $dbu}]
-  set keyed {}
+  set groups {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
-    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    dict lappend groups [scan_clock_gate $inst] [list $inst $row [expr {$row % 2 ? -$x : $x}]]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+  set ordered {}
+  dict for {gate keyed} $groups {
+    set members [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    lappend ordered [list [lmap entry $members {lindex $entry 0}] {*}[lrange [lindex $members 0] 1 2]]
+  }
+  set chain {}
+  foreach group [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] {
+    lappend chain {*}[lindex $group 0]
+  }
+  return $chain
 }
 
 # Falling-edge flops lead, so that each shift step is half a cycle or a whole one.

@@ -39,3 +39,12 @@ proc report_scenes {stage} {
     }
   }
 }
+
+# Hold repair may use the kit's delay cells, each of which holds about three buffers'
+# delay. Every other step keeps them out, since they are slow on any real path.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {*/HB*_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
