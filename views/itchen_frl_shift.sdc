@@ -11,492 +11,492 @@ create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 300.0000 scan_clk
 set_clock_uncertainty -hold 8.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_byte_valid[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_frame_start}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_frame_start}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_line_start}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_line_start}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_slice_start}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {dp_slice_start}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane0_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane1_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane2_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {phy_lane3_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {ring_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_ingest.u_queue.entry_end[8]$_DFFE_PP_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_frame_start}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_frame_start}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_line_start}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_line_start}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_slice_start}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_slice_start}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {dp_rst_n}]\
@@ -1802,70 +1802,70 @@ set_false_path\
            [get_pins {u_chunk_buffer.read_bank[1]$_DFF_P_/D}]\
            [get_pins {u_chunk_buffer.read_bank[2]$_DFF_P_/D}]\
            [get_pins {u_chunk_buffer.read_bank[3]$_DFF_P_/D}]\
-           [get_pins {u_chunk_buffer.read_data[0]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[10]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[11]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[12]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[13]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[14]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[15]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[16]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[17]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[18]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[19]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[1]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[20]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[21]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[22]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[23]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[24]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[25]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[26]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[27]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[28]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[29]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[2]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[30]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[31]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[32]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[33]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[34]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[35]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[36]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[37]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[38]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[39]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[3]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[40]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[41]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[42]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[43]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[44]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[45]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[46]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[47]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[48]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[49]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[4]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[50]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[51]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[52]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[53]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[54]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[55]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[56]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[57]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[58]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[59]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[5]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[60]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[61]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[62]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[63]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[6]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[7]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[8]$_DFFE_PP_/D}]\
-           [get_pins {u_chunk_buffer.read_data[9]$_DFFE_PP_/D}]\
+           [get_pins {u_chunk_buffer.read_data[0]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[10]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[11]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[12]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[13]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[14]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[15]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[16]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[17]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[18]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[19]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[1]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[20]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[21]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[22]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[23]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[24]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[25]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[26]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[27]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[28]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[29]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[2]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[30]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[31]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[32]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[33]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[34]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[35]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[36]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[37]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[38]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[39]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[3]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[40]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[41]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[42]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[43]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[44]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[45]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[46]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[47]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[48]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[49]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[4]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[50]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[51]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[52]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[53]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[54]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[55]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[56]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[57]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[58]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[59]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[5]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[60]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[61]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[62]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[63]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[6]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[7]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[8]$_DFF_P_/D}]\
+           [get_pins {u_chunk_buffer.read_data[9]$_DFF_P_/D}]\
            [get_pins {u_chunk_buffer.read_done$_DFF_P_/D}]\
            [get_pins {u_chunk_buffer.read_pending$_DFF_P_/D}]\
            [get_pins {u_clocks.u_core_flush_sync.first_stage[0]$_DFF_P_/D}]\
@@ -1885,885 +1885,886 @@ set_false_path\
            [get_pins {u_clocks.u_phy_flush_sync.q[0]$_DFF_P_/D}]\
            [get_pins {u_clocks.u_phy_flush_sync.q[1]$_DFF_P_/D}]\
            [get_pins {u_core.u_config.apply_ack$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.chunk_size[9]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_config.chunk_size[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.chunk_size[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_config.config_take$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_config.configured$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_config.core_rate$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[100]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[101]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[102]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[103]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[104]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[105]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[106]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[107]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[108]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[109]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[10]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[110]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[111]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[112]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[113]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[114]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[115]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[116]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[117]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[118]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[119]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[11]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[120]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[121]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[122]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[123]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[124]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[125]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[126]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[127]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[128]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[129]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[12]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[130]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[131]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[132]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[133]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[134]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[135]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[136]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[137]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[138]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[139]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[13]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[140]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[141]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[142]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[143]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[144]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[145]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[146]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[147]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[148]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[149]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[14]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[150]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[151]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[152]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[153]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[154]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[155]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[156]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[157]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[158]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[159]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[15]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[16]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[17]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[18]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[19]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[20]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[21]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[22]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[23]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[24]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[25]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[26]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[27]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[28]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[29]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[30]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[31]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[32]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[33]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[34]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[35]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[36]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[37]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[38]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[39]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[40]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[41]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[42]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[43]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[44]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[45]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[46]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[47]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[48]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[49]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[50]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[51]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[52]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[53]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[54]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[55]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[56]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[57]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[58]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[59]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[5]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[60]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[61]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[62]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[63]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[64]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[65]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[66]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[67]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[68]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[69]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[6]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[70]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[71]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[72]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[73]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[74]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[75]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[76]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[77]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[78]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[79]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[7]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[80]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[81]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[82]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[83]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[84]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[85]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[86]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[87]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[88]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[89]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[8]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[90]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[91]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[92]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[93]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[94]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[95]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[96]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[97]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[98]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[99]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.delay[9]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[100]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[101]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[102]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[103]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[104]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[105]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[106]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[107]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[108]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[109]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[10]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[110]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[111]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[112]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[113]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[114]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[115]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[116]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[117]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[118]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[119]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[11]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[120]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[121]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[122]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[123]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[124]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[125]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[126]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[127]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[128]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[129]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[12]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[130]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[131]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[132]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[133]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[134]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[135]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[136]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[137]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[138]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[139]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[13]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[140]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[141]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[142]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[143]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[144]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[145]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[146]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[147]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[148]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[149]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[14]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[150]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[151]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[152]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[153]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[154]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[155]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[156]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[157]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[158]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[159]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[15]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[160]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[161]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[162]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[163]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[164]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[165]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[166]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[167]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[168]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[169]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[16]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[170]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[171]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[172]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[173]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[174]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[175]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[176]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[177]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[178]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[179]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[17]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[180]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[181]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[182]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[183]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[184]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[185]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[186]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[187]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[188]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[189]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[18]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[190]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[191]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[192]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[193]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[194]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[195]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[196]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[197]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[198]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[199]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[19]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[20]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[21]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[22]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[23]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[24]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[25]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[26]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[27]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[28]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[29]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[30]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[31]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[32]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[33]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[34]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[35]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[36]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[37]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[38]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[39]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[40]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[41]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[42]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[43]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[44]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[45]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[46]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[47]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[48]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[49]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[50]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[51]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[52]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[53]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[54]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[55]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[56]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[57]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[58]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[59]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[5]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[60]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[61]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[62]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[63]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[64]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[65]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[66]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[67]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[68]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[69]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[6]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[70]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[71]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[72]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[73]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[74]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[75]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[76]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[77]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[78]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[79]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[7]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[80]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[81]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[82]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[83]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[84]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[85]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[86]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[87]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[88]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[89]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[8]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[90]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[91]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[92]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[93]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[94]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[95]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[96]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[97]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[98]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[99]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.drain[9]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_core.u_config.delay[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[100]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[101]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[102]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[103]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[104]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[105]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[106]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[107]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[108]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[109]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[110]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[111]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[112]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[113]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[114]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[115]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[116]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[117]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[118]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[119]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[11]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[120]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[121]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[122]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[123]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[124]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[125]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[126]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[127]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[128]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[129]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[12]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[130]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[131]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[132]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[133]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[134]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[135]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[136]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[137]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[138]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[139]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[13]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[140]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[141]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[142]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[143]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[144]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[145]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[146]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[147]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[148]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[149]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[14]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[150]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[151]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[152]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[153]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[154]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[155]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[156]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[157]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[158]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[159]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[15]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[16]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[17]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[18]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[19]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[20]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[21]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[22]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[23]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[24]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[25]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[26]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[27]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[28]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[29]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[30]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[31]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[32]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[33]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[34]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[35]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[36]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[37]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[38]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[39]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[40]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[41]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[42]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[43]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[44]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[45]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[46]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[47]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[48]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[49]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[50]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[51]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[52]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[53]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[54]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[55]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[56]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[57]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[58]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[59]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[5]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[60]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[61]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[62]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[63]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[64]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[65]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[66]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[67]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[68]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[69]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[6]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[70]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[71]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[72]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[73]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[74]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[75]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[76]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[77]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[78]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[79]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[7]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[80]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[81]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[82]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[83]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[84]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[85]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[86]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[87]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[88]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[89]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[8]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[90]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[91]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[92]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[93]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[94]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[95]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[96]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[97]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[98]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[99]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.delay[9]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[100]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[101]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[102]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[103]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[104]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[105]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[106]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[107]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[108]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[109]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[110]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[111]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[112]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[113]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[114]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[115]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[116]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[117]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[118]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[119]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[11]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[120]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[121]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[122]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[123]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[124]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[125]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[126]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[127]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[128]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[129]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[12]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[130]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[131]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[132]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[133]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[134]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[135]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[136]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[137]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[138]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[139]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[13]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[140]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[141]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[142]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[143]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[144]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[145]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[146]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[147]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[148]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[149]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[14]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[150]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[151]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[152]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[153]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[154]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[155]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[156]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[157]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[158]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[159]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[15]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[160]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[161]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[162]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[163]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[164]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[165]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[166]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[167]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[168]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[169]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[16]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[170]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[171]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[172]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[173]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[174]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[175]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[176]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[177]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[178]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[179]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[17]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[180]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[181]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[182]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[183]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[184]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[185]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[186]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[187]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[188]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[189]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[18]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[190]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[191]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[192]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[193]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[194]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[195]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[196]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[197]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[198]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[199]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[19]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[20]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[21]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[22]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[23]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[24]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[25]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[26]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[27]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[28]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[29]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[30]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[31]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[32]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[33]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[34]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[35]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[36]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[37]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[38]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[39]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[40]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[41]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[42]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[43]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[44]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[45]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[46]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[47]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[48]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[49]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[50]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[51]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[52]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[53]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[54]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[55]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[56]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[57]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[58]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[59]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[5]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[60]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[61]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[62]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[63]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[64]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[65]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[66]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[67]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[68]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[69]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[6]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[70]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[71]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[72]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[73]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[74]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[75]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[76]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[77]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[78]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[79]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[7]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[80]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[81]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[82]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[83]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[84]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[85]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[86]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[87]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[88]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[89]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[8]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[90]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[91]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[92]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[93]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[94]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[95]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[96]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[97]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[98]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[99]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.drain[9]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.fields_loaded$_SDFF_PN1_/D}]\
            [get_pins {u_core.u_config.layout_ack$_DFFE_PP_/D}]\
            [get_pins {u_core.u_config.layout_change$_SDFF_PN0_/D}]\
-           [get_pins {u_core.u_config.line_active[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[10]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[11]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[12]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[13]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[14]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[15]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[3]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[5]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_active[6]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[7]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_active[8]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_active[9]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_period[0]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[10]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[11]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[12]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[13]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[14]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[15]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[1]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[2]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[3]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_period[4]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_config.line_period[5]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_period[6]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_period[7]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_period[8]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.line_period[9]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.lines_per_frame[9]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.rc_size[0]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[10]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[11]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[12]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[13]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[14]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[15]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[16]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[17]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[18]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[19]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[1]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[2]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[3]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[4]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[5]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[6]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[7]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[8]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.rc_size[9]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.region_base[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[100]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[101]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[102]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[103]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[104]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[105]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[106]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[107]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[108]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[109]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[16]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[17]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[18]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[19]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[20]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[21]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[22]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[23]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[24]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[25]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[26]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[27]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[28]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[29]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[30]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[31]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[32]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[33]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[34]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[35]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[36]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[37]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[38]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[39]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[40]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[41]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[42]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[43]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[44]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[45]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[46]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[47]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[48]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[49]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[50]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[51]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[52]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[53]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[54]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[55]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[56]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[57]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[58]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[59]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[60]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[61]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[62]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[63]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[64]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[65]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[66]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[67]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[68]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[69]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[70]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[71]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[72]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[73]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[74]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[75]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[76]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[77]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[78]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[79]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[80]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[81]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[82]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[83]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[84]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[85]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[86]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[87]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[88]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[89]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[90]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[91]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[92]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[93]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[94]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[95]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[96]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[97]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[98]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[99]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_base[9]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[100]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[101]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[102]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[103]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[104]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[105]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[106]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[107]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[108]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[109]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[110]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[111]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[112]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[113]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[114]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[115]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[116]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[117]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[118]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[119]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[16]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[17]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[18]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[19]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[20]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[21]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[22]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[23]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[24]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[25]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[26]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[27]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[28]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[29]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[30]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[31]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[32]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[33]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[34]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[35]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[36]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[37]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[38]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[39]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[40]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[41]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[42]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[43]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[44]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[45]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[46]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[47]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[48]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[49]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[50]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[51]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[52]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[53]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[54]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[55]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[56]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[57]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[58]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[59]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[60]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[61]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[62]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[63]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[64]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[65]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[66]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[67]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[68]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[69]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[70]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[71]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[72]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[73]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[74]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[75]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[76]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[77]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[78]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[79]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[80]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[81]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[82]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[83]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[84]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[85]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[86]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[87]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[88]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[89]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[90]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[91]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[92]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[93]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[94]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[95]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[96]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[97]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[98]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[99]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.region_size[9]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.slices_per_line[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.slices_per_line[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.slices_per_line[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.slices_per_line[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_config.threshold[0]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[100]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[101]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[102]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[103]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[104]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[105]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[106]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[107]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[108]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[109]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[10]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[110]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[111]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[112]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[113]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[114]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[115]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[116]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[117]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[118]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[119]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[11]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[120]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[121]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[122]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[123]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[124]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[125]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[126]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[127]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[128]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[129]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[12]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[130]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[131]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[132]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[133]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[134]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[135]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[136]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[137]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[138]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[139]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[13]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[140]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[141]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[142]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[143]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[144]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[145]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[146]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[147]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[148]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[149]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[14]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[150]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[151]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[152]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[153]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[154]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[155]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[156]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[157]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[158]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[159]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[15]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[160]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[161]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[162]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[163]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[164]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[165]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[166]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[167]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[168]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[169]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[16]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[170]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[171]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[172]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[173]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[174]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[175]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[176]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[177]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[178]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[179]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[17]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[180]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[181]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[182]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[183]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[184]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[185]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[186]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[187]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[188]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[189]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[18]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[190]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[191]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[192]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[193]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[194]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[195]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[196]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[197]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[198]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[199]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[19]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[1]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[20]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[21]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[22]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[23]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[24]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[25]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[26]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[27]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[28]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[29]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[2]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[30]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[31]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[32]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[33]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[34]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[35]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[36]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[37]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[38]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[39]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[3]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[40]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[41]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[42]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[43]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[44]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[45]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[46]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[47]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[48]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[49]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[4]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[50]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[51]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[52]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[53]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[54]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[55]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[56]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[57]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[58]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[59]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[5]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[60]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[61]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[62]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[63]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[64]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[65]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[66]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[67]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[68]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[69]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[6]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[70]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[71]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[72]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[73]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[74]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[75]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[76]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[77]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[78]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[79]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[7]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[80]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[81]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[82]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[83]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[84]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[85]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[86]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[87]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[88]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[89]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[8]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[90]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[91]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[92]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[93]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[94]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[95]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[96]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[97]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[98]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[99]$_SDFFE_PN1P_/D}]\
-           [get_pins {u_core.u_config.threshold[9]$_SDFFE_PN1P_/D}]\
+           [get_pins {u_core.u_config.line_active[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[11]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[12]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[13]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[14]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[15]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[5]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_active[6]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[7]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_active[8]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_active[9]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_period[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[11]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[12]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[13]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[14]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[15]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[3]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_period[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_config.line_period[5]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_period[6]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_period[7]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_period[8]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.line_period[9]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.lines_per_frame[9]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.rc_size[0]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[10]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[11]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[12]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[13]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[14]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[15]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[16]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[17]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[18]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[19]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[1]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[2]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[3]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[4]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[5]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[6]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[7]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[8]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.rc_size[9]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.region_base[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[100]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[101]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[102]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[103]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[104]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[105]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[106]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[107]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[108]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[109]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[16]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[17]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[18]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[19]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[20]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[21]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[22]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[23]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[24]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[25]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[26]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[27]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[28]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[29]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[30]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[31]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[32]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[33]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[34]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[35]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[36]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[37]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[38]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[39]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[40]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[41]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[42]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[43]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[44]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[45]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[46]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[47]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[48]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[49]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[50]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[51]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[52]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[53]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[54]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[55]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[56]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[57]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[58]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[59]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[60]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[61]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[62]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[63]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[64]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[65]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[66]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[67]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[68]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[69]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[70]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[71]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[72]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[73]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[74]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[75]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[76]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[77]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[78]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[79]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[80]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[81]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[82]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[83]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[84]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[85]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[86]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[87]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[88]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[89]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[90]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[91]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[92]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[93]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[94]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[95]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[96]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[97]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[98]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[99]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_base[9]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[100]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[101]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[102]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[103]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[104]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[105]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[106]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[107]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[108]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[109]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[110]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[111]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[112]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[113]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[114]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[115]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[116]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[117]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[118]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[119]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[16]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[17]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[18]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[19]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[20]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[21]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[22]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[23]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[24]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[25]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[26]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[27]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[28]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[29]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[30]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[31]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[32]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[33]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[34]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[35]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[36]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[37]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[38]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[39]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[40]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[41]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[42]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[43]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[44]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[45]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[46]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[47]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[48]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[49]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[50]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[51]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[52]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[53]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[54]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[55]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[56]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[57]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[58]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[59]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[60]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[61]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[62]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[63]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[64]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[65]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[66]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[67]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[68]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[69]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[70]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[71]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[72]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[73]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[74]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[75]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[76]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[77]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[78]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[79]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[80]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[81]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[82]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[83]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[84]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[85]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[86]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[87]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[88]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[89]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[90]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[91]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[92]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[93]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[94]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[95]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[96]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[97]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[98]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[99]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.region_size[9]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.slices_per_line[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.slices_per_line[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.slices_per_line[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.slices_per_line[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_config.threshold[0]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[100]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[101]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[102]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[103]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[104]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[105]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[106]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[107]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[108]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[109]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[10]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[110]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[111]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[112]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[113]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[114]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[115]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[116]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[117]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[118]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[119]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[11]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[120]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[121]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[122]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[123]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[124]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[126]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[127]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[128]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[129]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[12]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[130]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[131]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[132]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[133]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[134]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[135]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[136]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[137]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[138]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[139]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[13]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[140]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[141]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[142]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[143]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[144]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[145]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[146]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[147]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[148]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[149]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[14]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[150]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[151]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[152]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[153]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[154]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[155]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[156]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[157]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[158]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[159]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[15]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[160]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[161]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[162]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[163]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[164]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[165]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[166]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[167]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[168]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[169]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[16]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[170]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[171]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[172]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[173]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[174]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[175]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[176]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[177]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[178]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[179]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[17]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[180]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[181]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[182]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[183]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[184]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[185]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[186]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[187]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[188]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[189]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[18]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[190]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[191]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[192]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[193]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[194]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[195]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[196]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[197]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[198]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[199]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[19]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[1]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[20]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[21]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[22]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[23]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[24]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[25]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[26]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[27]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[28]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[29]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[2]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[30]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[31]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[32]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[33]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[34]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[35]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[36]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[37]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[38]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[39]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[3]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[40]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[41]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[42]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[43]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[44]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[45]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[46]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[47]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[48]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[49]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[4]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[50]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[51]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[52]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[53]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[54]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[55]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[56]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[57]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[58]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[59]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[5]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[60]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[61]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[62]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[63]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[64]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[65]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[66]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[67]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[68]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[69]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[6]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[70]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[71]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[72]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[73]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[74]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[75]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[76]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[77]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[78]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[79]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[7]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[80]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[81]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[82]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[83]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[84]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[85]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[86]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[87]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[88]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[89]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[8]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[90]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[91]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[92]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[93]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[94]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[95]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[96]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[97]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[98]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[99]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_config.threshold[9]$_SDFF_PN1_/D}]\
            [get_pins {u_core.u_config.u_apply_sync.first_stage$_DFF_P_/D}]\
            [get_pins {u_core.u_config.u_apply_sync.q$_DFF_P_/D}]\
            [get_pins {u_core.u_config.u_layout_sync.first_stage$_DFF_P_/D}]\
@@ -2777,74 +2778,74 @@ set_false_path\
            [get_pins {u_core.u_lanes.committed[6]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_lanes.committed[7]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_lanes.credit$_SDFF_PN0_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[16]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[17]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[18]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[19]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[20]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[21]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[22]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[23]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[24]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[25]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[26]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[27]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[28]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[29]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[30]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[31]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[32]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[33]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[34]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[35]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[36]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[37]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[38]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[39]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[40]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[41]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[42]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[43]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[44]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[45]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[46]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[47]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[48]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[49]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[50]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[51]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[52]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[53]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[54]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[55]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[56]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[57]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[58]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[59]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[60]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[61]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[62]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[63]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[64]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[65]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[66]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[67]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.pair_first[9]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[16]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[17]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[18]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[19]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[20]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[21]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[22]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[23]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[24]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[25]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[26]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[27]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[28]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[29]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[30]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[31]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[32]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[33]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[34]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[35]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[36]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[37]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[38]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[39]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[40]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[41]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[42]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[43]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[44]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[45]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[46]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[47]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[48]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[49]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[50]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[51]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[52]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[53]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[54]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[55]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[56]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[57]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[58]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[59]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[60]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[61]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[62]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[63]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[64]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[65]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[66]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[67]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.pair_first[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_lanes.pair_full$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_lanes.u_phy.event_timer[0]$_SDFF_PP0_/D}]\
            [get_pins {u_core.u_lanes.u_phy.event_timer[1]$_SDFF_PP0_/D}]\
@@ -3049,142 +3050,142 @@ set_false_path\
            [get_pins {u_core.u_lanes.write_count_gray[4]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_lanes.write_count_gray[5]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_lanes.write_count_gray[6]$_SDFF_PN0_/D}]\
-           [get_pins {u_core.u_lanes.write_data[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[100]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[101]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[102]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[103]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[104]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[105]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[106]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[107]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[108]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[109]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[110]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[111]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[112]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[113]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[114]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[115]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[116]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[117]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[118]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[119]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[120]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[121]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[122]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[123]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[124]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[125]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[126]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[127]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[128]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[129]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[130]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[131]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[132]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[133]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[134]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[135]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[16]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[17]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[18]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[19]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[20]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[21]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[22]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[23]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[24]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[25]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[26]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[27]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[28]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[29]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[30]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[31]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[32]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[33]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[34]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[35]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[36]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[37]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[38]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[39]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[40]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[41]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[42]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[43]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[44]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[45]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[46]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[47]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[48]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[49]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[50]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[51]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[52]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[53]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[54]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[55]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[56]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[57]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[58]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[59]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[60]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[61]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[62]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[63]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[64]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[65]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[66]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[67]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[68]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[69]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[70]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[71]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[72]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[73]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[74]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[75]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[76]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[77]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[78]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[79]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[80]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[81]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[82]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[83]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[84]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[85]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[86]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[87]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[88]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[89]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[90]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[91]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[92]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[93]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[94]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[95]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[96]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[97]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[98]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[99]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_lanes.write_data[9]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_lanes.write_data[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[100]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[101]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[102]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[103]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[104]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[105]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[106]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[107]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[108]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[109]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[110]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[111]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[112]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[113]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[114]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[115]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[116]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[117]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[118]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[119]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[120]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[121]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[122]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[123]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[124]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[125]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[126]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[127]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[128]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[129]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[130]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[131]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[132]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[133]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[134]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[135]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[16]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[17]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[18]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[19]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[20]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[21]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[22]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[23]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[24]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[25]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[26]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[27]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[28]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[29]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[30]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[31]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[32]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[33]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[34]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[35]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[36]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[37]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[38]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[39]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[40]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[41]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[42]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[43]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[44]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[45]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[46]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[47]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[48]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[49]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[50]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[51]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[52]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[53]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[54]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[55]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[56]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[57]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[58]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[59]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[60]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[61]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[62]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[63]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[64]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[65]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[66]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[67]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[68]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[69]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[70]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[71]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[72]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[73]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[74]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[75]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[76]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[77]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[78]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[79]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[80]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[81]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[82]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[83]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[84]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[85]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[86]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[87]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[88]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[89]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[90]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[91]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[92]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[93]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[94]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[95]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[96]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[97]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[98]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[99]$_DFF_P_/D}]\
+           [get_pins {u_core.u_lanes.write_data[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_lanes.write_enable$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.available[0]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.available[100]$_SDFF_PN0_/D}]\
@@ -3346,6 +3347,16 @@ set_false_path\
            [get_pins {u_core.u_packetizer.available[98]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.available[99]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.available[9]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[0].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[1].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[2].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[3].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[4].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[5].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[6].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[7].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[8].account_loaded$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.g_slice[9].account_loaded$_SDFF_PN1_/D}]\
            [get_pins {u_core.u_packetizer.line_release_count_gray[0]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.line_release_count_gray[1]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.line_release_count_gray[2]$_SDFF_PN0_/D}]\
@@ -3356,74 +3367,74 @@ set_false_path\
            [get_pins {u_core.u_packetizer.line_released[2]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.line_released[3]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.line_released[4]$_SDFF_PN0_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[16]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[17]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[18]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[19]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[20]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[21]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[22]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[23]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[24]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[25]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[26]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[27]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[28]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[29]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[30]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[31]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[32]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[33]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[34]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[35]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[36]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[37]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[38]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[39]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[40]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[41]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[42]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[43]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[44]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[45]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[46]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[47]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[48]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[49]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[50]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[51]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[52]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[53]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[54]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[55]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[56]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[57]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[58]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[59]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[60]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[61]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[62]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[63]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[64]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[65]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[66]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[67]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.out_chars[9]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[16]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[17]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[18]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[19]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[20]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[21]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[22]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[23]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[24]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[25]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[26]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[27]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[28]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[29]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[30]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[31]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[32]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[33]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[34]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[35]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[36]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[37]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[38]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[39]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[40]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[41]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[42]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[43]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[44]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[45]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[46]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[47]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[48]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[49]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[50]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[51]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[52]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[53]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[54]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[55]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[56]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[57]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[58]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[59]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[60]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[61]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[62]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[63]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[64]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[65]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[66]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[67]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.out_chars[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_packetizer.out_parity$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.out_valid$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.position[0]$_DFFE_PP_/D}]\
@@ -4011,6 +4022,16 @@ set_false_path\
            [get_pins {u_core.u_packetizer.slice_bytes[89]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.slice_bytes[8]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.slice_bytes[9]$_SDFF_PN0_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[0]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[1]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[2]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[3]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[4]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[5]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[6]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[7]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[8]$_SDFF_PN1_/D}]\
+           [get_pins {u_core.u_packetizer.slice_bytes_loaded[9]$_SDFF_PN1_/D}]\
            [get_pins {u_core.u_packetizer.slice_first[0]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.slice_first[1]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.slice_first[2]$_SDFF_PN0_/D}]\
@@ -4031,549 +4052,549 @@ set_false_path\
            [get_pins {u_core.u_packetizer.slice_ready[7]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.slice_ready[8]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.slice_ready[9]$_SDFF_PN0_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_bytes[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_sequence[9]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_slice[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_slice[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_slice[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.start_slice[3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_bytes[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_sequence[9]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_slice[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_slice[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_slice[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.start_slice[3]$_DFF_P_/D}]\
            [get_pins {u_core.u_packetizer.start_valid$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_packetizer.u_aligner.entry_free$_SDFF_PN0_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[100]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[101]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[102]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[103]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[104]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[105]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[106]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[107]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[108]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[109]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[110]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[111]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[112]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[113]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[114]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[115]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[116]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[117]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[118]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[119]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[120]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[121]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[122]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[123]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[124]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[125]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[126]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[127]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[128]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[129]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[130]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[131]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[132]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[133]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[134]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[135]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[136]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[137]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[138]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[139]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[140]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[141]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[142]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[143]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[144]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[145]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[146]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[147]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[148]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[149]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[150]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[151]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[152]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[153]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[154]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[155]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[156]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[157]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[158]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[159]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[160]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[161]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[162]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[163]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[164]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[165]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[166]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[167]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[168]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[169]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[16]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[170]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[171]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[172]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[173]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[174]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[175]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[176]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[177]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[178]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[179]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[17]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[180]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[181]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[182]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[183]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[184]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[185]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[186]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[187]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[188]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[189]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[18]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[190]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[191]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[192]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[193]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[194]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[195]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[196]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[197]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[198]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[199]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[19]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[200]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[201]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[202]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[203]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[204]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[205]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[206]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[207]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[208]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[209]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[20]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[210]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[211]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[212]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[213]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[214]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[215]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[216]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[217]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[218]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[219]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[21]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[220]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[221]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[222]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[223]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[224]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[225]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[226]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[227]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[228]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[229]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[22]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[230]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[231]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[232]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[233]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[234]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[235]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[236]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[237]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[238]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[239]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[23]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[240]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[241]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[242]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[243]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[244]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[245]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[246]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[247]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[248]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[249]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[24]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[250]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[251]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[252]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[253]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[254]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[255]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[256]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[257]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[258]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[259]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[25]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[260]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[261]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[262]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[263]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[264]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[265]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[266]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[267]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[268]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[269]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[26]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[270]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[271]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[272]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[273]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[274]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[275]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[276]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[277]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[278]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[279]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[27]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[280]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[281]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[282]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[283]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[284]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[285]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[286]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[287]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[288]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[289]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[28]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[290]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[291]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[292]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[293]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[294]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[295]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[296]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[297]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[298]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[299]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[29]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[300]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[301]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[302]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[303]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[304]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[305]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[306]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[307]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[309]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[30]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[310]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[311]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[312]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[313]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[314]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[315]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[316]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[317]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[318]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[319]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[31]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[320]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[321]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[322]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[323]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[324]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[325]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[326]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[327]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[328]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[329]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[32]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[330]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[331]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[332]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[333]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[334]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[335]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[336]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[337]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[338]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[339]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[33]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[340]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[341]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[342]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[343]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[344]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[345]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[346]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[347]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[348]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[349]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[34]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[350]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[351]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[352]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[353]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[354]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[355]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[356]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[357]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[358]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[359]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[35]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[360]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[361]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[362]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[363]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[364]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[365]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[366]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[367]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[368]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[369]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[36]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[370]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[371]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[372]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[373]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[374]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[375]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[376]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[377]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[378]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[379]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[37]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[380]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[381]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[382]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[383]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[384]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[385]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[386]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[387]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[388]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[389]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[38]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[390]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[391]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[392]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[393]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[394]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[395]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[396]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[397]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[398]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[399]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[39]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[400]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[401]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[402]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[403]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[404]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[405]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[406]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[407]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[408]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[409]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[40]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[410]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[411]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[412]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[413]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[414]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[415]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[416]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[417]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[418]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[419]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[41]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[420]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[421]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[422]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[423]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[424]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[425]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[426]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[427]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[428]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[429]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[42]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[430]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[431]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[432]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[433]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[434]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[435]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[436]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[437]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[438]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[439]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[43]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[440]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[441]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[442]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[443]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[444]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[445]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[446]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[447]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[448]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[449]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[44]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[450]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[451]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[452]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[453]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[454]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[455]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[456]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[457]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[458]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[459]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[45]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[460]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[461]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[462]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[463]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[464]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[465]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[466]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[467]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[468]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[469]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[46]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[470]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[471]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[472]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[473]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[474]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[475]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[476]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[477]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[478]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[479]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[47]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[480]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[481]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[482]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[483]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[484]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[485]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[486]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[487]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[488]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[489]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[48]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[490]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[491]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[492]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[493]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[494]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[495]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[496]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[497]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[498]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[499]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[49]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[500]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[501]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[502]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[503]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[504]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[505]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[506]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[507]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[508]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[509]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[50]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[510]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[511]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[51]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[52]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[53]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[54]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[55]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[56]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[57]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[58]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[59]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[60]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[61]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[62]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[63]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[64]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[65]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[66]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[67]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[68]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[69]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[70]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[71]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[72]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[73]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[74]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[75]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[76]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[77]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[78]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[79]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[80]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[81]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[82]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[83]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[84]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[85]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[86]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[87]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[88]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[89]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[90]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[91]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[92]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[93]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[94]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[95]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[96]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[97]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[98]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[99]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_aligner.fifo[9]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[100]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[101]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[102]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[103]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[104]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[105]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[106]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[107]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[108]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[109]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[110]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[111]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[112]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[113]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[114]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[115]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[116]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[117]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[118]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[119]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[120]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[121]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[122]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[123]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[124]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[125]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[126]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[127]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[128]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[129]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[130]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[131]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[132]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[133]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[134]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[135]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[136]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[137]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[138]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[139]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[140]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[141]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[142]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[143]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[144]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[145]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[146]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[147]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[148]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[149]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[150]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[151]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[152]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[153]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[154]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[155]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[156]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[157]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[158]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[159]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[160]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[161]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[162]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[163]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[164]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[165]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[166]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[167]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[168]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[169]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[16]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[170]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[171]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[172]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[173]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[174]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[175]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[176]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[177]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[178]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[179]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[17]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[180]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[181]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[182]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[183]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[184]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[185]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[186]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[187]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[188]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[189]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[18]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[190]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[191]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[192]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[193]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[194]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[195]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[196]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[197]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[198]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[199]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[19]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[200]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[201]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[202]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[203]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[204]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[205]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[206]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[207]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[208]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[209]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[20]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[210]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[211]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[212]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[213]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[214]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[215]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[216]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[217]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[218]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[219]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[21]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[220]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[221]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[222]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[223]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[224]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[225]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[226]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[227]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[228]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[229]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[22]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[230]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[231]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[232]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[233]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[234]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[235]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[236]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[237]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[238]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[239]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[23]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[240]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[241]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[242]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[243]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[244]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[245]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[246]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[247]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[248]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[249]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[24]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[250]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[251]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[252]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[253]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[254]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[255]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[256]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[257]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[258]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[259]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[25]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[260]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[261]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[262]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[263]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[264]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[265]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[266]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[267]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[268]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[269]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[26]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[270]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[271]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[272]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[273]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[274]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[275]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[276]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[277]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[278]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[279]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[27]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[280]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[281]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[282]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[283]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[284]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[285]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[286]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[287]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[288]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[289]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[28]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[290]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[291]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[292]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[293]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[294]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[295]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[296]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[297]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[298]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[299]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[29]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[300]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[301]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[302]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[303]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[304]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[305]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[306]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[307]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[309]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[30]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[310]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[311]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[312]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[313]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[314]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[315]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[316]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[317]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[318]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[319]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[31]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[320]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[321]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[322]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[323]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[324]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[325]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[326]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[327]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[328]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[329]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[32]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[330]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[331]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[332]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[333]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[334]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[335]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[336]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[337]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[338]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[339]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[33]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[340]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[341]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[342]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[343]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[344]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[345]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[346]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[347]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[348]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[349]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[34]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[350]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[351]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[352]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[353]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[354]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[355]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[356]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[357]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[358]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[359]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[35]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[360]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[361]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[362]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[363]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[364]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[365]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[366]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[367]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[368]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[369]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[36]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[370]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[371]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[372]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[373]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[374]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[375]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[376]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[377]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[378]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[379]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[37]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[380]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[381]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[382]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[383]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[384]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[385]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[386]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[387]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[388]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[389]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[38]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[390]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[391]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[392]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[393]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[394]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[395]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[396]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[397]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[398]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[399]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[39]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[400]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[401]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[402]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[403]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[404]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[405]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[406]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[407]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[408]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[409]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[40]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[410]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[411]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[412]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[413]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[414]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[415]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[416]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[417]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[418]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[419]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[41]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[420]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[421]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[422]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[423]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[424]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[425]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[426]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[427]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[428]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[429]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[42]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[430]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[431]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[432]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[433]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[434]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[435]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[436]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[437]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[438]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[439]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[43]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[440]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[441]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[442]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[443]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[444]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[445]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[446]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[447]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[448]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[449]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[44]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[450]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[451]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[452]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[453]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[454]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[455]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[456]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[457]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[458]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[459]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[45]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[460]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[461]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[462]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[463]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[464]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[465]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[466]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[467]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[468]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[469]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[46]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[470]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[471]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[472]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[473]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[474]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[475]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[476]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[477]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[478]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[479]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[47]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[480]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[481]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[482]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[483]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[484]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[485]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[486]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[487]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[488]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[489]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[48]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[490]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[491]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[492]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[493]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[494]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[495]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[496]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[497]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[498]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[499]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[49]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[500]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[501]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[502]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[503]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[504]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[505]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[506]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[507]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[508]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[509]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[50]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[510]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[511]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[51]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[52]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[53]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[54]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[55]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[56]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[57]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[58]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[59]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[60]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[61]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[62]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[63]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[64]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[65]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[66]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[67]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[68]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[69]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[70]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[71]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[72]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[73]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[74]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[75]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[76]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[77]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[78]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[79]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[80]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[81]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[82]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[83]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[84]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[85]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[86]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[87]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[88]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[89]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[90]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[91]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[92]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[93]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[94]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[95]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[96]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[97]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[98]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[99]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_aligner.fifo[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_packetizer.u_aligner.fill[0]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.u_aligner.fill[1]$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.u_aligner.fill[2]$_SDFF_PN0_/D}]\
@@ -4885,65 +4906,65 @@ set_false_path\
            [get_pins {u_core.u_packetizer.u_reader.chunk_left[98]$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.chunk_left[99]$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.chunk_left[9]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_count[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_count[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_count[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_count[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_done$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_flush$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_slice[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_slice[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_slice[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.entry_slice[3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_count[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_count[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_count[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_count[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_done$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_flush$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_offset[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_offset[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_offset[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_slice[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_slice[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_slice[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.entry_slice[3]$_DFF_P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.entry_valid$_SDFF_PN0_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_bytes[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_offset[9]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[11]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[12]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[13]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[14]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[15]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_sequence[9]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_slice[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_slice[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_slice[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.header_slice[3]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_bytes[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_offset[9]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[11]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[12]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[13]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[14]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[15]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_sequence[9]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_slice[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_slice[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_slice[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.header_slice[3]$_DFF_P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.header_valid$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.last_offset[0]$_DFFE_PP_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.last_offset[10]$_DFFE_PP_/D}]\
@@ -4985,17 +5006,17 @@ set_false_path\
            [get_pins {u_core.u_packetizer.u_reader.pads_left[3]$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.pads_left[4]$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.pads_left[5]$_SDFFE_PN0P_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[0]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[10]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[1]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[2]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[3]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[4]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[5]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[6]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[7]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[8]$_DFFE_PP_/D}]\
-           [get_pins {u_core.u_packetizer.u_reader.read_address[9]$_DFFE_PP_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[0]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[10]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[1]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[2]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[3]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[4]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[5]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[6]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[7]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[8]$_DFF_P_/D}]\
+           [get_pins {u_core.u_packetizer.u_reader.read_address[9]$_DFF_P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.read_enable$_SDFF_PN0_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.region_offset[0]$_SDFFE_PN0P_/D}]\
            [get_pins {u_core.u_packetizer.u_reader.region_offset[100]$_SDFFE_PN0P_/D}]\
@@ -7193,18 +7214,18 @@ set_false_path\
            [get_pins {u_ingest.release_count[9]$_DFF_P_/D}]\
            [get_pins {u_ingest.rst_held$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.apply_ack$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[0]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[10]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[11]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[1]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[2]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[3]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[4]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[5]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[6]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[7]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[8]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[9]$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[0]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[10]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[11]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[1]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[2]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[3]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[4]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[5]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[6]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[7]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[8]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[9]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.chunk_words[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.chunk_words[1]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.chunk_words[2]$_DFF_P_/D}]\
@@ -7234,135 +7255,137 @@ set_false_path\
            [get_pins {u_ingest.u_config.last_line[7]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.last_line[8]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.last_line[9]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.layout_loaded$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.layout_refused$_SDFF_PP0_/D}]\
            [get_pins {u_ingest.u_config.layout_req$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.layout_settled$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.layout_taken$_SDFF_PP0_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[0]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[10]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[11]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[12]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[13]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[14]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[15]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[1]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[2]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[3]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[4]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[5]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[6]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[7]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[8]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[9]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[0]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[100]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[101]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[102]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[103]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[104]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[105]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[106]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[107]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[108]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[109]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[10]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[11]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[12]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[13]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[14]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[15]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[16]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[17]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[18]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[19]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[1]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[20]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[21]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[22]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[23]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[24]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[25]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[26]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[27]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[28]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[29]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[2]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[30]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[31]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[32]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[33]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[34]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[35]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[36]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[37]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[38]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[39]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[3]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[40]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[41]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[42]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[43]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[44]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[45]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[46]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[47]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[48]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[49]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[4]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[50]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[51]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[52]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[53]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[54]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[55]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[56]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[57]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[58]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[59]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[5]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[60]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[61]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[62]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[63]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[64]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[65]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[66]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[67]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[68]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[69]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[6]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[70]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[71]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[72]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[73]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[74]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[75]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[76]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[77]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[78]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[79]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[7]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[80]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[81]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[82]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[83]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[84]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[85]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[86]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[87]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[88]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[89]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[8]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[90]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[91]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[92]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[93]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[94]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[95]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[96]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[97]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[98]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[99]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_base[9]$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[0]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[10]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[11]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[12]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[13]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[14]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[15]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[1]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[2]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[3]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[4]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[5]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[6]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[7]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[8]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[9]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[0]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[100]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[101]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[102]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[103]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[104]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[105]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[106]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[107]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[108]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[109]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[10]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[11]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[12]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[13]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[14]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[15]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[16]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[17]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[18]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[19]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[1]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[20]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[21]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[22]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[23]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[24]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[25]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[26]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[27]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[28]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[29]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[2]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[30]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[31]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[32]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[33]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[34]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[35]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[36]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[37]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[38]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[39]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[3]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[40]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[41]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[42]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[43]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[44]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[45]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[46]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[47]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[48]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[49]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[4]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[50]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[51]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[52]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[53]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[54]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[55]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[56]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[57]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[58]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[59]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[5]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[60]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[61]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[62]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[63]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[64]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[65]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[66]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[67]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[68]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[69]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[6]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[70]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[71]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[72]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[73]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[74]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[75]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[76]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[77]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[78]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[79]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[7]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[80]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[81]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[82]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[83]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[84]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[85]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[86]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[87]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[88]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[89]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[8]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[90]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[91]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[92]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[93]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[94]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[95]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[96]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[97]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[98]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[99]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_base[9]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[100]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[101]$_DFF_P_/D}]\
@@ -7483,131 +7506,131 @@ set_false_path\
            [get_pins {u_ingest.u_config.region_limit[98]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[99]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[9]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[0]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[100]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[101]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[102]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[103]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[104]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[105]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[106]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[107]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[108]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[109]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[10]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[110]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[111]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[112]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[113]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[114]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[115]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[116]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[117]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[118]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[119]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[11]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[12]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[13]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[14]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[15]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[16]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[17]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[18]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[19]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[1]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[20]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[21]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[22]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[23]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[24]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[25]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[26]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[27]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[28]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[29]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[2]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[30]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[31]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[32]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[33]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[34]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[35]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[36]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[37]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[38]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[39]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[3]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[40]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[41]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[42]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[43]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[44]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[45]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[46]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[47]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[48]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[49]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[4]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[50]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[51]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[52]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[53]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[54]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[55]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[56]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[57]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[58]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[59]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[5]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[60]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[61]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[62]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[63]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[64]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[65]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[66]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[67]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[68]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[69]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[6]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[70]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[71]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[72]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[73]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[74]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[75]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[76]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[77]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[78]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[79]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[7]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[80]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[81]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[82]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[83]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[84]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[85]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[86]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[87]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[88]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[89]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[8]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[90]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[91]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[92]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[93]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[94]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[95]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[96]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[97]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[98]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[99]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.region_size[9]$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.region_size[0]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[100]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[101]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[102]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[103]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[104]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[105]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[106]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[107]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[108]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[109]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[10]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[110]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[111]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[112]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[113]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[114]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[115]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[116]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[117]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[118]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[119]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[11]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[12]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[13]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[14]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[15]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[16]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[17]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[18]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[19]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[1]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[20]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[21]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[22]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[23]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[24]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[25]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[26]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[27]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[28]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[29]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[2]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[30]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[31]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[32]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[33]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[34]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[35]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[36]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[37]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[38]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[39]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[3]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[40]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[41]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[42]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[43]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[44]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[45]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[46]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[47]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[48]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[49]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[4]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[50]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[51]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[52]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[53]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[54]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[55]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[56]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[57]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[58]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[59]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[5]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[60]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[61]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[62]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[63]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[64]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[65]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[66]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[67]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[68]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[69]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[6]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[70]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[71]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[72]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[73]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[74]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[75]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[76]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[77]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[78]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[79]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[7]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[80]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[81]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[82]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[83]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[84]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[85]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[86]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[87]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[88]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[89]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[8]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[90]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[91]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[92]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[93]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[94]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[95]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[96]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[97]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[98]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[99]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[9]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.running$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[0]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[1]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[2]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[3]$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[0]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[1]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[2]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[3]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.u_handshake_sync.first_stage[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.u_handshake_sync.first_stage[1]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.u_handshake_sync.q[0]$_DFF_P_/D}]\
@@ -8208,22 +8231,22 @@ set_false_path\
            [get_pins {u_ingest.u_tracker.hold_count[1]$_DFFE_PP_/D}]\
            [get_pins {u_ingest.u_tracker.hold_count[2]$_DFFE_PP_/D}]\
            [get_pins {u_ingest.u_tracker.line_error$_SDFF_PP0_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[0]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[10]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[11]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[12]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[13]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[14]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[15]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[1]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[2]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[3]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[4]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[5]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[6]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[7]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[8]$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_tracker.line_index[9]$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[0]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[10]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[11]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[12]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[13]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[14]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[15]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[1]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[2]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[3]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[4]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[5]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[6]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[7]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[8]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_tracker.line_index[9]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_tracker.line_state[0]$_SDFFE_PP0P_/D}]\
            [get_pins {u_ingest.u_tracker.line_state[1]$_SDFFE_PP0P_/D}]\
            [get_pins {u_ingest.u_tracker.line_stored$_DFF_P_/D}]\
