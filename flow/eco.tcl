@@ -33,12 +33,19 @@ proc count_limit_violations {scene} {
   return $counts
 }
 
-# Endpoints with negative slack in one scene, each counted once over the path groups
+# The specification keeps 5% of the core period in hand at func48 SS. The sign-off has
+# read about 6 ps more setup slack than this stage's extraction, so aiming at the full
+# margin here leaves room.
+set setup_target [expr {0.05 * 888.889}]
+
+# Endpoints under their target in one scene, each counted once over the path groups: setup
+# under the setup target, hold under 0
 proc count_failing_ends {scene delay} {
+  set target [expr {$delay eq "max" ? $::setup_target : 0.0}]
   set ends {}
-  foreach path [find_timing_paths -scenes $scene -path_delay $delay -slack_max 0 \
+  foreach path [find_timing_paths -scenes $scene -path_delay $delay -slack_max $target \
       -group_path_count 1000000 -endpoint_path_count 1] {
-    if {[get_property $path slack] < 0} {
+    if {[get_property $path slack] < $target} {
       lappend ends [get_full_name [get_property $path endpoint]]
     }
   }
@@ -57,7 +64,7 @@ proc report_violations {stage} {
       set setup_ends [count_failing_ends $name max]
       set hold_ends [count_failing_ends $name min]
       set limits [count_limit_violations $name]
-      puts [format "eco: %s %s %s setup %.1f ps %d ends, hold %.1f ps %d ends, slew %d, capacitance %d, fanout %d" \
+      puts [format "eco: %s %s %s setup %.1f ps %d ends under target, hold %.1f ps %d ends, slew %d, capacitance %d, fanout %d" \
         $stage $mode $corner $setup $setup_ends $hold $hold_ends \
         [dict get $limits slew] [dict get $limits capacitance] [dict get $limits fanout]]
       incr total [expr {$setup_ends + $hold_ends + [dict get $limits slew] \
@@ -106,11 +113,11 @@ while {$violations > 0 && $round < 3} {
   # repair with the margins of the stages on routes
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_target -skip_pin_swap
   # Only ends that miss hold are mended. With a 5 ps margin the six misses of the release
   # layout took 646 buffers, and without it 3.
   repair_hold -0.001
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_target -skip_pin_swap
 
   # Cells that the repair left alone are locked while the new and resized ones are
   # legalised, so that their wires hold.
