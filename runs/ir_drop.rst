@@ -76,4 +76,23 @@ not installed. Neither of the two remedies above was tried.
 Release 1.1
 -----------
 
-Figures of the 1.1 layout follow its sign-off run.
+The whole sign-off run with ``--record`` on the 1.1 layout (commit
+``0e854bf``) reads 1.29% on VDD (9.02 mV) and 1.12% on VSS (7.87 mV). The
+VDD worst point is the supply terminal of the ``g_lane[3]`` macro again, at
+the same 9.02 mV as before both rebuilds, so the cell rows no longer set the
+figure. ``make IR_BEFORE=<1.0 sign-off folder> ir-compare`` compared the two
+maps. The grid is again unchanged. Around the 1.0 worst point the current
+fell from 0.31 to 0.08 mA within 5 um: the large clock buffers left that row
+end (the heaviest cell there is now a BUFx12f leaf at 17.6 uA), and the 135
+hold buffers there are gone. The VSS worst point moved to the channel at
+(52.8, 86.4) um, where a tree leaf, a BUFx6f leaf and a macro clock tap sit
+near a rail via carrying 81 uA; it reads 7.87 mV, under the macro's figure.
+
+.. csv-table::
+   :header: Figure, "Release 1.0", "Release 1.1"
+   :delim: |
+
+   VDD worst drop | 10.26 mV (1.47%) at ``_050614_`` | 9.02 mV (1.29%) at the ``g_lane[3]`` macro
+   VSS worst drop | 8.80 mV (1.26%) | 7.87 mV (1.12%) at ``macro_clock_tap5634``
+   current within 5 um of (28.3, 78.3) | 0.31 mA | 0.08 mA
+   grid segments above M1 that differ | | 0 of 168,592
