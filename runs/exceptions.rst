@@ -10,6 +10,15 @@ covers on the rebuilt final layout and checks each covered endpoint against
 the reason given for it in the SDC and in the sign-off's ``[[crossing]]``
 list.
 
+Release 1.1
+-----------
+
+``make analysis`` on the 1.1 layout (``6_final.odb`` sha256
+``5d881a3a1d8dfa1c``, commit ``0e854bf``) lists 51 exceptions, as sign-off counts them, over
+16,338 endpoints summed over the modes (1.0: 16,315), every one explained by
+a listed reason. The 23 more endpoints are the flops that the register
+gating added. The tables below keep the 1.0 record.
+
 The figures come from ``make analysis`` (the ``exceptions`` target, one
 session for each mode at SS with wires extracted in the session), run on
 ``build/itchen_frl/6_final.odb`` (sha256 ``f0f6800a72cc81ba``) at commit

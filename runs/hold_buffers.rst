@@ -1,142 +1,174 @@
 Hold buffers of the final layout
 ================================
 
-Hold is closed at FF in every mode by the repair after the clock tree, with a
-5 ps margin, and again at global route. Each register file input needs 50 ps
-of hold and 8 ps of uncertainty against a launch flop whose clock-to-output
-is about 33 ps at FF, so the macro clock gates hang one tree level up to make
-the macro clock pins arrive early. This record counts the buffers that the
-repair inserted, by the class of the endpoint each serves, and names the
-cause behind most of them.
+Each register-file input needs 50 ps of hold and 8 ps of uncertainty at FF,
+against a launch flop whose clock to output is about 33 ps there. Unless the
+macro's clock pin arrives some 25 ps ahead of its launch flops at FF, every
+data pin needs delay of its own, and a chunk_ram write port has 72 of them.
+In release 1.0 the tree step hung each macro clock gate one tree level up,
+judged at slow func48 on placement estimates, and the pins came out only 12
+to 21 ps early at FF on the routed tree. The repair then added 2,294 hold
+buffers on register-file inputs, 3,009 in all.
 
-The figures come from ``make analysis`` (the ``hold-buffers`` target), run on
-``build/itchen_frl/6_final.odb`` (sha256 ``f0f6800a72cc81ba``) at commit
-``7b217bf``, the layout rebuilt after ``02a19f0`` and ``72cebeb``. The repair
-names its buffers ``hold<N>``. None is in ``4_1_tree``, 2,997 are in
-``4_cts`` and 3,009 remain in ``6_final``. ``scripts/hold_buffers.tcl`` finds,
-in each mode at FF, the early path of least slack through each buffer and the
-ports at either end of it, and ``scripts/hold_buffer_table.py`` classes each
-buffer by the mode where that path is tightest. Leakage is the
-state-independent value of each master in the SS and TT Liberty. The "before"
-figures are those of the previous layout (database sha256 ``c61a4596``, DEF
-sha256 ``6f751b9a``), with the scripts and constraints of ``9531f9f``.
+Release 1.1 judges the lead where hold binds and builds it from both ends.
+This record gives the result, the lead of every macro clock pin before and
+after, and the attempts on the way.
+
+The figures come from ``make analysis`` (the ``hold-buffers`` target) on
+``build/itchen_frl/6_final.odb`` of the 1.1 layout (sha256
+``5d881a3a1d8dfa1c``, built from commit ``0e854bf``; the setup ECO there
+resized six cells and left the hold buffers as they were at ``708076d``) and, for 1.0, on the
+layout of commit ``7b217bf`` (sha256 ``f0f6800a72cc81ba``).
+
+What the tree step does now
+---------------------------
+
+``flow/macro_clocks.tcl`` judges each port by the worst hold slack of its
+data pins at FF before any repair and aims at 10 ps, which leaves the
+repair's 5 ps margin and about 5 ps for the routed wires. Two moves give the
+lead:
+
+- The macro gate hangs through a tap buffer (BUFx4) of its own on the
+  nearest ungated net above its launch registers that reaches 10 ps. The tap
+  keeps the long wire to the macro off the tree above; without it, gates on
+  the upper nets slowed the whole core tree by some 50 ps.
+- The launch registers of every chunk_ram port and of the lane write data now
+  sit behind a register clock gate of their own (the RTL's power work). Delay
+  buffers go in front of that gate until the port has its 10 ps.
+
+Both moves are bounded by a window of 76 ps per tree at SS, measured on the
+built tree, so that the specification's skew (80 ps, macro pins included)
+holds with 4 ps for routing. The repair may use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, which sign-off times from the same Liberty
+files), so a pin that still needs delay takes one cell rather than a chain of
+BUFx2. Scan chains keep the flops of one clock gate together, since a hop
+between two gated branches needs the most hold delay.
 
 Buffers by class
 ----------------
 
 .. csv-table::
-   :header: Class, Buffers before, Buffers after, Area after (um^2), "Leakage after, SS and TT (uW)"
+   :header: Class, "1.0 buffers", "1.1 buffers", "1.1 area (um^2)", "1.1 leakage, SS and TT (uW)"
    :delim: |
 
-   register file inputs | 2,155 | 2,294 (76%) | 178.6 | 33.33 and 3.47
-   crossings | 0 | 0 | 0 | 0
-   scan paths | 499 | 273 (9%) | 25.1 | 6.88 and 0.84
-   ports | 692 | 420 (14%) | 35.3 | 6.97 and 0.73
-   register to register | 69 | 22 (1%) | 1.7 | 0.31 and 0.03
-   all | 3,415 (287.8 um^2, 60.71 and 6.59 uW) | 3,009 | 240.6 | 47.49 and 5.06
+   register-file inputs | 2,294 | 485 | 31.2 | 2.18 and 0.23
+   scan paths | 273 | 92 | 7.9 | 2.81 and 0.44
+   ports | 420 | 83 | 8.1 | 0.30 and 0.03
+   register to register | 22 | 103 | 6.5 | 0.48 and 0.05
+   all | 3,009 (240.6 um^2) | 763 (53.6 um^2) | 53.6 | 5.78 and 0.74
 
-The masters are BUFx2 (2,289, four of them SLVT), BUFx4 (706) and a few
-larger ones. The crossings need none, because every bounded crossing drops
-its hold check. Within the classes:
+The masters are ``HB1xp67`` (390), ``HB2xp67`` (225), ``HB4xp67`` (98),
+``HB3xp67`` (17) and 33 buffers. Within the register-file class, the chunk_ram
+write data takes 252 (the ports of ``bank[4]``, ``bank[5]``, ``bank[8]`` and
+``bank[9]``, 63 or 64 each), the lane_ram write data 127, and addresses and
+enables 106. The ports keep their 0 ps minimum budgets: the DP inputs take
+75 buffers and ``ring_in`` 8, bound by func48 at FF. The PHY and ring outputs
+need none now (158 in 1.0). The 97 register-to-register buffers in
+``u_core.u_lanes`` are new: the lanes' pair and write data registers sit
+behind two gates whose branches arrive apart at FF.
+
+Lead of every macro clock pin
+-----------------------------
+
+Each figure is the mean arrival of the port's launch flops less the macro
+pin's arrival, routed, with the late derate on the pin and the early one on
+the flops, in ps.
 
 .. csv-table::
-   :header: Endpoints, Buffers, Mode of the tightest path
+   :header: Pin, "1.0 at FF", "1.1 at FF", "1.0 at SS", "1.1 at SS"
    :delim: |
 
-   chunk_ram ``wdata_in``, ``waddr_in``, ``raddr_in``, ``wen_in``, ``ren_in`` | 1,775, 199, 160, 21, 7 | func48 (shift for 136)
-   lane_ram ``wdata_in``, ``raddr_in``, ``ren_in`` | 115, 15, 2 | func48 (shift for 1)
-   SI pins, ``scan_in``, ``scan_en`` | 121, 106, 46 | func48, shift, none
-   ``dp_data`` and the other DP inputs, ``ring_in`` | 250, 12 | func48
-   ``phy_lane*_data``, ``ring_out`` | 143, 15 | shift
-   mostly ``u_core.u_lanes`` (13) and ``u_core.u_scheduler`` (5) | 22 | func48
+   ``bank[0]`` ``rclk`` | 18.0 | 29.9 | 15.3 | 34.9
+   ``bank[0]`` ``wclk`` | 16.9 | 28.2 | 13.6 | 32.6
+   ``bank[1]`` ``rclk`` | 18.8 | 30.8 | 16.3 | 36.5
+   ``bank[1]`` ``wclk`` | 17.2 | 29.4 | 13.8 | 34.1
+   ``bank[2]`` ``rclk`` | 23.9 | 28.9 | 24.4 | 37.3
+   ``bank[2]`` ``wclk`` | 15.7 | 31.5 | 12.3 | 36.1
+   ``bank[3]`` ``rclk`` | 25.9 | 29.9 | 26.6 | 39.0
+   ``bank[3]`` ``wclk`` | 16.1 | 30.0 | 12.8 | 34.5
+   ``bank[4]`` ``rclk`` | 16.9 | 25.8 | 18.3 | 29.1
+   ``bank[4]`` ``wclk`` | 18.4 | 25.2 | 14.0 | 27.6
+   ``bank[5]`` ``rclk`` | 17.6 | 25.9 | 19.1 | 28.8
+   ``bank[5]`` ``wclk`` | 18.8 | 25.1 | 14.8 | 28.0
+   ``bank[6]`` ``rclk`` | 26.5 | 24.8 | 26.7 | 31.2
+   ``bank[6]`` ``wclk`` | 18.7 | 27.8 | 15.1 | 33.4
+   ``bank[7]`` ``rclk`` | 19.0 | 16.7 | 16.8 | 18.2
+   ``bank[7]`` ``wclk`` | 18.8 | 28.7 | 15.2 | 34.8
+   ``bank[8]`` ``rclk`` | 19.2 | 28.5 | 20.9 | 33.8
+   ``bank[8]`` ``wclk`` | 19.6 | 17.4 | 20.4 | 14.9
+   ``bank[9]`` ``rclk`` | 12.5 | 27.0 | 10.9 | 31.4
+   ``bank[9]`` ``wclk`` | 15.1 | 22.8 | 12.2 | 24.9
+   ``bank[10]`` ``rclk`` | 20.8 | 25.5 | 18.0 | 30.0
+   ``bank[10]`` ``wclk`` | 18.6 | 37.1 | 18.9 | 41.8
+   ``bank[11]`` ``rclk`` | 20.9 | 26.7 | 18.2 | 29.8
+   ``bank[11]`` ``wclk`` | 18.5 | 39.0 | 19.0 | 45.1
+   ``bank[12]`` ``rclk`` | 17.1 | 25.1 | 15.0 | 28.4
+   ``bank[12]`` ``wclk`` | 20.8 | 35.2 | 20.4 | 40.7
+   ``bank[13]`` ``rclk`` | 16.5 | 28.2 | 14.7 | 33.3
+   ``bank[13]`` ``wclk`` | 21.1 | 34.9 | 20.7 | 39.6
+   ``bank[14]`` ``rclk`` | 23.3 | 22.3 | 20.4 | 24.8
+   ``bank[14]`` ``wclk`` | 20.9 | 38.5 | 20.8 | 45.6
+   ``bank[15]`` ``rclk`` | 22.8 | 30.1 | 20.2 | 37.8
+   ``bank[15]`` ``wclk`` | 20.9 | 41.0 | 20.9 | 49.2
+   ``g_lane[0]`` ``rclk`` | 0.2 | -19.2 | -13.1 | -44.4
+   ``g_lane[0]`` ``wclk`` | 34.3 | 19.9 | 36.2 | 21.7
+   ``g_lane[1]`` ``rclk`` | -4.9 | -19.8 | -17.9 | -45.5
+   ``g_lane[1]`` ``wclk`` | 18.9 | 22.9 | 15.8 | 26.8
+   ``g_lane[2]`` ``rclk`` | -8.3 | -24.1 | -21.3 | -52.5
+   ``g_lane[2]`` ``wclk`` | 18.1 | 24.2 | 14.9 | 29.6
+   ``g_lane[3]`` ``rclk`` | -9.7 | -28.5 | -22.9 | -59.3
+   ``g_lane[3]`` ``wclk`` | 18.6 | 20.3 | 15.3 | 22.3
 
-The main cause: macro clocks only slightly early at FF
-------------------------------------------------------
+The lane_ram read clocks run on phy_clk with launch flops that are not gated,
+and stay late; their 7 pins each take 14 buffers in all. Most chunk_ram pins
+moved from 13 to 21 ps to 25 to 41 ps at FF.
 
-The 2,294 register file buffers sit on 1,377 macro input pins, about 1.7 a
-pin. The tree step hangs each macro clock gate so that its pin arrives 20 to
-45 ps before the launch registers, judged on placement estimates at slow
-func48. On the routed layout they arrive less early. Each figure below is the
-mean early arrival of the launch flops of that port less the macro pin's.
+The estimate tracks hold, not arrival
+-------------------------------------
+
+At the tree step 23 of the 40 ports met 10 ps on placement estimates. On the
+routed layout the estimated slack held within a few ps for the ports whose
+lead comes from delay buffers, but the tap wires read slower routed than
+estimated, so pins hung far up the tree arrive later than the estimate says
+(the earliest dp macro pin reads 193 ps at the tree step and about 216 ps in
+the clock report). The windows are therefore conservative: the routed skew
+is 64.2 ps in the core, 45.5 ps in dp and 64.5 ps in phy, and 76.2 ps for
+scan_clk over all trees in shift.
+
+Target missed, and why
+----------------------
+
+The targets were 300 buffers on register-file inputs and 1,000 in all. The
+layout has 485 and 763. By the analysis model, 10 ps more lead at FF on the
+ports that still need delay would leave about 253.
+
+What limits the lead is that hold is judged at FF and skew at SS. A delay
+buffer adds about 19 ps at SS and only 9.5 ps at FF, so the 76 ps of the
+skew window buys at most about 36 ps of lead at FF, and the macro gate's own
+path (tap, wire, gate and the macro's 25 fF clock pin) starts 5 to 30 ps
+behind its launch registers. The four write ports left stopped one buffer
+short of the window's end. The attempts, with the ports that met 10 ps at the
+tree step and the hold cells the repair then added:
 
 .. csv-table::
-   :header: Clock pins, Early by at FF (ps), Early by at SS (ps)
+   :header: Attempt, RTL, "Ports at 10 ps", Hold cells at the tree step, Outcome
    :delim: |
 
-   chunk_ram ``wclk`` (16) | 15.1 to 21.1 (before 16.5 to 27.2) | 12.2 to 20.9
-   chunk_ram ``rclk`` (16) | 12.5 to 26.5 (before 16.9 to 38.0) | 10.9 to 26.7
-   lane_ram ``wclk`` (4) | 18.1 to 34.3 (before 18.2 to 25.8) | 14.9 to 36.2
-   lane_ram ``rclk`` (4) | -9.7 to 0.2 (before -9.3 to 2.9) | -22.9 to -13.1
+   1.0: gate one level up, window 20 to 45 ps at SS | 1.0 | | 3,002 | 2,294 on register files
+   nearest net with 10 ps at FF, no tap | 1.0 | 13 | 5,026 | upper nets slowed by the gate wires
+   gate beside the launch gate, delay buffers ahead of it | draft | 7 | 2,410 | core skew 134 ps, dp 106 ps
+   taps and skew windows, delay cells, chains by gate | draft | 20 | 1,144 |
+   the same | 1.1 | 23 | 732 | taken: 485 on register files, 763 in all
+   the same with ICGx4 macro gates, BUFx12f or BUFx6f taps | draft | 13 to 20 | not run | the large taps slow the roots
+   the same with ICGx4 macro gates, BUFx4 taps | draft | 18 | not run |
+   the window's floor at the earliest register | 1.1 | 17 | 1,123 | setup +24.7 ps in the flow
 
-With the pins about 17 ps early on average, the flop's 33 ps clock-to-output
-falls some 8 ps short of the 58 ps that the macro asks for, and the repair's 5 ps
-margin makes that about 13 ps, one or two buffers on every pin. From each pin's
-slack and buffer chain at FF, the buffers still needed with the macro clocks
-earlier come out as follows (the per-pin model scaled to the actual count):
-
-.. csv-table::
-   :header: Macro clocks earlier at FF by, 0 ps, 5 ps, 10 ps, 15 ps, 20 ps
-   :delim: |
-
-   register file hold buffers, before | 2,155 | about 1,600 | about 160 | about 30 | about 3
-   register file hold buffers, after | 2,294 | about 1,810 | about 255 | about 12 | about 2
-
-Moving the macro clocks 10 ps earlier at FF (about 15 ps at SS, a window of
-35 to 60 ps in place of the 20 to 45 ps of ``flow/macro_clocks.tcl``) would
-save about 2,000 buffers, some 160 um^2 and 30 uW of leakage at SS (3.1 uW at
-TT).
-
-The skew limit leaves room for the move. The specification's limit of 80 ps
-per domain counts the macro clock pins, which are the earliest sinks of the
-core tree. On the rebuilt layout (own clock report) the core tree reads 52.4
-ps in func48 and func24, from 226.2 ps at ``bank[8]`` ``rclk`` to 278.5 ps,
-and scan_clk reads 55.9 ps over all trees in shift, so the move would bring
-them to about 68 and 72 ps. The sign-off's ``clock_skew_ns`` of the rebuilt
-layout (66.3 ps) is the core_fast spread at FF over register clock pins
-alone, from the core mux's ``u_fast_enable`` to
-``g_model[7].u_model.high_pending``, so the move would not change it.
-
-We tried it in a trial build from the same files with the window of
-``flow/macro_clocks.tcl`` set to 30 to 55 ps (``build/lead_flow``, not
-committed). The tree stage placed 34 of the 40 macro pins in the window, but
-the flow's timer still showed the pins short of their hold at the repair
-stage, which added 3,100 cells against 3,002, and the final layout held 3,237
-hold buffers against 3,009. func48 setup in the flow's timer fell from +40.4
-to +29.3 ps. The per-pin model above therefore overstates the saving, most
-likely because the repair runs on placement estimates, where the pins read
-earlier than after routing, and the trial was not taken. The cause stays
-open: a fix must judge the macro pins' lead on the routed clock arrival at
-FF rather than at SS on the placed tree. The lane_ram read clocks arrive
-after their launch flops and carry 17 buffers.
-
-The scan_out chains are gone
-----------------------------
-
-On the previous layout the flow's scan-port variant asked scan_out to change
-no earlier than 380 ps after each functional clock. The repair met that with
-chains of up to 20 buffers on the last flop of each chain, ahead of the
-functional loads of the same net, and 15 of them after ``wait_left[11]``
-limited the worst setup paths. ``72cebeb`` took that bound out of the
-variant, and the rebuilt layout has no hold buffer between any chain-end flop
-and its functional loads or its scan_out gate. The 17 buffers that reach
-scan_out all sit on scan_en, and the one buffer near a chain end
-(``hold5947`` after ``phy_lane3_data[32]``) lies on that port's own branch
-and is counted with the ports. The scan paths class fell from 499 to 273
-buffers, and the scan_out branch buffer proposed before is not needed.
-
-Other classes
--------------
-
-The 46 buffers on scan_en (132 before) serve no check of the three sign-off
-modes, which all hold scan_en constant. They come from the flow's variant,
-where scan_en launches at the clock pin with no latency. The PHY and ring
-outputs carry 158 buffers bound by shift (447 before), and the DP and ring inputs
-262 bound by func48.
+"draft" is an earlier state of the register gating, with 117 of its 137
+gates. Only the rows on the 1.1 RTL compare directly.
 
 Not checked
 -----------
 
-The saving is a model from each pin's slack and chain delay, not a rebuilt
-layout, and so are the skew figures with the move. Leakage is taken from the
-Liberty, not from a power run, and the macro hold figures rest on the
-typical-only register file views.
+The count under 10 ps more lead is a model from each pin's slack and chain,
+not a layout. Leakage is taken from the Liberty. The macro hold figures rest
+on the typical-only register file views and are estimates.

@@ -81,3 +81,21 @@ views are estimates. The record of each run gives its commit.
      - not run
      - 7,463 cells
      - ``hold_buffers.rst``
+   * - register clock gating and FF-judged macro lead, 1.1 RTL before the setup ECO (``708076d``)
+     - GDS, whole sign-off FAIL (a fault patch no longer applied)
+     - +43.3 (func48 SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,115 cells
+     - ``hold_buffers.rst``
+   * - release 1.1, setup ECO (``0e854bf``)
+     - GDS, SIGNOFF PASS with ``--record``
+     - +53.5 (func48 SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,115 cells, 58.35 mW
+     - ``power.rst``, ``hold_buffers.rst``, ``ir_drop.rst``

@@ -8,6 +8,25 @@ endpoints at func48 SS and the ten worst hold endpoints at FF in each mode,
 each with its class and what limits it, and the paths through the register
 files apart.
 
+Release 1.1
+-----------
+
+``make analysis`` on the 1.1 layout (``6_final.odb`` sha256
+``5d881a3a1d8dfa1c``, commit ``0e854bf``) gives these figures; the sections
+below keep the 1.0 record. The register clock gates make the gated branches
+arrive with the rest of the tree, and the setup ECO resized the six cells of
+the worst rate-model paths.
+
+.. csv-table::
+   :header: Figure, "1.0, here", "1.1, here", "1.1, sign-off"
+   :delim: |
+
+   setup, func48 SS | +40.4 | +45.5 (``u_packetizer.start_slice[2]`` to ``u_reader.address[10]``, skew 40 ps) | +53.5 (same path)
+   worst rate-model loop | +42.0 | +50.6 (``drain[160]`` to ``g_model[8].fraction_next[20]``) | 
+   hold, func48 and func24 FF | +4.7 (``ring_in[2]``) | +5.6 (scan hop ``bank[3].write_data_q[60]`` to ``bank[6]`` SI, skew 34 ps) | +4.6 (same path)
+   hold, func48 SS | +24.0 | +22.2 | +22.2
+   Reed-Solomon, crossing bound, chunk buffer bank select | +94.9, +98.5, +129.5 | +88.0, +69.3, +157.1 |
+
 The figures come from ``make analysis`` (the ``worst-paths`` target), run on
 ``build/itchen_frl/6_final.odb`` (sha256 ``f0f6800a72cc81ba``) at commit
 ``7b217bf``, the layout rebuilt after ``02a19f0`` and ``72cebeb``. Each mode
