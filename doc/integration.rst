@@ -599,16 +599,16 @@ estimate.
      - Value (estimate)
    * - power on the 48G workload at TT
      - 
-     - 67.7 mW
+     - 58.4 mW, 9.5 mW of it the logic
    * - of which the register files
      - 
      - 48.8 mW, 36.8 mW of it the added allowance
    * - static IR drop, ``VDD``
      - 3%
-     - 1.47% (10.3 mV)
+     - 1.29% (9.0 mV)
    * - static IR drop, ``VSS``
      - 3%
-     - 1.26% (8.8 mV)
+     - 1.12% (7.9 mV)
 
 Scan
 ----
@@ -626,16 +626,16 @@ invert (SDFH), so test patterns must be generated from the delivered netlist.
      - Flops
    * - 0, 1, 2
      - core
-     - 1,284 each
+     - 1,289 each
    * - 3
      - core
-     - 1,282
+     - 1,288
    * - 4
      - dp_clk
-     - 1,495
+     - 1,496
    * - 5
      - dp_clk
-     - 1,494
+     - 1,495
    * - 6
      - ring_clk
      - 1,097
@@ -643,8 +643,11 @@ invert (SDFH), so test patterns must be generated from the delivered netlist.
      - phy_clk
      - 179
 
-The chains hold 9,399 flops together. The own scan shift simulation of the
-run's final netlist shifted a pattern through every chain without an error.
+The chains hold 9,422 flops together. The 6,646 flops behind register clock
+gates shift because ``scan_en`` drives each gate's test enable, so shift needs
+``scan_en`` high for the whole load and unload; in capture the gates follow
+their functional enables. The own scan shift simulation of the final netlist
+of release 1.1 shifted a pattern through every chain without an error.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +676,7 @@ Timing of the known risks
 
 The requirements named the chunk buffer read and the rate-model loop as risks
 to setup at func48, and the clock trees as a risk to hold at FF in func24 and
-shift. The table gives the figure that closes each in the run. Sign-off
+shift. The table gives the figure that closes each in release 1.1. Sign-off
 reports only the worst paths of each clock, so the chunk read and the
 register file paths come from the worst-path analysis (``make worst-paths``)
 of the same final layout, which classes every endpoint.
@@ -687,37 +690,29 @@ of the same final layout, which classes every endpoint.
      - Source
    * - chunk buffer read, func48 at SS
      - register file through the bank mux to the read data register
-     - 272.5 (estimate)
+     - 271.6 (estimate)
      - worst-path analysis
    * - chunk buffer read, func48 at SS
      - bank select to the read data register
-     - 129.5
+     - 157.1
      - worst-path analysis
    * - rate-model loop, func48 at SS
-     - within one model's drain accumulator (``fraction_next``), the worst
-       setup path of the run
-     - 50.3
-     - sign-off
-   * - rate-model loop, func48 at SS
-     - one model's fullness to another's
-     - 42.0
+     - configured drain into one model's drain accumulator (``fraction_next``)
+     - 50.6
      - worst-path analysis
-   * - clock-tree hold, func24 at FF
-     - ``ring_in`` to its input register, the worst hold path of func24
-     - 4.1
+   * - worst setup path of the run, func48 at SS
+     - packetizer slice start into the reader's address
+     - 53.5
      - sign-off
-   * - clock-tree hold, func24 at FF
-     - between registers (chunk buffer read address, core_slow)
-     - 5.4
+   * - clock-tree hold, every mode at FF
+     - scan hop between two chunk_ram input register branches, the worst
+       hold path of every mode
+     - 4.6
      - sign-off
-   * - clock-tree hold, shift at FF
-     - into the lane_ram write data, the worst hold path of shift
-     - 4.3 (estimate)
-     - sign-off
-   * - clock-tree hold, shift at FF
-     - between registers (chunk buffer read address, scan_clk)
-     - 5.4
-     - sign-off
+   * - clock-tree hold, every mode at FF
+     - into register-file inputs
+     - 4.6 or more, since the scan hop above is the worst hold path
+     - worst-path analysis
 
 The sign-off and the worst-path analysis time the same layout with their own
 sessions, so their slacks for one path class can differ by a few ps.

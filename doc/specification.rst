@@ -440,10 +440,21 @@ shift to within one buffer of the core tree's. The functional trees are not
 touched by this, since the buffers sit ahead of the mux.
 
 Each macro input needs 50 ps of hold and 8 ps of uncertainty at every corner,
-against a clock to Q of about 33 ps at FF. The launch registers therefore sit
-in the macro's channel on the same leaf, and the macro clock gates are driven
-one tree level up so that a macro clock pin arrives 20 to 40 ps before the
-registers around it. About two hold buffers a pin remain, some 3,000 cells.
+against a clock to Q of about 33 ps at FF, so a macro clock pin must arrive
+some 25 ps before its launch registers at FF. The launch registers sit in the
+macro's channel behind a register clock gate of their own. The tree step
+hangs each macro clock gate, through a tap buffer, on the tree net above them
+that gives the port's data pins 10 ps of hold at FF, and puts delay buffers
+ahead of the launch registers' gate where that is not enough. Both stay
+within 76 ps of the tree's registers at SS, so that the skew limit holds.
+About 500 pins still need one delay cell each.
+
+Register groups that hold their value for many cycles are clocked through
+their own clock gates: configuration, rate-model state, packetizer accounts,
+the aligner FIFO, the chunk_buffer input registers and others, 6,646 flops
+behind 137 gates. Each gate's enable is the group's load condition, and its
+test enable is ``scan_en``, so every gated flop shifts in shift. The tree
+builder balances the gated branches with the rest of the tree.
 
 Static IR drop must stay within 3% on each rail. The sign-off power run adds
 2.0 mW for each chunk_ram and 1.2 mW for each lane_ram to what the macros'
