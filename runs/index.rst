@@ -91,7 +91,7 @@ views are estimates. The record of each run gives its commit.
      - 22,484 die, 7,115 cells
      - ``hold_buffers.rst``
    * - release 1.1, setup ECO (``0e854bf``)
-     - GDS, SIGNOFF PASS with ``--record``
+     - GDS, SIGNOFF PASS with ``--record``, release run PASS (8 faults caught)
      - +53.5 (func48 SS)
      - 0
      - +4.6 (FF)
