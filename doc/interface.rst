@@ -370,7 +370,8 @@ apply. The column "taken by" says which domain uses a field.
      - Taken by
    * - ``00``
      - ``ID``
-     - 31:24 ``49``, 23:16 ``46``, 15:8 NUM_SLICES, 7:0 version ``01``
+     - 31:24 ``49``, 23:16 ``46``, 15:8 NUM_SLICES, 7:0 version ``02``
+       (``01`` in version 01)
      - RO
      - 
      - 
@@ -405,6 +406,20 @@ apply. The column "taken by" says which domain uses a field.
      - ``MODEL_LOW``
      - bit s: slice s's model saturated at 0 while draining; sticky
      - W1C
+     - 0
+     - 
+   * - ``06``
+     - ``DROPPED_LINES``
+     - 15:0 lines dropped for want of room, one for each overflow event,
+       saturating at ``FFFF``; a write of any value clears it
+     - RO, write clears
+     - 0
+     - 
+   * - ``07``
+     - ``UNDERRUNS``
+     - 15:0 phy event slots in which the lanes underran, saturating at
+       ``FFFF``; a write of any value clears it
+     - RO, write clears
      - 0
      - 
    * - ``08``
@@ -457,10 +472,48 @@ apply. The column "taken by" says which domain uses a field.
      - 0
      - core
 
-Unused bits read as zero. A region must not overlap another active one, must
+Unused bits read as zero. Addresses ``06`` and ``07`` are version 02
+registers. In version 01 they are unused, and a read or a write of either is
+refused. A region must not overlap another active one, must
 hold at least one chunk (``size`` at least ceil(``chunk_size`` / 8) words) and
 must not pass word 2047; the block does not check this. Only slices below
 ``slices_per_line`` are active.
+
+Event counters
+--------------
+
+``DROPPED_LINES`` and ``UNDERRUNS`` count the events that set the sticky
+``overflow`` and ``underrun`` flags in ``STATUS``. They count in the ring
+domain, on the same ``ring_clk`` edge that sets the flag, so after a clear of
+both the flag and the counter, the flag is set exactly when the counter is
+non-zero. Each counter steps by one for each event and stops at ``FFFF``,
+which it holds on further events until it is cleared.
+
+An event reaches the ring as a flip of a toggle, and a toggle flips at most
+once in an event slot: 16 ``dp_clk`` cycles for ``overflow`` and 32
+``phy_clk`` cycles for ``underrun``. Events that come closer together than a
+slot are counted once. For ``DROPPED_LINES`` this means that a line dropped
+less than 16 ``dp_clk`` cycles after the start of the previous dropped line
+(possible only with lines shorter than 16 words) is not counted separately.
+For ``UNDERRUNS`` it means that the register counts slots with an underrun,
+not underruns. Underruns more than two slots apart (64 ``phy_clk`` cycles)
+are counted exactly. Underruns closer together are counted at most once each,
+and the count never falls. For example, the capacity run underruns about
+three times in each 32-cycle slot, and ``UNDERRUNS`` steps about once a slot.
+
+An event is counted two to four ``ring_clk`` edges after its toggle flips,
+depending on the phase at which the flip meets the first synchronizer stage.
+A checker must accept any count within that window.
+
+A read returns the count as it stands after the ``ring_clk`` edge that
+samples the frame's address byte at ``ring_in``. The read data register loads
+once then, so the four data bytes of the response come from that one value,
+and a step at a later edge shows only in the next read. Bits 31:16 read as
+zero.
+
+A write of any value to ``06`` or ``07`` clears that counter when the write
+takes effect, at the edge that samples the frame's last byte. The write is
+accepted (``80``) even while an apply is pending, as for ``STATUS``.
 
 Apply
 -----
@@ -522,6 +575,21 @@ Requests that meet
        through the dp domain
    * - rate change while packets flow
      - the core clock switches glitch-free; no beat is lost
+   * - an event and a clearing write of its counter at one ``ring_clk`` edge
+     - the clear comes first and the event is counted, so the counter reads
+       1; the matching ``STATUS`` flag is set as well
+   * - an event at the edge that samples a read's address byte
+     - the read returns the count after that edge, one value in all four
+       bytes; since an event takes two to four edges to cross, a checker
+       accepts the count before or after the event
+   * - an event while the counter is at ``FFFF``
+     - the counter stays at ``FFFF``
+   * - an event during a ring reset
+     - not counted, and no flag set. The counters are held at 0 during the
+       reset, the event toggles are cleared by the ring reset in their own
+       domains, and the ring's copies follow them in every cycle, so no step
+       appears when the reset ends. An event after the ring reset has ended
+       in the event's own domain (three cycles of its clock) is counted
 
 Resets
 ------
@@ -542,21 +610,22 @@ in progress, and the ingest waits for the next frame start.
    * - ``dp_rst_n``
      - 48 ns
      - datapath flushed; dp configuration cleared, so the ingest drops input
-       and ``dp_configured`` reads 0 until the next apply
+       and ``dp_configured`` reads 0 until the next apply; event counters
+       kept
    * - ``core_rst_n``
      - 48 ns
      - datapath flushed; core configuration cleared, so the core sends only
        gap and parity beats and ``core_configured`` reads 0 until the next
-       apply; the core clock returns to core_fast
+       apply; the core clock returns to core_fast; event counters kept
    * - ``phy_rst_n``
      - 48 ns
      - datapath flushed; configuration kept; lanes send ``IDLE`` until 16 words
-       are stored
+       are stored, which is no underrun; event counters kept
    * - ``ring_rst_n``
      - 80 ns
      - staged registers and flags to their reset values; ``ring_out`` is ``00``
        during the reset; the datapath runs on as applied, and a ring reset
-       never acts as an apply
+       never acts as an apply; event counters cleared and held at 0
 
 The dp, core and phy minimum is eight cycles of ``phy_clk`` in 24G mode, the
 slowest clock that a flush must reach, so every datapath domain is in its

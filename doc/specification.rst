@@ -265,6 +265,21 @@ cycles, 64 core cycles or 32 phy_clk cycles, so that the ring clock sees every
 flip, and an event that comes sooner waits for the next slot. ``dp_configured``,
 ``core_configured`` and ``drained`` cross as levels.
 
+Version 02 adds two 16-bit event counters to the ring node, ``DROPPED_LINES``
+and ``UNDERRUNS``. Each steps on the term that sets its flag, the synchronized
+toggle against the ring's copy of it one cycle before, and saturates at
+``FFFF``. A write clears it, with an event in the same cycle counted after
+the clear, and the ring reset holds it at 0. The toggles are cleared only by
+the ring reset, in their own domains, and the ring's copies follow the
+synchronized toggles in every cycle, the reset included. The cleared toggles
+have crossed back within three ring cycles, well inside the ring reset's
+minimum of eight, so no count appears when the reset ends and no datapath
+reset can make one. The new terms of the read mux join the register value
+ahead of the read data register, which loads once in the address byte's
+cycle. Version 01 has neither counter, and its decode refuses ``06`` and
+``07``. Version 02 was built as a functional ECO on the routed database of
+release 1.1.
+
 Clocks and modes
 ----------------
 
