@@ -1,11 +1,13 @@
 # Project checks that sign-off does not measure
 
 CHECKS ?= build/checks
+TB_DIR ?= tb
+MODEL_SRC_DIR ?= model
 CHECK_THREADS ?= $(THREADS)
 CHECK_SIMULATE = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 # RTL with the models of the kit cells and macros that it instantiates
-CHECK_RTL_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
+CHECK_RTL_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.sv)) $(sort $(wildcard $(TB_DIR)/cells/*.sv))
 
 # netlists: the final one by default, and the chain lengths from the stitching stage's log
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
@@ -16,7 +18,7 @@ CLOCK_STAGE ?= 6_final
 # Gate models come from the slow Liberty files. Liberty leaves out the clock gate, whose
 # model stands in tb/cells, and the cells without logic, which get empty modules.
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
-CHECK_NETLIST_MODELS = $(CELL_MODELS) $(sort $(wildcard tb/cells/ICG*.sv)) $(sort $(wildcard rtl/macros/*.sv))
+CHECK_NETLIST_MODELS = $(CELL_MODELS) $(sort $(wildcard $(TB_DIR)/cells/ICG*.sv)) $(sort $(wildcard rtl/macros/*.sv))
 
 # The mux cell is an escaped name in a flat netlist.
 CORE_MUX_RTL := dut.u_clocks.u_core_mux.u_root
@@ -49,20 +51,20 @@ $(CELL_MODELS): $(LIB_FILES) tools/checks.mk
 # core clock switch
 mode-switch-rtl:
 	$(call check_simulation,mode_switch_rtl,--top mode_switch_tb +define+CORE_MUX_CELL=$(CORE_MUX_RTL) \
-	  +define+RATE_REGISTER=$(RATE_REGISTER_RTL) $(CHECK_RTL_FILES) tb/mode_switch_tb.sv)
+	  +define+RATE_REGISTER=$(RATE_REGISTER_RTL) $(CHECK_RTL_FILES) $(TB_DIR)/mode_switch_tb.sv)
 
 mode-switch-netlist: $(CELL_MODELS)
 	$(call require_file,$(FINAL_NETLIST),mode-switch-netlist)
 	$(call check_simulation,mode_switch_netlist,-nospecify --top mode_switch_tb \
-	  '+define+CORE_MUX_CELL=$(CORE_MUX_NETLIST)' $(CHECK_NETLIST_MODELS) $(FINAL_NETLIST) tb/mode_switch_tb.sv)
+	  '+define+CORE_MUX_CELL=$(CORE_MUX_NETLIST)' $(CHECK_NETLIST_MODELS) $(FINAL_NETLIST) $(TB_DIR)/mode_switch_tb.sv)
 
 # four-state reset from all X, where the netlist adds the chain ends on scan_out
 reset-x:
-	$(call check_simulation,reset_x,--top reset_x_tb $(CHECK_RTL_FILES) tb/reset_x_tb.sv)
+	$(call check_simulation,reset_x,--top reset_x_tb $(CHECK_RTL_FILES) $(TB_DIR)/reset_x_tb.sv)
 
 reset-x-netlist: $(CELL_MODELS)
 	$(call require_file,$(FINAL_NETLIST),reset-x-netlist)
-	$(call check_simulation,reset_x_netlist,-nospecify --top reset_x_tb $(CHECK_NETLIST_MODELS) $(FINAL_NETLIST) tb/reset_x_tb.sv)
+	$(call check_simulation,reset_x_netlist,-nospecify --top reset_x_tb $(CHECK_NETLIST_MODELS) $(FINAL_NETLIST) $(TB_DIR)/reset_x_tb.sv)
 
 # scan shift through every chain
 scan-shift: $(CELL_MODELS)
@@ -70,7 +72,7 @@ scan-shift: $(CELL_MODELS)
 	$(call require_file,$(SCAN_STITCH_LOG),scan-shift)
 	$(call check_simulation,scan_shift,-nospecify --top scan_shift_tb \
 	  $$(sed -n 's/^scan: chain \([0-9]*\) has \([0-9]*\) flops.*/+chain_length\1=\2/p' $(SCAN_STITCH_LOG)) \
-	  $(CHECK_NETLIST_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv)
+	  $(CHECK_NETLIST_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv)
 
 # insertion delay and skew in each mode on the final layout, then the Vt mix, utilization and aspect
 clock-report:
@@ -90,4 +92,4 @@ MACRO_CLOCK_TESTS := workload48,workload24
 
 macro-clocks:
 	$(call check_simulation,macro_clocks,--top itchen_frl_tb +test=$(MACRO_CLOCK_TESTS) +macro_clocks \
-	  $(CHECK_RTL_FILES) model/itchen_frl_model_pkg.sv tb/itchen_frl_tb.sv tb/macro_clock_check.sv)
+	  $(CHECK_RTL_FILES) $(MODEL_SRC_DIR)/itchen_frl_model_pkg.sv $(TB_DIR)/itchen_frl_tb.sv $(TB_DIR)/macro_clock_check.sv)

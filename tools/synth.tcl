@@ -16,7 +16,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_gates -where_needed
 
-read_rtl -top $top -parameter NUM_SLICES=$::env(NUM_SLICES) {*}$::env(RTL_FILES)
+# The block takes NUM_SLICES. A top without it, such as an ECO's change module, is given
+# an empty SYNTH_PARAMETERS.
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  set parameters $::env(SYNTH_PARAMETERS)
+} else {
+  set parameters [list NUM_SLICES=$::env(NUM_SLICES)]
+}
+read_rtl -top $top {*}[concat {*}[lmap parameter $parameters {list -parameter $parameter}]] {*}$::env(RTL_FILES)
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
