@@ -253,8 +253,20 @@ if {$step eq "insert"} {
   }
 
   # cells: flops become scan flops, everything keeps its drive strength
-  set scan_enable [pin_net $anchor SE]
-  set new_cells [list $leaf_buffer]
+  # The new flops' scan enable gets a buffer of its own too, beside the one that drives the
+  # ring's neighbouring flops. On that buffer's net, the 32 pins more took 31 pins over the
+  # slew limit.
+  set enable_driver [scan_net_driver [pin_net $anchor SE]]
+  if {$enable_driver eq "NULL" || [string match "*BTerm*" $enable_driver]} {
+    error "eco: the scan enable of [$anchor getName] has no buffer"
+  }
+  set enable_driver [$enable_driver getInst]
+  set enable_buffer [odb::dbInst_create $block [$enable_driver getMaster] u_ring.eco_scan_enable]
+  [$enable_buffer findITerm A] connect [pin_net $enable_driver A]
+  set scan_enable [odb::dbNet_create $block u_ring.eco_scan_enable_net]
+  [$enable_buffer findITerm Y] connect $scan_enable
+  puts "eco: scan enable buffer [[$enable_driver getMaster] getName] beside [$enable_driver getName]"
+  set new_cells [list $leaf_buffer $enable_buffer]
   set new_flops {}
   foreach cell $cells {
     lassign $cell master_name name pins
@@ -368,6 +380,7 @@ if {$step eq "insert"} {
     incr flop_free [expr {$width >= $flop_piece ? $width : 0}]
   }
   write_names $out/eco_fill_removed.txt [lmap entry $removed_fill {join $entry " "}]
+  write_names $out/eco_window.txt [list $x_low $x_high {*}$window_rows]
   puts [format "eco: window %.1f um wide around (%.1f, %.1f) um, %d rows, %d fill cells out, %.1f um free for %.1f um of cells" \
     [expr {double($x_high - $x_low) / $dbu}] [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}] \
     [llength $window_rows] [llength $removed_fill] [expr {double($free) / $dbu}] [expr {double($needed) / $dbu}]]
@@ -474,6 +487,29 @@ proc hold_misses {} {
   return [dict values $pins]
 }
 
+# Pins over their slew, capacitance or fanout limit in one scene. Every line of the report
+# must be read, so that a changed report stops the step rather than count nothing.
+proc count_limit_violations {scene} {
+  set file $::env(RESULTS)/reports/eco_limits.rpt
+  report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators > $file
+  set count 0
+  set kind ""
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> kind]} {
+      continue
+    }
+    if {[regexp {\(VIOLATED\)$} $line] && $kind ne ""} {
+      incr count
+    } elseif {![regexp {^(\s*|Pin\s.*|-+)$} $line]} {
+      close $stream
+      error "eco: line not understood in $file: $line"
+    }
+  }
+  close $stream
+  return $count
+}
+
 proc report_violations {stage} {
   set total 0
   foreach mode $::modes {
@@ -484,9 +520,10 @@ proc report_violations {stage} {
       set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
       set setup_ends [count_failing_ends $name max]
       set hold_ends [count_failing_ends $name min]
-      puts [format "eco: %s %s %s setup %.1f ps %d ends under target, hold %.1f ps %d ends" \
-        $stage $mode $corner $setup $setup_ends $hold $hold_ends]
-      incr total [expr {$setup_ends + $hold_ends}]
+      set limits [count_limit_violations $name]
+      puts [format "eco: %s %s %s setup %.1f ps %d ends under target, hold %.1f ps %d ends, %d pins over slew, capacitance or fanout limits" \
+        $stage $mode $corner $setup $setup_ends $hold $hold_ends $limits]
+      incr total [expr {$setup_ends + $hold_ends + $limits}]
     }
   }
   return $total
@@ -592,6 +629,7 @@ if {$step eq "route"} {
         lappend start_logic $inst
       }
     }
+    repair_design
     repair_timing -setup -setup_margin $setup_target -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
       -skip_cell_moves -skip_placing_again
     foreach inst $start_logic {
@@ -683,6 +721,42 @@ if {$step eq "finish"} {
     }
   }
   set taken_out [llength [read_names $out/eco_fill_removed.txt]]
+
+  # fill and new cells by row of the window
+  set window [read_names $out/eco_window.txt]
+  set x_low [lindex $window 0]
+  set x_high [lindex $window 1]
+  array set row_count {}
+  foreach line [read_names $out/eco_fill_removed.txt] {
+    incr row_count([lindex $line 1],taken)
+  }
+  set first_row [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$first_row yMax] - [$first_row yMin]}]
+  set core_low [[$block getCoreArea] yMin]
+  set new_names [dict create]
+  foreach name $added_names {
+    dict set new_names $name 1
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - $core_low) / $row_height}]
+    if {[dict exists $new_names [$inst getName]]} {
+      incr row_count($row,logic)
+    } elseif {[info exists row_count($row,taken)] && [is_fill [$inst getMaster]]
+              && [$box xMin] >= $x_low && [$box xMax] <= $x_high} {
+      incr row_count($row,back)
+    }
+  }
+  set rows [lsort -integer -unique [lmap key [array names row_count] {lindex [split $key ,] 0}]]
+  foreach row $rows {
+    foreach kind {taken back logic} {
+      if {![info exists row_count($row,$kind)]} {
+        set row_count($row,$kind) 0
+      }
+    }
+    puts [format "eco: row %d, fill taken out %d, put back %d, new logic cells %d" $row \
+      $row_count($row,taken) $row_count($row,back) $row_count($row,logic)]
+  }
   puts "eco: logic cells added $added_logic, removed $removed_logic, resized $resized"
   puts "eco: fill cells taken out $taken_out and put back [expr {$taken_out - $removed_fill + $added_fill}], $removed_fill names gone and $added_fill new"
   report_cell_count 6_final
