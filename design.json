@@ -101,7 +101,7 @@
       "+test=ring",
       "+test=limits",
       "+test=rate_model",
-      "+test=held_slice,overflow",
+      "+test=held_slice,overflow,frame_length",
       "+test=apply_running",
       "+test=seeds +seed=1",
       "+test=seeds +seed=2"

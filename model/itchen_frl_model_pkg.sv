@@ -92,7 +92,11 @@ package itchen_frl_model_pkg;
     int count;
     dp_word_t word;
     dp_word_t idle;
+    int first_word;
+    bit long_stray;
     idle = '{default: 0};
+    first_word = words.size();
+    long_stray = 0;
     chunks = slices;
     if (shape == SHAPE_EXTRA_CHUNK)
       chunks++;
@@ -127,6 +131,8 @@ package itchen_frl_model_pkg;
         word.broken = shape_breaks_line(shape);
         word.stray = shape_has_stray(shape);
         words.push_back(word);
+        if (shape == SHAPE_LONG && chunks == 1 && index + count == chunk_size)
+          long_stray = 1;
         index += count;
         if (idle_percent > 0 && $urandom_range(0, 99) < idle_percent)
           words.push_back(idle);
@@ -143,6 +149,16 @@ package itchen_frl_model_pkg;
       word.stray = 1;
       words.push_back(word);
     end
+
+    // With one slice the long chunk is also the line's last. Where its
+    // extra bytes start a new word, that word is a stray after a complete
+    // line, which keeps the line.
+    if (long_stray)
+      for (int i = first_word; i < words.size(); i++)
+        if (words[i].serial == serial) begin
+          words[i].broken = 0;
+          words[i].stray = 1;
+        end
   endfunction
 
   // GF(2^8), polynomial 0x11D

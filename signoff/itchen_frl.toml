@@ -96,6 +96,17 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 workload = "test=workload48"
 
+# branches that only an open clock gate can reach
+[[coverage.exclude]]
+module = "itchen_rate_model"
+text = ["end else if (beat) begin"]
+reason = "the level registers are clocked through u_level_gate, enabled by clear || refresh || beat, the three conditions of this if chain, so with scan_en low every edge finds one of them true and the implied else never runs; scan_en opens the gate only in shift, where the flops take their scan inputs. The taken arm on this line, which every run reaches, is left out with it"
+
+[[coverage.exclude]]
+module = "itchen_slice_reader"
+text = ["end else if (issue && bytes_to_read != 9'd0) begin"]
+reason = "the packet registers are clocked through u_packet_gate, enabled by start_take || (issue && bytes_to_read != 0), exactly the two conditions of this if, so with scan_en low the implied else never runs; scan_en opens the gate only in shift, where the flops take their scan inputs. The taken arm on this line, which every run reaches, is left out with it"
+
 # hand-off views, committed from make views and compared with a fresh make handoff
 [[rebuilt]]
 committed = "views/itchen_frl.lef"

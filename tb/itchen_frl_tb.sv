@@ -410,6 +410,7 @@ module itchen_frl_tb;
   bit force_admit = 0;
   bit force_drop = 0;
   int expect_overflow_lines = 0;
+  int maybe_overflow_lines = 0;
   int status_from_serial = 1;
   int expect_line_errors = 0;
   int expect_frame_errors = 0;
@@ -495,6 +496,10 @@ module itchen_frl_tb;
         label = DROP;
         reason = REASON_ERROR;
         expect_line_errors++;
+
+        // A broken line that finds no room at its start sets overflow too.
+        if (!force_admit && !room_certain(dp_config.chunk_size, dp_config.slices_per_line))
+          maybe_overflow_lines++;
       end else if (frame_uncertain || ingest_state == INGEST_UNSURE) begin
         label = MAYBE;
         reason = REASON_STATE;
@@ -641,6 +646,7 @@ module itchen_frl_tb;
   longint count_idle_cycles = 0;
   longint count_gap_beats = 0;
   longint count_headers = 0;
+  longint slice_headers [MAX_SLICES] = '{default: 0};
   longint count_parity = 0;
   longint count_payload_beats = 0;
   longint count_lines_checked = 0;
@@ -978,6 +984,8 @@ module itchen_frl_tb;
       packet_offset = characters[2][15:0];
       packet_valid = characters[3][15:0];
       count_headers++;
+      if (s < MAX_SLICES)
+        slice_headers[s]++;
       if (headers_forbidden)
         fail($sformatf("header of slice %0d while the core holds unconfigured", s));
       if (s >= dp_config.slices_per_line || packet_valid < 1 || packet_valid > PACKET_BYTES) begin
@@ -1167,13 +1175,20 @@ module itchen_frl_tb;
     macro_checks_on = 1;
   endtask
 
+  // A threshold decides packet starts but never moves a model, so only the
+  // other core fields and the rate make a busy model unsure.
+  function automatic bit model_changes(full_config_t wanted);
+    core_config_t fields;
+    fields = wanted.core;
+    fields.threshold = core_config.threshold;
+    return !same_core(fields, core_config, num_slices) || wanted.rate != dp_config.rate;
+  endfunction
+
   // apply the staged set and wait for both acknowledges
   task automatic apply(bit layout_expected = 1);
     logic [31:0] value;
-    bit core_changes;
     bit layout_taken;
     stage();
-    core_changes = !same_core(staged.core, core_config, num_slices) || staged.rate != dp_config.rate;
     layout_taken = 1;
     if (!same_layout(staged, dp_config, num_slices)) begin
       reg_read(REG_APPLY, value);
@@ -1183,7 +1198,7 @@ module itchen_frl_tb;
     end
     if (staged.ingest_enable != dp_config.ingest_enable || layout_taken && !same_layout(staged, dp_config, num_slices))
       ingest_state = INGEST_UNSURE;
-    if (core_changes && models_busy())
+    if (model_changes(staged) && models_busy())
       model_valid = 0;
     core_config_other = staged.core;
     other_until = 1.0e12;
@@ -1260,12 +1275,16 @@ module itchen_frl_tb;
 
   // end a frame by disabling the ingest, and wait for the regions to drain
   task automatic stop_ingest(realtime limit = 20000.0);
-    logic [31:0] value;
-    realtime start;
     staged.ingest_enable = 0;
     apply();
     close_frame();
     frame_full = 0;
+    wait_drained(limit);
+  endtask
+
+  task automatic wait_drained(realtime limit);
+    logic [31:0] value;
+    realtime start;
     start = $realtime;
     forever begin
       reg_read(REG_APPLY, value);
@@ -1288,7 +1307,8 @@ module itchen_frl_tb;
         room_drops++;
     read_status(status);
     if (!allow_overflow)
-      check(status[0] == (room_drops > 0), $sformatf("overflow flag %0d with %0d lines dropped for room", status[0], room_drops));
+      check(status[0] == (room_drops > 0) || status[0] && maybe_overflow_lines > 0,
+            $sformatf("overflow flag %0d with %0d lines dropped for room", status[0], room_drops));
     check(status[1] == (expect_line_errors > 0), $sformatf("line_error flag %0d, %0d broken lines sent", status[1], expect_line_errors));
     check(status[2] == (expect_frame_errors > 0), $sformatf("frame_error flag %0d, %0d frame errors sent", status[2], expect_frame_errors));
     check(status[3] == expect_underrun, $sformatf("underrun flag %0d, expected %0d", status[3], expect_underrun));
@@ -1508,6 +1528,7 @@ module itchen_frl_tb;
 
   function automatic void clear_expected_flags();
     expect_overflow_lines = 0;
+    maybe_overflow_lines = 0;
     expect_line_errors = 0;
     expect_frame_errors = 0;
     status_from_serial = serial_alloc;
@@ -2205,6 +2226,54 @@ module itchen_frl_tb;
     check_status();
   endtask
 
+  // A frame length applied while every model waits out its initial delay
+  // takes effect for that frame, since a model counts its lines from the
+  // start of decoding. One line of decoding empties each model to exactly
+  // zero, so the second line of the new length runs it dry and sets its
+  // MODEL_LOW bit, while the old length of one line would set none.
+  task automatic run_frame_length();
+    logic [31:0] value;
+    logic [MAX_SLICES-1:0] every_slice;
+    staged.ingest_enable = 1;
+    staged.chunk_size = 64;
+    staged.slices_per_line = num_slices;
+    staged.lines_per_frame = 1;
+    staged.core.line_period = 100;
+    staged.core.line_active = 64;
+    for (int s = 0; s < num_slices; s++) begin
+      staged.core.drain[s] = 8 << 12;
+      staged.core.delay[s] = 4000;
+    end
+    apply();
+
+    // one padded packet a slice, each restarting its model
+    void'(push_line(1));
+    wait_output(6000.0);
+    for (int s = 0; s < num_slices; s++)
+      check(model.running[s] && model.fullness[s] == 8 * 64,
+            $sformatf("slice %0d model not restarted by its packet: fullness %0d", s, model.fullness[s]));
+
+    // the new length, taken through a stop and a layout apply
+    staged.lines_per_frame = 2;
+    relayout();
+    if (debug)
+      $display("%0.1f new frame length at beat %0d, first decode at beat %0d", $realtime, model.beat,
+               model.started[0] + 1 + model.config_value.delay[0]);
+    for (int s = 0; s < num_slices; s++)
+      check(model.beat < model.started[s] + 1 + model.config_value.delay[s],
+            $sformatf("slice %0d model began decoding before the new frame length was applied", s));
+    wait_models_idle(20000.0);
+    check_model_flags();
+    every_slice = '0;
+    for (int s = 0; s < num_slices; s++)
+      every_slice[s] = 1'b1;
+    reg_read(REG_MODEL_LOW, value);
+    check(value == 32'(every_slice), $sformatf("MODEL_LOW %h after two lines of decoding, expected %h", value, every_slice));
+    reg_read(REG_MODEL_HIGH, value);
+    check(value == 0, $sformatf("MODEL_HIGH %h after a frame of one packet", value));
+    check_status();
+  endtask
+
   task automatic run_apply_running();
     logic [31:0] value;
     longint mark;
@@ -2376,6 +2445,7 @@ module itchen_frl_tb;
 
   task automatic seed_round(int round);
     int frames;
+    int held [$];
     staged = config_reset();
     staged.ingest_enable = 1;
     staged.slices_per_line = $urandom_range(1, num_slices);
@@ -2396,7 +2466,8 @@ module itchen_frl_tb;
     end
     // A threshold below a frame's payload and one packet can leave a model
     // idle above it while the frame still arrives, which holds the slice for
-    // good as the specification allows, so the random ones stay above that.
+    // good as the specification allows. The random ones stay above that, so
+    // a hold is rare, and the end of the round releases one that happens.
     for (int s = 0; s < num_slices; s++) begin
       int frame_bits;
       frame_bits = 8 * staged.chunk_size * staged.lines_per_frame + 8 * 504;
@@ -2407,7 +2478,8 @@ module itchen_frl_tb;
     staged.core.line_active = staged.core.line_period - $urandom_range(0, 100);
 
     // A drain at or a little above the data rate empties each model by the
-    // end of its frame, so a binding threshold never holds a slice for good.
+    // end of its frame, unless the frame's lines arrive slower than the
+    // model decodes them.
     for (int s = 0; s < num_slices; s++)
       staged.core.drain[s] = (staged.chunk_size * 8 * 4096) / staged.core.line_active * (100 + $urandom_range(0, 3)) / 100;
     $display("seed %0d round %0d: %0d slices, chunk %0d, %0d lines a frame", seed, round, staged.slices_per_line,
@@ -2431,13 +2503,83 @@ module itchen_frl_tb;
       end
       push_idle($urandom_range(0, 600));
     end
-    wait_output(15000.0);
-    stop_ingest();
+    wait_settled(15000.0, held);
+
+    // The stop closes the last frame, whose remainders may be held as well.
+    staged.ingest_enable = 0;
+    apply();
+    close_frame();
+    frame_full = 0;
+    wait_settled(15000.0, held);
+    if (held.size() > 0)
+      release_held(held);
+    wait_drained(20000.0);
     wait_output(5000.0);
+    foreach (held[i])
+      check(!slice_owes(held[i]), $sformatf("held slice %0d kept bytes after its release", held[i]));
     wait_models_idle(20000.0);
     if (model_valid)
       check_model_flags();
     check_status();
+  endtask
+
+  // Wait until every slice has sent the lines of its closed frames or is
+  // held for good by its idle model, and list the held ones. Every other
+  // slice that still owes bytes at the limit is an error.
+  task automatic wait_settled(realtime minimum, ref int held [$]);
+    realtime limit;
+    realtime start;
+    bit settled;
+    wait_dp_idle();
+    limit = output_limit();
+    if (limit < minimum)
+      limit = minimum;
+    start = $realtime;
+    forever begin
+      settled = 1;
+      for (int s = 0; s < dp_config.slices_per_line; s++)
+        if (slice_owes(s) && !slice_held(s))
+          settled = 0;
+      if (settled || $realtime - start > limit)
+        break;
+      #100;
+    end
+    held.delete();
+    for (int s = 0; s < dp_config.slices_per_line; s++)
+      if (slice_owes(s)) begin
+        if (slice_held(s))
+          held.push_back(s);
+        else
+          fail($sformatf("slice %0d still owes bytes %0.0f ns after the input stopped: fullness %0d threshold %0d, model running %0d",
+                         s, limit, model.fullness[s], core_config.threshold[s], model.running[s]));
+      end
+    if (held.size() > 0) begin
+      string names;
+      names = "";
+      foreach (held[i])
+        names = {names, $sformatf(" %0d", held[i])};
+      $display("%0.1f ns: held by their idle models, slices%s", $realtime, names);
+    end
+  endtask
+
+  // A held slice sends no packet and keeps drained low until an apply
+  // raises its threshold.
+  task automatic release_held(int held [$]);
+    longint headers_before [MAX_SLICES];
+    logic [31:0] value;
+    realtime start;
+    headers_before = slice_headers;
+    start = $realtime;
+    while ($realtime - start < 2000.0) begin
+      reg_read(REG_APPLY, value);
+      check(value[3] == 0, "drained rose while a slice was held");
+    end
+    foreach (held[i]) begin
+      check(slice_headers[held[i]] == headers_before[held[i]], $sformatf("held slice %0d sent a packet", held[i]));
+      check(slice_held(held[i]), $sformatf("slice %0d no longer held by its model", held[i]));
+      staged.core.threshold[held[i]] = 'hFFFFF;
+    end
+    apply();
   endtask
 
   // Longest time for stored lines to come out once the input stops: the
@@ -2464,7 +2606,7 @@ module itchen_frl_tb;
 
   // slice s has yet to send bytes of a closed frame
   function automatic bit slice_owes(int s);
-    if (cursor_serial[s] != 0)
+    if (cursor_serial[s] != 0 && frame_close_time.exists(line_frame[cursor_serial[s]]))
       return 1;
     for (int k = search_from[s]; k < serial_next; k++)
       if (k > serial_flushed && line_label[k] == ADMIT && line_slices[k] > s && frame_close_time.exists(line_frame[k]))
@@ -2609,7 +2751,21 @@ module itchen_frl_tb;
     debug = $test$plusargs("debug");
     errors = 0;
     checks = 0;
-    limit = (test_name == "reset_sweep") ? 400000.0 : 150000.0;
+
+    // Several tests may share one run, separated by commas, each after a
+    // reset of the whole block, and the watchdog allows for each of them.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
+    limit = 0;
+    foreach (tests[i])
+      limit += (tests[i] == "reset_sweep") ? 400000.0 : 150000.0;
     dp_rst_n = 0;
     core_rst_n = 0;
     phy_rst_n = 0;
@@ -2643,17 +2799,6 @@ module itchen_frl_tb;
     core_config = staged.core;
     model.config_value = core_config;
 
-    // Several tests may share one run, separated by commas, each after a
-    // reset of the whole block.
-    begin
-      int first;
-      first = 0;
-      for (int i = 0; i <= test_name.len(); i++)
-        if (i == test_name.len() || test_name[i] == ",") begin
-          tests.push_back(test_name.substr(first, i - 1));
-          first = i + 1;
-        end
-    end
     foreach (tests[i]) begin
       if (i > 0)
         restart_block();
@@ -2668,6 +2813,7 @@ module itchen_frl_tb;
         "overflow": run_overflow();
         "held_slice": run_held_slice();
         "apply_running": run_apply_running();
+        "frame_length": run_frame_length();
         "seeds": run_seeds();
         "reset_sweep": run_reset_sweep();
         default: fail($sformatf("unknown test %s", tests[i]));
