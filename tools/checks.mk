@@ -39,7 +39,7 @@ define require_file
 	@test -f $(1) || { echo "check: $(2) cannot run, $(1) is missing"; exit 1; }
 endef
 
-.PHONY: mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift clock-report macro-clocks
+.PHONY: mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift clock-report macro-clocks counter-saturation
 
 $(CELL_MODELS): $(LIB_FILES) tools/checks.mk
 	@mkdir -p $(@D)
@@ -93,3 +93,11 @@ MACRO_CLOCK_TESTS := workload48,workload24
 macro-clocks:
 	$(call check_simulation,macro_clocks,--top itchen_frl_tb +test=$(MACRO_CLOCK_TESTS) +macro_clocks \
 	  $(CHECK_RTL_FILES) $(MODEL_SRC_DIR)/itchen_frl_model_pkg.sv $(TB_DIR)/itchen_frl_tb.sv $(TB_DIR)/macro_clock_check.sv)
+
+# Version 02 counters driven to FFFF and held there. Each run takes over a million dp or phy
+# cycles, too long for sign-off's bench list, so the four-state simulator runs them here.
+COUNTER_SATURATION_TESTS := counters_saturate,counters_saturate_underruns
+
+counter-saturation:
+	$(call check_simulation,counter_saturation,--top itchen_frl_tb +test=$(COUNTER_SATURATION_TESTS) \
+	  $(CHECK_RTL_FILES) $(MODEL_SRC_DIR)/itchen_frl_model_pkg.sv $(TB_DIR)/itchen_frl_tb.sv)
