@@ -93,7 +93,7 @@ eco-views: $(ECO_BUILD)/6_final.gds
 	$(ECO_MAKE) views
 
 eco-own-checks: $(ECO_BUILD)/6_final.gds
-	$(ECO_MAKE) own-checks
+	$(ECO_MAKE) -k own-checks counter-saturation
 
 # one own check on the ECO layout, as make eco-check-scan-shift
 eco-check-%:

@@ -307,3 +307,138 @@ runs table, and the own scripts in the run beside it.
 
 A later change to the architecture gets the same review before it lands, and
 its findings join this table with the same columns.
+
+Version 02: lane polarity, the first proposal
+---------------------------------------------
+
+The first proposal for version 02 inverted the lanes' polarity at the PHY
+output registers. It was read the same way, and L1 removed it. L2 set how
+every ECO of this block is patched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A lane carries 17-bit characters, 16 bits and a control flag, that the
+       PHY encodes into its line code. Inverting all 34 bits of a word turns
+       ``IDLE`` into a data character and payload ``0000`` into ``FFFF`` with
+       the flag set, and the code of an inverted character is not the
+       complement of the original's code, so the sink decodes neither.
+     - high
+     - Dropped. Polarity belongs in the PHY or on the board, and version 02
+       became the event counters.
+     - none needed; the interface's section on lanes still says what the PHY
+       receives
+   * - L2
+     - Copying each changed register's whole new fan-in cone replaces at
+       least one select gate in front of every changed D pin and, for a field
+       read on the ring, the whole read mux over the ring map, hundreds of
+       gates. The ECO then breaks its 50 removed and 400 added cells.
+     - high
+     - The change is written at the points that change, as a module of its
+       own (``eco/event_counters/itchen_ring_eco.sv``): new terms OR'ed in
+       ahead of registers whose old mux reads zero there, the changed decode
+       and the changed constant. Its netlist is proved equal to the patched
+       synthesis.
+     - ``runs/eco_event_counters.rst``: 196 cells added, 0 removed or
+       resized; sign-off equiv against the patched synthesis
+   * - L3
+     - A core reset alone cleared the core's copy of a setting that only the
+       phy domain used, so the lanes changed behaviour on a reset of a domain
+       that did not use it.
+     - medium
+     - A setting is held and cleared only by the domain that uses it. The
+       counters are cleared only by the ring reset.
+     - ECO bench ``counters_resets``: each datapath reset alone mid-traffic
+       leaves both counters as they were
+   * - L4
+     - The stated crossing latency of three phy_clk cycles ignored the output
+       register after the two synchronizer stages and the phase of the first
+       capture, so the change lands at the third or the fourth edge.
+     - low
+     - A latency across a crossing is stated as a range from the arrival at
+       the first stage, and checkers accept any value inside it.
+     - ECO bench ``counters_traffic``: single underruns launched at a
+       spread of phases, each counted; ``counters_read``: a drop whose step
+       is placed at each edge from one before to eight after a read's
+       address byte
+
+Version 02: event counters
+--------------------------
+
+The counter section of the plan was read against the requirements and the 1.1
+design as built. All five findings were accepted, and the specification
+carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - After an odd number of dropped lines the dp event toggle is 1. If a dp
+       reset alone cleared it, or the ring reset cleared the ring's copy while
+       the toggle stayed 1, the counter would step with no event. The plan did
+       not say which reset clears what. In 1.1 the toggles are cleared only by
+       the ring reset and the copies follow every cycle, so the fault was in
+       the plan's text.
+     - high
+     - The counters step on the term that sets the flag and never in a ring
+       reset. The toggles stay cleared only by the ring reset, and they have
+       crossed back within three of the reset's eight cycles.
+     - ECO bench ``counters_resets``: an odd and an even number of events,
+       then each reset alone and all together, both counters read after each
+   * - E2
+     - A read of ``06`` at ``00FF`` with an event while the response bytes
+       leave returns ``01FF`` if the bytes come from the live counter, or a
+       mix if the new terms join the read register's hold path.
+     - medium
+     - The new terms join the register value ahead of the read data
+       register, which loads once in the address byte's cycle. The
+       specification says which cycle's count a read returns.
+     - ECO bench ``counters_read``: a read at ``00FF`` with the step at
+       each edge of the response, which must return exactly ``00FF`` or
+       ``0100``; ``counters_read_underruns``: reads across ``00FF`` to
+       ``0100``, never mixed or falling; sign-off equiv
+   * - E3
+     - The 1.1 database is filled. Each new cell displaces fill, so a refill
+       of the whole block removes and adds hundreds of thousands of cells and
+       breaks the frozen placement.
+     - medium
+     - Fill comes out only in the ECO's window, 22 rows by 40 um, and goes
+       back there. Fill, tap and decap are no logic cells and are counted
+       apart, and the fill rows are a [frozen] exception with that reason.
+     - ``runs/eco_event_counters.rst``: fill by row; sign-off frozen
+   * - E4
+     - 32 new flops on the nearest ring leaf double its load. Every old flop
+       on it is clocked 5 to 15 ps later at FF, and a shift hop with 6 ps of
+       hold slack into that leaf fails, on nets that a repair of new nets
+       alone never visits.
+     - medium
+     - The new flops get a leaf buffer of their own, the master of the
+       neighbouring leaf, from the same parent. Setup and hold are repaired
+       over every end under target in every mode and corner. The leaf's
+       input still delayed a sibling leaf by 2.4 ps at FF, and one delay cell
+       mended the scan hop that it put under target.
+     - ``runs/eco_event_counters.rst``: ring skew and insertion before and
+       after; sign-off hold at FF in every mode
+   * - E5
+     - Where the lanes underrun more than once in a 32-cycle event slot, the
+       slot toggle flips once, so ``UNDERRUNS`` cannot count one per
+       underrun, and a bench that expects that fails.
+     - low
+     - ``UNDERRUNS`` counts event slots with an underrun, the events that set
+       the flag, and the specification says so.
+     - ECO bench ``counters_traffic``: exact counts where underruns lie more
+       than two slots apart; for back-to-back underruns never above the
+       underruns at the pins, never falling

@@ -15,6 +15,23 @@ committed files (final DEF sha256 ``2e3422d2``), and the whole sign-off run on
 it, which passed. The own checks named below ran on the same layout. Figures that rest on the register files' typical-only views are
 marked as estimates.
 
+Version 02
+----------
+
+Release 1.2 is version 02 of the register map, made as an ECO on the routed
+database of release 1.1. It adds two read-only counters, ``DROPPED_LINES``
+at ``06`` and ``UNDERRUNS`` at ``07``, cleared by a write of any value or by
+the ring reset, and ``ID`` reads version ``02``. Nothing changes at the pins:
+the ports, pin shapes and places, outline, clocks, constraints and supplies
+are those of 1.1, and the LEF is the same file. In the func48 slow timing
+model of version 02 (``views/v02``), every port arc and the clock latencies
+lie within 2.2 ps of 1.1's. The ring clock's internal minimum period grew by
+138 ps with the counters' logic, which the 10 ns ring period leaves far in
+hand. Firmware written for version 01 runs unchanged, since the
+two addresses were refused before and nothing else moved. The views of each
+version stand in their own folder, ``views`` for 1.1 and ``views/v02`` for
+1.2.
+
 Pins
 ----
 
@@ -420,8 +437,8 @@ Bring-up
 #. Hold all four resets low with ``scan_mode`` and ``scan_en`` low, and start
    every clock, with phy_clk at the frequency of the first mode. Keep the
    resets low for at least 80 ns with the clocks running, then release them.
-#. Read ``ID``. It returns ``49``, ``46``, NUM_SLICES and the version ``01``
-   from the top byte down.
+#. Read ``ID``. It returns ``49``, ``46``, NUM_SLICES and the version ``02``
+   (``01`` before release 1.2) from the top byte down.
 #. Write ``CHUNK``, ``FRAME``, ``REGION_s`` of every active slice, ``LINE``,
    ``RC_SIZE``, ``DRAIN_s``, ``THRESHOLD_s`` and ``DELAY_s``, then ``CONTROL``
    with ``ingest_enable`` set and ``rate`` matching phy_clk.
@@ -533,6 +550,13 @@ calls for a change of configuration or of the source rather than a reset.
      - slice s's model reached 0 while draining
      - expected after a frame cut short, otherwise check ``DRAIN_s`` and
        ``LINE``
+
+In version 02, ``DROPPED_LINES`` and ``UNDERRUNS`` say how often ``overflow``
+and ``underrun`` happened since they were last cleared. They count events,
+so lines dropped within one 16-cycle dp event slot count once, and
+``UNDERRUNS`` counts 32-cycle phy event slots with an underrun, not each empty
+cycle. Firmware that polls them clears a counter by writing it, and an event
+in the same cycle is then counted.
 
 A slice whose model ends a frame above its threshold less one packet is held
 until its threshold rises or the datapath is flushed, and ``drained`` then

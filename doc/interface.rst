@@ -498,8 +498,7 @@ less than 16 ``dp_clk`` cycles after the start of the previous dropped line
 For ``UNDERRUNS`` it means that the register counts slots with an underrun,
 not underruns. Underruns more than two slots apart (64 ``phy_clk`` cycles)
 are counted exactly. Underruns closer together are counted at most once each,
-and the count never falls. For example, the capacity run underruns about
-three times in each 32-cycle slot, and ``UNDERRUNS`` steps about once a slot.
+and the count never falls.
 
 An event is counted two to four ``ring_clk`` edges after its toggle flips,
 depending on the phase at which the flip meets the first synchronizer stage.
@@ -512,8 +511,9 @@ and a step at a later edge shows only in the next read. Bits 31:16 read as
 zero.
 
 A write of any value to ``06`` or ``07`` clears that counter when the write
-takes effect, at the edge that samples the frame's last byte. The write is
-accepted (``80``) even while an apply is pending, as for ``STATUS``.
+takes effect, at the ``ring_clk`` edge after the one that samples the frame's
+last byte at ``ring_in``, as for every write. The write is accepted (``80``)
+even while an apply is pending, as for ``STATUS``.
 
 Apply
 -----

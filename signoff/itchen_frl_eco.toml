@@ -109,6 +109,17 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 workload = "test=workload48"
 
+# branches that only an open clock gate can reach
+[[coverage.exclude]]
+module = "itchen_rate_model"
+text = ["end else if (beat) begin"]
+reason = "the level registers are clocked through u_level_gate, enabled by clear || refresh || beat, the three conditions of this if chain, so with scan_en low every edge finds one of them true and the implied else never runs; scan_en opens the gate only in shift, where the flops take their scan inputs. The taken arm on this line, which every run reaches, is left out with it"
+
+[[coverage.exclude]]
+module = "itchen_slice_reader"
+text = ["end else if (issue && bytes_to_read != 9'd0) begin"]
+reason = "the packet registers are clocked through u_packet_gate, enabled by start_take || (issue && bytes_to_read != 0), exactly the two conditions of this if, so with scan_en low the implied else never runs; scan_en opens the gate only in shift, where the flops take their scan inputs. The taken arm on this line, which every run reaches, is left out with it"
+
 # hand-off views of version 02, committed from make eco-views and compared with a fresh
 # make eco-handoff
 [[rebuilt]]
@@ -140,3 +151,37 @@ max = 50
 figure = "nets_rerouted"
 max = 2000
 
+
+# faults of version 02 and of the own checks on the ECO layout
+
+[[fault]]
+name = "dropped_lines_wraps"
+build = "python3 tests/faults/counter_wraps.py build/eco_event_counters/src/rtl/itchen_ring.sv"
+command = "make eco-check-counter-saturation"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "clear_drops_event"
+build = "python3 tests/faults/clear_drops_event.py build/eco_event_counters/src/rtl/itchen_ring.sv"
+fails = "bench"
+
+[[fault]]
+name = "core_mux_enables_tied"
+build = "python3 tests/faults/tie_core_mux_enables.py build/eco_event_counters/6_final.v"
+command = "make eco-check-mode-switch-netlist"
+says = "MODE SWITCH FAIL"
+needs = ["build/eco_event_counters/6_final.v"]
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py build/eco_event_counters/6_final.v"
+command = "make eco-check-scan-shift"
+says = "the stitching gave"
+needs = ["build/eco_event_counters/6_final.v", "build/eco_event_counters/7_1_insert.log"]
+
+[[fault]]
+name = "ring_out_model_fast"
+build = "python3 tests/faults/scale_arc.py views/v02/itchen_frl_func48_fast.lib ring_out[0] 0.95"
+command = "make eco-check-check-views"
+says = "ps FAIL"
+needs = ["build/eco_event_counters/6_final.odb"]

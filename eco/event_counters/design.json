@@ -101,10 +101,16 @@
       "+test=ring",
       "+test=limits",
       "+test=rate_model",
-      "+test=held_slice,overflow",
+      "+test=held_slice,overflow,frame_length",
       "+test=apply_running",
       "+test=seeds +seed=1",
-      "+test=seeds +seed=2"
+      "+test=seeds +seed=2",
+      "+test=counters_map",
+      "+test=counters_traffic",
+      "+test=counters_resets",
+      "+test=counters_read",
+      "+test=counters_read_underruns",
+      "+test=counters_clear"
     ],
     "seconds": 25
   },
