@@ -94,23 +94,17 @@
     "data": [],
     "plusargs": [
       "+test=workload48",
-      "+test=workload24",
+      "+test=counters_read_underruns,workload24",
       "+test=capacity",
-      "+test=resets",
+      "+test=counters_resets,resets",
       "+test=reset_sweep",
-      "+test=ring",
-      "+test=limits",
-      "+test=rate_model",
+      "+test=ring,counters_map",
+      "+test=counters_traffic,rate_model",
+      "+test=limits,counters_clear",
       "+test=held_slice,overflow,frame_length",
-      "+test=apply_running",
+      "+test=apply_running,counters_read",
       "+test=seeds +seed=1",
-      "+test=seeds +seed=2",
-      "+test=counters_map",
-      "+test=counters_traffic",
-      "+test=counters_resets",
-      "+test=counters_read",
-      "+test=counters_read_underruns",
-      "+test=counters_clear"
+      "+test=seeds +seed=2"
     ],
     "seconds": 25
   },
