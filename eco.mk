@@ -17,7 +17,7 @@ ECO_CONFIG := signoff/itchen_frl_eco.toml
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 ECO_VIEWS := views/v02
 
-.PHONY: eco eco-src eco-synth eco-handoff eco-views eco-own-checks eco-picture signoff-eco
+.PHONY: eco eco-src eco-synth eco-handoff eco-views eco-own-checks eco-equivalence eco-picture signoff-eco
 
 eco: $(ECO_BUILD)/6_final.gds
 
@@ -93,7 +93,14 @@ eco-views: $(ECO_BUILD)/6_final.gds
 	$(ECO_MAKE) views
 
 eco-own-checks: $(ECO_BUILD)/6_final.gds
-	$(ECO_MAKE) -k own-checks counter-saturation
+	status=0; $(ECO_MAKE) -k own-checks counter-saturation || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	exit $$status
+
+# the ECO's final netlist against the patched RTL, by the own equivalence check
+eco-equivalence: $(ECO_BUILD)/6_final.gds
+	@rm -rf $(ECO_BUILD)/equivalence
+	RTL_FILES='$(ECO_RTL_FILES)' $(EQUIVALENCE) $(ECO_BUILD)/6_final.v $(ECO_BUILD)/synth/stages $(ECO_BUILD)/equivalence
 
 # one own check on the ECO layout, as make eco-check-scan-shift
 eco-check-%:

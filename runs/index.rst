@@ -99,3 +99,48 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 22,484 die, 7,115 cells, 58.35 mW
      - ``power.rst``, ``hold_buffers.rst``, ``ir_drop.rst``
+   * - release 1.1 database with the bench of 1.2 (``3cafaa6``)
+     - GDS, SIGNOFF PASS with ``--record``, release run PASS (8 faults caught)
+     - +53.5 (func48 SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,115 cells, 58.35 mW
+     - README, "Mutant 97"
+   * - version 02 ECO, first insert (window centred on every register read)
+     - insert step failed in legalization (DPL-0036)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 505 rows of fill taken out
+     - ``eco_event_counters.rst``
+   * - version 02 ECO, change outputs not connected
+     - GDS; partial sign-off FAIL (structure, 17 undriven D pins)
+     - not judged
+     - 
+     - not judged
+     - 0
+     - not run
+     - 196 cells added
+     - ``eco_event_counters.rst``
+   * - version 02 ECO, scan enable on an old buffer
+     - GDS; partial sign-off FAIL (electrical, 31 pins over slew)
+     - +53.5 (func48 SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 196 cells added, 580 nets rerouted
+     - ``eco_event_counters.rst``
+   * - release 1.2, version 02 ECO (``80aaa4f``)
+     - GDS, SIGNOFF PASS with ``--record``, release run PASS (5 faults caught)
+     - +53.5 (func48 SS)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,142 cells, 197 added
+     - ``eco_event_counters.rst``
