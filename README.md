@@ -221,16 +221,20 @@ What stays open or is known weak:
   run with: after `rate_model` or `resets` the bench's own record of past
   underruns or its watchdog is not reset for it. Sign-off takes at most 12
   runs, so the counter runs share them.
-- The ECO bench's runs take 94 s in all in Verilator, over the 40 s that
+- The ECO bench's runs take 81 to 94 s in all in Verilator, over the 40 s that
   sign-off advises, which makes gatesim and mutants slow.
 - The own equivalence check (`make eco-equivalence`) on the ECO's final
   netlist against the patched RTL ended without an answer (exit 2, "no
-  relation between the registers was found", 13 minutes), and again with the
-  four resets named. It has only ever been run on the placed netlist before
-  (CI), so the clock tree, macro clock taps and hold cells of a final netlist
-  may be the cause; this was not traced. Sign-off's equiv (against the
-  patched synthesis) and rtl (against the patched RTL) both pass, and `make
-  signoff` reports the own check as failed.
+  relation between the registers was found", 13 minutes). Two more tries
+  gave the same: with the four resets named, and with the 1.1 synthesis's
+  hints in place of the patched synthesis's. The diagnosis names the chunk
+  buffer's macro pins and eight golden registers without a partner, far from
+  the change. The same check proves the 1.1 final netlist equal to the 1.1
+  RTL in about a minute, so the cause lies in the pairing of the patched
+  golden with a netlist that 1.1's synthesis made; it was not traced further.
+  Sign-off's equiv (against the patched synthesis) and rtl (against the
+  patched RTL) both pass, and `make signoff` reports the own check as
+  failed.
 - The `[frozen]` table of the ECO lists no fill under `except`: sign-off's
   frozen check compares logic cells alone and sees no change of fill, and an
   `except` name that matches no change fails. The fill taken out and put back
