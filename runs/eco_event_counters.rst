@@ -244,3 +244,10 @@ What failed on the way
   slew limit at SS (sign-off electrical). They now have their own buffer.
 - Sign-off's bench, power and IR failed on the patched RTL with the 1.1
   bench, which reads ID version 01. The bench patch reads 02.
+- The first whole sign-off of the ECO failed bench on 18 runs, where sign-off
+  takes at most 12. Each counter run now shares a run with an existing test.
+- The own equivalence check (``make eco-equivalence``) of the final netlist
+  against the patched RTL ended without an answer (exit 2) with the patched
+  synthesis's hints, with the resets named, and with the 1.1 synthesis's
+  hints. It proves the 1.1 final netlist equal to the 1.1 RTL in about a
+  minute. It stays open; sign-off's equiv and rtl pass.

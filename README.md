@@ -273,7 +273,7 @@ How to build and test
 | `make analysis` | the exception, worst-path and hold-buffer tables of the final layout |
 | `make eco` | version 02: the patched copy, its synthesis, the change module, and the ECO steps `insert`, `route` and `finish` on the 1.1 database, each saving a database, then the GDS |
 | `make eco-handoff`, `make eco-views` | the hand-off views of version 02; `eco-views` copies the text views into `views/v02/` |
-| `make eco-own-checks` | the own checks on the ECO layout and the patched RTL and bench, with the counters' saturation runs |
+| `make eco-own-checks` | the own checks on the ECO layout and the patched RTL and bench, with the counters' saturation runs and the own equivalence check of the ECO netlist |
 | `make signoff` | everything from a clean checkout to GDS and the views, for 1.1 and then for the ECO on its database, and the sign-off command and the own checks on both (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 CI leaves out the layout past global placement, the ECO's synthesis and
