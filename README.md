@@ -22,7 +22,7 @@ Releases
 | 1.0 | `7b217bf` | `b804a58`: SIGNOFF PASS, 30 checks | on `b804a58`: SIGNOFF PASS, 31 checks, 8 faults caught | setup +50.3 ps, hold +4.1 ps, 51,604 cells, 67.70 mW (18.89 mW logic), 3,009 hold buffers |
 | 1.1 | `0e854bf` | `371c807`: SIGNOFF PASS, 30 checks | on `371c807`: SIGNOFF PASS, 31 checks, 8 faults caught | setup +53.5 ps, hold +4.6 ps, 47,234 cells, 58.35 mW (9.54 mW logic), 763 hold buffers |
 | 1.1, bench of 1.2 | `0e854bf` (same database) | `3cafaa6`: SIGNOFF PASS, 30 checks | on `3cafaa6`: SIGNOFF PASS, 31 checks, 8 faults caught | as 1.1; mutants 30 of 30 and 19 of 20, branches 100% with 2 excluded |
-| 1.2 | ECO `80aaa4f` on the 1.1 database | `86eb09b`: SIGNOFF PASS, 31 checks | on `f9300d3`: SIGNOFF PASS, 32 checks, 5 faults caught | setup +53.5 ps, hold +4.6 ps, 47,431 cells (197 added, 0 removed or moved), 58.36 mW (9.55 mW logic), 551 nets rerouted |
+| 1.2 | ECO `80aaa4f` on the 1.1 database | `86eb09b`: SIGNOFF PASS, 31 checks | on `f9300d3`: SIGNOFF PASS, 32 checks, 5 faults caught; own equivalence check open (`signoff/pending`) | setup +53.5 ps, hold +4.6 ps, 47,431 cells (197 added, 0 removed or moved), 58.36 mW (9.55 mW logic), 551 nets rerouted |
 
 The repository carries no tags. A release is rebuilt by checking out the
 commit of its layout and running `make final` (about 5 minutes on 8
@@ -72,7 +72,10 @@ own checks passed on the same layout (`make eco-own-checks`: mode switch on
 the patched RTL and the ECO netlist, four-state reset on both, scan shift
 through every chain at its new length, macro clocks, clock report, model
 arcs, and the counters' saturation). The own equivalence check of the ECO's
-final netlist against the patched RTL gave no answer (exit 2, see below). The
+final netlist against the patched RTL gave no answer (exit 2) in three tries,
+and stands in `signoff/pending` (see below). Release 1.2 is therefore not
+signed off in full: the command gives SIGNOFF PASS and every other own check
+passes. The
 `--release` run on `f9300d3` gave SIGNOFF PASS, 32 checks, with 5 of 5 faults
 caught and the record within 2%. The 1.1 layout, with the bench of this
 release, passed its own whole run again (`3cafaa6`), and its `--release` run
