@@ -204,5 +204,3 @@ include ci.mk
 # timing analysis records
 include reports.mk
 
-# the version 02 ECO on the 1.1 database
-include eco.mk

@@ -1,10 +1,10 @@
 # Landing checks; make ci runs them all and ends on a count of passed and failed steps
 
 CI_OUT ?= build/ci
-CI_STEPS := function eco-function flow equivalence early
+CI_STEPS := function flow equivalence early
 SIGNOFF_CONFIG := signoff/itchen_frl.toml
 
-.PHONY: ci $(addprefix ci-,function eco-function early)
+.PHONY: ci $(addprefix ci-,function early)
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -23,10 +23,6 @@ ci:
 # lock, design, bench and mutants on the RTL
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/signoff_function -j 8
-
-# lock, design and bench of version 02 on the patched copy
-ci-eco-function: eco-src
-	signoff run signoff/itchen_frl_eco.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco_function -j 8
 
 # constraints and taps on the placed DEF, every mode
 ci-early: $(RESULTS)/3_1_global.odb
@@ -81,15 +77,13 @@ check-views:
 # the project's own checks on the final layout and the RTL
 own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift macro-clocks \
-	  clock-report check-views
+	  clock-report check-views counter-saturation
 
-# everything from a clean checkout to GDS, the views, the sign-off command and the own checks,
-# for release 1.1 and then for the version 02 ECO on its database; SIGNOFF_FLAGS=--release
-# gives the release bars
+# everything from a clean checkout to GDS, the views, the sign-off command and the own checks;
+# SIGNOFF_FLAGS=--release gives the release bars
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status

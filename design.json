@@ -94,15 +94,15 @@
     "data": [],
     "plusargs": [
       "+test=workload48",
-      "+test=workload24",
+      "+test=counters_read_underruns,workload24",
       "+test=capacity",
-      "+test=resets",
+      "+test=counters_resets,resets",
       "+test=reset_sweep",
-      "+test=ring",
-      "+test=limits",
-      "+test=rate_model",
+      "+test=ring,counters_map",
+      "+test=counters_traffic,rate_model",
+      "+test=limits,counters_clear",
       "+test=held_slice,overflow,frame_length",
-      "+test=apply_running",
+      "+test=apply_running,counters_read",
       "+test=seeds +seed=1",
       "+test=seeds +seed=2"
     ],

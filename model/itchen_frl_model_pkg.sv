@@ -558,4 +558,55 @@ package itchen_frl_model_pkg;
     endfunction
   endclass
 
+  // Event counter that counts event slots and saturates at FFFF. An event
+  // steps it at most once, and surely once when it comes more than two
+  // slots after the last event that surely did.
+  class slot_counter;
+    int slot;
+    longint cycles [$];
+    realtime times [$];
+
+    function new(int slot_cycles);
+      /* verilator no_inline_task */
+      slot = slot_cycles;
+    endfunction
+
+    function void clear();
+      /* verilator no_inline_task */
+      cycles.delete();
+      times.delete();
+    endfunction
+
+    function void add(longint cycle, realtime at);
+      /* verilator no_inline_task */
+      cycles.push_back(cycle);
+      times.push_back(at);
+    endfunction
+
+    // most and fewest steps from the events seen up to a time
+    function int most(realtime limit);
+      /* verilator no_inline_task */
+      int count;
+      count = 0;
+      foreach (times[i])
+        if (times[i] <= limit)
+          count++;
+      return (count > 'hFFFF) ? 'hFFFF : count;
+    endfunction
+
+    function int fewest(realtime limit);
+      /* verilator no_inline_task */
+      int count;
+      longint last;
+      count = 0;
+      last = 0;
+      foreach (times[i])
+        if (times[i] <= limit && (count == 0 || cycles[i] - last > 2 * slot)) begin
+          count++;
+          last = cycles[i];
+        end
+      return (count > 'hFFFF) ? 'hFFFF : count;
+    endfunction
+  endclass
+
 endpackage

@@ -19,7 +19,7 @@ package itchen_frl_pkg;
   // ring node
   localparam logic [7:0] RING_SOF = 8'h7E;
   localparam logic [7:0] RING_NODE_ADDRESS = 8'h10;
-  localparam logic [7:0] RING_VERSION = 8'h01;
+  localparam logic [7:0] RING_VERSION = 8'h02;
 
   // configuration reset values
   localparam logic [11:0] DEFAULT_CHUNK_SIZE = 12'd480;

@@ -1740,10 +1740,10 @@ module itchen_frl_tb;
       answer = ring_out_log[first[i] + 6];
       used = 1;
       case (a)
-        0: expected = {8'h49, 8'h46, 8'(num_slices), 8'h01};
+        0: expected = {8'h49, 8'h46, 8'(num_slices), 8'h02};
         1: expected = 0;
         2: expected = 32'h8;
-        3, 4, 5: expected = 0;
+        3, 4, 5, 6, 7: expected = 0;
         8, 9, 'hA, 'hB: expected = image_of(staged, a, num_slices);
         default: begin
           if (a >= 'h10 && a < 'h10 + 4 * num_slices)
@@ -1762,7 +1762,7 @@ module itchen_frl_tb;
 
     // writes to read-only and unused addresses are refused
     reg_write(REG_ID, 32'h0, 'hC1);
-    reg_write(8'h06, 32'h1, 'hC1);
+    reg_write(8'h0C, 32'h1, 'hC1);
     reg_write(8'h10 + 4 * num_slices, 32'h1, 'hC1);
     reg_read(REG_ID, value);
     check(value[31:16] == 16'h4946, "ID changed by a write");
@@ -2735,6 +2735,8 @@ module itchen_frl_tb;
     staged = config_reset();
   endtask
 
+  `include "itchen_frl_counters.svh"
+
   //--------------------------------------------------------------------------
   // main
 
@@ -2785,7 +2787,7 @@ module itchen_frl_tb;
     check(rs_self_test(3) == 0, "Reed-Solomon encoder disagrees with long division");
     reset_all();
     reg_read(REG_ID, value);
-    check(value[31:16] == 16'h4946 && value[7:0] == 8'h01, $sformatf("ID reads %h", value));
+    check(value[31:16] == 16'h4946 && value[7:0] == 8'h02, $sformatf("ID reads %h", value));
     num_slices = value[15:8];
     if (debug)
       $display("ID %h, %0d slices", value, num_slices);
@@ -2816,7 +2818,7 @@ module itchen_frl_tb;
         "frame_length": run_frame_length();
         "seeds": run_seeds();
         "reset_sweep": run_reset_sweep();
-        default: fail($sformatf("unknown test %s", tests[i]));
+        default: run_counters(tests[i]);
       endcase
     end
 

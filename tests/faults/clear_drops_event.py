@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-# deliberate test bug: a clearing write of DROPPED_LINES loses an event of the same cycle in the
-# patched copy of the ring, where the specification counts it after the clear.
+# deliberate test bug: a clearing write of DROPPED_LINES loses an event of the same cycle,
+# where the specification counts it after the clear.
 import sys
 from pathlib import Path
 
-ring = Path(sys.argv[1] if len(sys.argv) > 1 else "build/eco_event_counters/src/rtl/itchen_ring.sv")
+ring = Path(sys.argv[1] if len(sys.argv) > 1 else "rtl/itchen_ring.sv")
 text = ring.read_text()
 clear = "dropped_lines <= 16'(overflow_event);"
 if text.count(clear) != 1:

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-# deliberate test bug: DROPPED_LINES steps past FFFF to 0000 in the patched copy of the ring,
+# deliberate test bug: DROPPED_LINES steps past FFFF to 0000,
 # as if the saturation compare were left out.
 import sys
 from pathlib import Path
 
-ring = Path(sys.argv[1] if len(sys.argv) > 1 else "build/eco_event_counters/src/rtl/itchen_ring.sv")
+ring = Path(sys.argv[1] if len(sys.argv) > 1 else "rtl/itchen_ring.sv")
 text = ring.read_text()
 compare = "overflow_event && dropped_lines != 16'hFFFF"
 if text.count(compare) != 1:

@@ -1,36 +1,9 @@
-include = "signoff/itchen_frl.limits.toml"
-name = "itchen_frl-eco"
-design = "eco/event_counters/design.json"
+# The layout, macros, crossings and settings that both speed grades judge alike
 
-# The patched RTL synthesized with the block's own script is the reference of the ECO netlist.
 [files]
-synth = "build/eco_event_counters/1_synth.v"
-def = "build/eco_event_counters/6_final.def"
-gds = "build/eco_event_counters/6_final.gds"
-
-# the routed database of release 1.1
-[frozen]
-start = "build/itchen_frl/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# Fill comes out only in rows 90 to 111 of the ECO's window and goes back there. The
-# frozen check compares logic cells alone and sees no change of fill, and a name under
-# except that matches no change fails, so the fill is not listed; runs/eco_event_counters.rst
-# counts it by row.
-except = []
-reason = "fill is taken out only in the rows where the new cells go, within 20 um of the ring's read data registers, and put back there after legalization; fill is no logic cell, and the ECO record counts it apart"
-
-# modes, the main one first
-[[mode]]
-name = "func48"
-sdc = ["constraints/func48.sdc"]
-
-[[mode]]
-name = "func24"
-sdc = ["constraints/func24.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+synth = "build/itchen_frl/1_synth.v"
+def = "build/itchen_frl/6_final.def"
+gds = "build/itchen_frl/6_final.gds"
 
 # register files, typical views only
 [[macro]]
@@ -119,69 +92,3 @@ reason = "the level registers are clocked through u_level_gate, enabled by clear
 module = "itchen_slice_reader"
 text = ["end else if (issue && bytes_to_read != 9'd0) begin"]
 reason = "the packet registers are clocked through u_packet_gate, enabled by start_take || (issue && bytes_to_read != 0), exactly the two conditions of this if, so with scan_en low the implied else never runs; scan_en opens the gate only in shift, where the flops take their scan inputs. The taken arm on this line, which every run reaches, is left out with it"
-
-# hand-off views of version 02, committed from make eco-views and compared with a fresh
-# make eco-handoff
-[[rebuilt]]
-committed = "views/v02/itchen_frl.lef"
-built = "build/eco_event_counters/handoff/itchen_frl.lef"
-
-[[rebuilt]]
-committed = "views/v02/itchen_frl_*.lib"
-built = "build/eco_event_counters/handoff/itchen_frl_*.lib"
-
-[[rebuilt]]
-committed = "views/v02/itchen_frl_*.sdc"
-built = "build/eco_event_counters/handoff/itchen_frl_*.sdc"
-
-# targets of the ECO
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_removed"
-max = 50
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2000
-
-
-# faults of version 02 and of the own checks on the ECO layout
-
-[[fault]]
-name = "dropped_lines_wraps"
-build = "python3 tests/faults/counter_wraps.py build/eco_event_counters/src/rtl/itchen_ring.sv"
-command = "make eco-check-counter-saturation"
-says = "BENCH FAIL"
-
-[[fault]]
-name = "clear_drops_event"
-build = "python3 tests/faults/clear_drops_event.py build/eco_event_counters/src/rtl/itchen_ring.sv"
-fails = "bench"
-
-[[fault]]
-name = "core_mux_enables_tied"
-build = "python3 tests/faults/tie_core_mux_enables.py build/eco_event_counters/6_final.v"
-command = "make eco-check-mode-switch-netlist"
-says = "MODE SWITCH FAIL"
-needs = ["build/eco_event_counters/6_final.v"]
-
-[[fault]]
-name = "scan_flop_skipped"
-build = "python3 tests/faults/skip_scan_flop.py build/eco_event_counters/6_final.v"
-command = "make eco-check-scan-shift"
-says = "the stitching gave"
-needs = ["build/eco_event_counters/6_final.v", "build/eco_event_counters/7_1_insert.log"]
-
-[[fault]]
-name = "ring_out_model_fast"
-build = "python3 tests/faults/scale_arc.py views/v02/itchen_frl_func48_fast.lib ring_out[0] 0.95"
-command = "make eco-check-check-views"
-says = "ps FAIL"
-needs = ["build/eco_event_counters/6_final.odb"]
