@@ -2,6 +2,8 @@
 DESIGN_TOP := itchen_frl
 NUM_SLICES ?= 10
 THREADS ?= 4
+# core clock grade in MHz, 1125 or 1250, read by the constraints
+SPEED_GRADE ?= 1125
 BUILD ?= build/itchen_frl
 RESULTS := $(BUILD)
 STAMPS := $(BUILD)/stamps
@@ -46,7 +48,7 @@ SCAN_EXCLUDE ?=
 EQUIVALENCE_WALL_S := 3600
 
 export DESIGN_TOP NUM_SLICES THREADS PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES MACRO_LIB_FILES FAST_LIB_FILES MODES
-export DONT_USE_CELLS TAP_CELL RTL_FILES SYNTH_SDC FLOW_SDC SCAN_CHAINS SCAN_EXCLUDE EQUIVALENCE_WALL_S
+export SPEED_GRADE DONT_USE_CELLS TAP_CELL RTL_FILES SYNTH_SDC FLOW_SDC SCAN_CHAINS SCAN_EXCLUDE EQUIVALENCE_WALL_S
 export LIB_FILES := $(SLOW_LIB_FILES)
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export SDC_HELPER_DIR := /opt/signoff
@@ -65,7 +67,7 @@ endef
 synth: $(RESULTS)/1_synth.v
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl,$(NUM_SLICES) $(LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl,$(NUM_SLICES) $(LIB_FILES) $(DONT_USE_CELLS) $(SPEED_GRADE) $(SYNTH_VERSION))
 
 $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(RESULTS)/synth
@@ -76,7 +78,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: FORCE | $(RESULTS)/1_synth.v
-	$(call stamp,$(RESULTS)/1_synth.v $(CONSTRAINT_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(SCAN_EXCLUDE) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/1_synth.v $(CONSTRAINT_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(SCAN_EXCLUDE) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	NETLIST=$(RESULTS)/1_synth.v SCAN_EN_FREE=1 $(LAYOUT) flow/floorplan.tcl > $(RESULTS)/2_floorplan.log 2>&1 || { tail -20 $(RESULTS)/2_floorplan.log; exit 1; }
@@ -86,13 +88,13 @@ global_place: $(RESULTS)/3_1_global.odb
 place: $(RESULTS)/3_2_detail.odb
 
 $(STAMPS)/global_place: FORCE | $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.def $(CONSTRAINT_FILES) flow/setup.tcl flow/global_place.tcl flow/scan.tcl,$(SCAN_CHAINS) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/2_floorplan.def $(CONSTRAINT_FILES) flow/setup.tcl flow/global_place.tcl flow/scan.tcl,$(SCAN_CHAINS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/3_1_global.odb: $(STAMPS)/global_place
 	SCAN_EN_FREE=1 $(LAYOUT) flow/global_place.tcl > $(RESULTS)/3_1_global.log 2>&1 || { tail -20 $(RESULTS)/3_1_global.log; exit 1; }
 
 $(STAMPS)/place: FORCE | $(RESULTS)/3_1_global.odb
-	$(call stamp,$(RESULTS)/3_1_global.def $(CONSTRAINT_FILES) flow/setup.tcl flow/detail_place.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/3_1_global.def $(CONSTRAINT_FILES) flow/setup.tcl flow/detail_place.tcl,$(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/3_2_detail.odb: $(STAMPS)/place
 	SCAN_EN_FREE=1 $(LAYOUT) flow/detail_place.tcl > $(RESULTS)/3_2_detail.log 2>&1 || { tail -20 $(RESULTS)/3_2_detail.log; exit 1; }
@@ -101,13 +103,13 @@ $(RESULTS)/3_2_detail.odb: $(STAMPS)/place
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/tree: FORCE | $(RESULTS)/3_2_detail.odb
-	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl flow/scan_clock.tcl,$(CTS_ARGS) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl flow/scan_clock.tcl,$(CTS_ARGS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/4_1_tree.odb: $(STAMPS)/tree
 	SCAN_EN_FREE=1 $(LAYOUT) flow/cts.tcl > $(RESULTS)/4_1_tree.log 2>&1 || { tail -20 $(RESULTS)/4_1_tree.log; exit 1; }
 
 $(STAMPS)/cts: FORCE | $(RESULTS)/4_1_tree.odb
-	$(call stamp,$(RESULTS)/4_1_tree.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts_repair.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/4_1_tree.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts_repair.tcl,$(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	SCAN_EN_FREE=1 $(LAYOUT) flow/cts_repair.tcl > $(RESULTS)/4_cts.log 2>&1 || { tail -20 $(RESULTS)/4_cts.log; exit 1; }
@@ -116,7 +118,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 global_route: $(RESULTS)/5_1_grt.odb
 
 $(STAMPS)/global_route: FORCE | $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/global_route.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/4_cts.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/global_route.tcl,$(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
 	SCAN_EN_FREE=1 $(LAYOUT) flow/global_route.tcl > $(RESULTS)/5_1_grt.log 2>&1 || { tail -20 $(RESULTS)/5_1_grt.log; exit 1; }
@@ -125,7 +127,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route
 route: $(RESULTS)/5_2_route.odb
 
 $(STAMPS)/route: FORCE | $(RESULTS)/5_1_grt.odb
-	$(call stamp,$(RESULTS)/5_1_grt.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/detail_route.tcl,$(EXTRACT_ARGS) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/5_1_grt.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/detail_route.tcl,$(EXTRACT_ARGS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 	SCAN_EN_FREE=1 $(LAYOUT) flow/detail_route.tcl > $(RESULTS)/5_2_route.log 2>&1 || { tail -20 $(RESULTS)/5_2_route.log; exit 1; }
@@ -135,7 +137,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route
 final: $(RESULTS)/6_final.gds
 
 $(STAMPS)/final: FORCE | $(RESULTS)/5_2_route.odb
-	$(call stamp,$(RESULTS)/5_2_route.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/eco.tcl,$(EXTRACT_ARGS) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/5_2_route.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/eco.tcl,$(EXTRACT_ARGS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/6_final.def: $(STAMPS)/final
 	SCAN_EN_FREE=1 $(LAYOUT) flow/eco.tcl > $(RESULTS)/6_final.log 2>&1 || { tail -20 $(RESULTS)/6_final.log; exit 1; }
@@ -155,7 +157,7 @@ timing: $(foreach mode,$(MODES),$(RESULTS)/reports/3_placed_$(mode).rpt)
 .SECONDARY: $(foreach mode,$(MODES),$(STAMPS)/timing_$(mode))
 
 $(STAMPS)/timing_%: FORCE | $(RESULTS)/3_2_detail.odb
-	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/timing.tcl,$* $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/timing.tcl,$* $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/reports/3_placed_%.rpt: $(STAMPS)/timing_%
 	@mkdir -p $(@D)

@@ -1,10 +1,11 @@
 # Landing checks; make ci runs them all and ends on a count of passed and failed steps
 
 CI_OUT ?= build/ci
-CI_STEPS := function flow equivalence early
+CI_STEPS := function grade-function flow equivalence early grade-early
 SIGNOFF_CONFIG := signoff/itchen_frl.toml
+GRADE_CONFIG := signoff/itchen_frl_1250.toml
 
-.PHONY: ci $(addprefix ci-,function early)
+.PHONY: ci $(addprefix ci-,function grade-function early grade-early)
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -24,9 +25,21 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/signoff_function -j 8
 
-# constraints and taps on the placed DEF, every mode
+# lock, design and bench of the 1.25 GHz grade, whose design JSON must be current
+ci-grade-function:
+	python3 scripts/grade_design.py design.json design_1250.json --check
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(CI_OUT)/signoff_grade_function -j 8
+
+# constraints and taps on the placed DEF, every mode, at each grade
 ci-early: $(RESULTS)/3_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global.def --out $(CI_OUT)/signoff_early -j 8
+
+ci-grade-early: $(RESULTS)/3_1_global.odb
+	signoff run $(GRADE_CONFIG) --early $(RESULTS)/3_1_global.def --out $(CI_OUT)/signoff_grade_early -j 8
+
+# the grade's design JSON, from design.json
+design_1250.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py design.json $@
 
 ci-equivalence: equivalence
 
@@ -43,7 +56,7 @@ COMMITTED_VIEWS := itchen_frl.lef $(notdir $(HANDOFF_MODELS) $(HANDOFF_SDCS))
 handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF)/itchen_frl.gds
 
 $(STAMPS)/handoff: FORCE | $(RESULTS)/6_final.gds
-	$(call stamp,$(RESULTS)/6_final.odb $(CONSTRAINT_FILES) $(SDC_HELPER_DIR)/sdc.tcl flow/handoff.tcl,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(EXTRACT_ARGS) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/6_final.odb $(CONSTRAINT_FILES) $(SDC_HELPER_DIR)/sdc.tcl flow/handoff.tcl,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(EXTRACT_ARGS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(HANDOFF_LAYOUT_VIEWS) &: $(STAMPS)/handoff
 	@mkdir -p $(HANDOFF)

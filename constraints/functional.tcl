@@ -3,8 +3,18 @@ set constraints_dir [file dirname [file normalize [info script]]]
 source [file join $constraints_dir common.tcl]
 
 # clocks
-make_clock core_fast core_fast_clk 888.889
-make_clock core_slow core_slow_clk 1777.778
+# The 1.125 GHz and 1.25 GHz grades differ only in the core clocks, whose
+# setup uncertainty follows the period. The grade comes from SPEED_GRADE, a
+# Tcl or environment variable, in MHz.
+set speed_grade 1125
+if {[info exists ::SPEED_GRADE]} {
+  set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set speed_grade $::env(SPEED_GRADE)
+}
+set core_fast_period [dict get {1125 888.889 1250 800.0} $speed_grade]
+make_clock core_fast core_fast_clk $core_fast_period
+make_clock core_slow core_slow_clk [expr {2 * $core_fast_period}]
 make_clock dp_clk dp_clk 1600
 make_clock phy_clk phy_clk $phy_period
 make_clock ring_clk ring_clk 10000

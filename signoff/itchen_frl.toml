@@ -5,10 +5,12 @@ design = "design.json"
 [[mode]]
 name = "func48"
 sdc = ["constraints/func48.sdc"]
+vars = { SPEED_GRADE = "1125" }
 
 [[mode]]
 name = "func24"
 sdc = ["constraints/func24.sdc"]
+vars = { SPEED_GRADE = "1125" }
 
 [[mode]]
 name = "shift"
