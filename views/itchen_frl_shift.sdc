@@ -11,492 +11,492 @@ create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 300.0000 scan_clk
 set_clock_uncertainty -hold 8.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_byte_valid[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[10]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[11]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[12]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[13]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[14]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[15]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[16]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[17]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[18]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[19]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[20]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[21]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[22]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[23]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[24]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[25]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[26]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[27]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[28]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[29]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[30]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[31]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[32]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[32]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[33]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[33]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[34]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[34]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[35]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[35]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[36]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[36]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[37]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[37]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[38]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[38]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[39]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[39]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[40]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[40]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[41]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[41]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[42]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[42]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[43]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[43]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[44]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[44]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[45]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[45]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[46]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[46]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[47]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[47]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[48]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[48]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[49]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[49]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[50]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[50]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[51]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[51]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[52]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[52]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[53]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[53]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[54]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[54]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[55]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[55]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[56]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[56]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[57]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[57]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[58]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[58]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[59]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[59]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[60]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[60]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[61]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[61]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[62]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[62]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[63]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[63]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[8]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[9]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_frame_start}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_frame_start}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_line_start}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_line_start}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_slice_start}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {dp_slice_start}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane0_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane1_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane2_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[10]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[11]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[12]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[13]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[14]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[15]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[16]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[17]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[18]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[19]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[20]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[21]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[22]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[23]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[24]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[25]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[26]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[27]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[28]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[29]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[30]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[31]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[32]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[33]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[8]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[9]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {phy_lane3_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {ring_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_packetizer.u_aligner.fifo[308]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_byte_valid[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[10]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[11]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[12]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[13]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[14]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[15]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[16]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[17]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[18]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[19]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[20]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[21]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[22]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[23]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[24]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[25]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[26]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[27]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[28]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[29]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[30]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[31]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[32]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[32]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[33]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[33]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[34]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[34]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[35]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[35]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[36]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[36]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[37]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[37]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[38]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[38]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[39]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[39]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[40]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[40]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[41]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[41]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[42]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[42]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[43]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[43]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[44]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[44]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[45]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[45]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[46]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[46]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[47]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[47]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[48]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[48]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[49]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[49]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[50]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[50]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[51]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[51]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[52]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[52]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[53]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[53]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[54]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[54]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[55]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[55]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[56]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[56]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[57]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[57]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[58]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[58]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[59]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[59]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[60]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[60]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[61]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[61]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[62]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[62]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[63]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[63]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[8]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[9]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_frame_start}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_frame_start}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_line_start}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_line_start}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_slice_start}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {dp_slice_start}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane0_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane1_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane2_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[10]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[11]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[12]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[13]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[14]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[15]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[16]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[17]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[18]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[19]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[20]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[21]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[22]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[23]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[24]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[25]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[26]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[27]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[28]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[29]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[30]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[31]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[32]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[33]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[8]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[9]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {phy_lane3_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {ring_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 3000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_config.threshold[125]$_SDFF_PN1_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {dp_rst_n}]\
@@ -7079,14 +7079,14 @@ set_false_path\
            [get_pins {u_ingest.input_frame_start$_DFF_P_/D}]\
            [get_pins {u_ingest.input_line_start$_DFF_P_/D}]\
            [get_pins {u_ingest.input_slice_start$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[0]$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[1]$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[2]$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[3]$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[4]$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[5]$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[6]$_DFF_P_/D}]\
-           [get_pins {u_ingest.input_valid[7]$_DFF_P_/D}]\
+           [get_pins {u_ingest.input_valid[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.input_valid[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.input_valid[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.input_valid[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.input_valid[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.input_valid[5]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.input_valid[6]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.input_valid[7]$_SDFF_PN0_/D}]\
            [get_pins {u_ingest.line_release_count[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.line_release_count[1]$_DFF_P_/D}]\
            [get_pins {u_ingest.line_release_count[2]$_DFF_P_/D}]\
@@ -7214,18 +7214,18 @@ set_false_path\
            [get_pins {u_ingest.release_count[9]$_DFF_P_/D}]\
            [get_pins {u_ingest.rst_held$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.apply_ack$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[0]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[10]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[11]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[1]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[2]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[3]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[4]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[5]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[6]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[7]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[8]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.chunk_size[9]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[11]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[5]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[6]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[7]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[8]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.chunk_size[9]$_SDFF_PN0_/D}]\
            [get_pins {u_ingest.u_config.chunk_words[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.chunk_words[1]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.chunk_words[2]$_DFF_P_/D}]\
@@ -7237,8 +7237,8 @@ set_false_path\
            [get_pins {u_ingest.u_config.chunk_words[8]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.chunk_words[9]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.configured$_DFFE_PP_/D}]\
-           [get_pins {u_ingest.u_config.enable_delay$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.enabled$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.enable_delay$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.enabled$_SDFFE_PN0P_/D}]\
            [get_pins {u_ingest.u_config.last_line[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.last_line[10]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.last_line[11]$_DFF_P_/D}]\
@@ -7255,137 +7255,137 @@ set_false_path\
            [get_pins {u_ingest.u_config.last_line[7]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.last_line[8]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.last_line[9]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.layout_loaded$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.layout_loaded$_SDFF_PN1_/D}]\
            [get_pins {u_ingest.u_config.layout_refused$_SDFF_PP0_/D}]\
-           [get_pins {u_ingest.u_config.layout_req$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.layout_req$_SDFFE_PN0P_/D}]\
            [get_pins {u_ingest.u_config.layout_settled$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.layout_taken$_SDFF_PP0_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[0]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[10]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[11]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[12]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[13]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[14]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[15]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[1]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[2]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[3]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[4]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[5]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[6]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[7]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[8]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.lines_per_frame[9]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[0]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[100]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[101]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[102]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[103]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[104]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[105]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[106]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[107]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[108]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[109]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[10]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[11]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[12]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[13]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[14]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[15]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[16]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[17]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[18]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[19]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[1]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[20]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[21]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[22]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[23]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[24]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[25]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[26]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[27]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[28]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[29]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[2]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[30]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[31]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[32]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[33]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[34]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[35]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[36]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[37]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[38]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[39]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[3]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[40]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[41]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[42]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[43]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[44]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[45]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[46]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[47]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[48]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[49]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[4]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[50]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[51]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[52]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[53]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[54]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[55]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[56]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[57]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[58]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[59]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[5]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[60]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[61]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[62]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[63]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[64]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[65]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[66]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[67]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[68]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[69]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[6]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[70]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[71]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[72]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[73]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[74]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[75]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[76]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[77]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[78]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[79]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[7]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[80]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[81]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[82]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[83]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[84]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[85]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[86]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[87]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[88]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[89]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[8]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[90]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[91]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[92]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[93]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[94]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[95]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[96]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[97]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[98]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[99]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_base[9]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[11]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[12]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[13]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[14]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[15]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[4]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[5]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[6]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[7]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[8]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.lines_per_frame[9]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[100]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[101]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[102]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[103]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[104]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[105]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[106]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[107]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[108]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[109]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[11]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[12]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[13]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[14]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[15]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[16]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[17]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[18]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[19]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[20]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[21]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[22]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[23]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[24]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[25]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[26]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[27]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[28]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[29]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[30]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[31]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[32]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[33]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[34]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[35]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[36]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[37]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[38]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[39]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[3]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[40]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[41]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[42]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[43]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[44]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[45]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[46]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[47]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[48]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[49]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[50]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[51]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[52]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[53]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[54]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[55]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[56]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[57]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[58]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[59]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[5]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[60]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[61]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[62]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[63]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[64]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[65]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[66]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[67]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[68]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[69]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[6]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[70]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[71]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[72]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[73]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[74]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[75]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[76]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[77]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[78]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[79]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[7]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[80]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[81]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[82]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[83]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[84]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[85]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[86]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[87]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[88]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[89]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[8]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[90]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[91]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[92]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[93]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[94]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[95]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[96]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[97]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[98]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_base[99]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_base[9]$_SDFF_PN0_/D}]\
            [get_pins {u_ingest.u_config.region_limit[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[100]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[101]$_DFF_P_/D}]\
@@ -7506,136 +7506,136 @@ set_false_path\
            [get_pins {u_ingest.u_config.region_limit[98]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[99]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.region_limit[9]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[0]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[100]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[101]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[102]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[103]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[104]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[105]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[106]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[107]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[108]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[109]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[10]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[110]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[111]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[112]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[113]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[114]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[115]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[116]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[117]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[118]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[119]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[11]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[12]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[13]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[14]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[15]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[16]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[17]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[18]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[19]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[1]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[20]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[21]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[22]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[23]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[24]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[25]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[26]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[27]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[28]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[29]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[2]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[30]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[31]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[32]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[33]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[34]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[35]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[36]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[37]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[38]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[39]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[3]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[40]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[41]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[42]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[43]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[44]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[45]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[46]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[47]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[48]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[49]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[4]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[50]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[51]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[52]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[53]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[54]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[55]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[56]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[57]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[58]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[59]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[5]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[60]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[61]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[62]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[63]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[64]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[65]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[66]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[67]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[68]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[69]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[6]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[70]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[71]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[72]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[73]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[74]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[75]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[76]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[77]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[78]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[79]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[7]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[80]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[81]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[82]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[83]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[84]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[85]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[86]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[87]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[88]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[89]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[8]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[90]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[91]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[92]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[93]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[94]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[95]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[96]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[97]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[98]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[99]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.region_size[9]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.running$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[0]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[1]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[2]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.slices_per_line[3]$_DFF_P_/D}]\
+           [get_pins {u_ingest.u_config.region_size[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[100]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[101]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[102]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[103]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[104]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[105]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[106]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[107]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[108]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[109]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[10]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[110]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[111]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[112]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[113]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[114]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[115]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[116]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[117]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[118]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[119]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[11]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[12]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[13]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[14]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[15]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[16]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[17]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[18]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[19]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[1]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[20]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[21]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[22]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[23]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[24]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[25]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[26]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[27]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[28]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[29]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[2]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[30]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[31]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[32]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[33]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[34]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[35]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[36]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[37]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[38]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[39]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[3]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[40]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[41]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[42]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[43]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[44]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[45]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[46]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[47]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[48]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[49]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[4]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[50]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[51]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[52]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[53]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[54]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[55]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[56]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[57]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[58]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[59]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[5]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[60]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[61]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[62]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[63]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[64]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[65]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[66]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[67]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[68]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[69]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[6]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[70]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[71]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[72]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[73]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[74]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[75]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[76]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[77]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[78]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[79]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[7]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[80]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[81]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[82]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[83]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[84]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[85]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[86]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[87]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[88]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[89]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[8]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[90]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[91]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[92]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[93]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[94]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[95]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[96]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[97]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.region_size[98]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[99]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.region_size[9]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.running$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[0]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[1]$_SDFF_PN1_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[2]$_SDFF_PN0_/D}]\
+           [get_pins {u_ingest.u_config.slices_per_line[3]$_SDFF_PN1_/D}]\
            [get_pins {u_ingest.u_config.u_handshake_sync.first_stage[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.u_handshake_sync.first_stage[1]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.u_handshake_sync.q[0]$_DFF_P_/D}]\
            [get_pins {u_ingest.u_config.u_handshake_sync.q[1]$_DFF_P_/D}]\
-           [get_pins {u_ingest.u_config.waiting$_DFFE_PP_/D}]\
+           [get_pins {u_ingest.u_config.waiting$_SDFFE_PN0P_/D}]\
            [get_pins {u_ingest.u_line_release_sync.first_stage[0]$_SDFF_PP0_/D}]\
            [get_pins {u_ingest.u_line_release_sync.first_stage[1]$_SDFF_PP0_/D}]\
            [get_pins {u_ingest.u_line_release_sync.first_stage[2]$_SDFF_PP0_/D}]\
@@ -9715,6 +9715,22 @@ set_false_path\
            [get_pins {u_ring.command_write$_SDFFE_PN0P_/D}]\
            [get_pins {u_ring.core_apply_req$_DFFE_PP_/D}]\
            [get_pins {u_ring.dp_apply_req$_DFFE_PP_/D}]\
+           [get_pins {u_ring.dropped_lines[0]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[10]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[11]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[12]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[13]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[14]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[15]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[1]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[2]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[3]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[4]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[5]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[6]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[7]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[8]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.dropped_lines[9]$_SDFFE_PN0P_/D}]\
            [get_pins {u_ring.in_byte[0]$_SDFF_PN0_/D}]\
            [get_pins {u_ring.in_byte[1]$_SDFF_PN0_/D}]\
            [get_pins {u_ring.in_byte[2]$_SDFF_PN0_/D}]\
@@ -9906,6 +9922,22 @@ set_false_path\
            [get_pins {u_ring.u_status_sync.q[2]$_DFF_P_/D}]\
            [get_pins {u_ring.u_status_sync.q[3]$_DFF_P_/D}]\
            [get_pins {u_ring.u_status_sync.q[4]$_DFF_P_/D}]\
+           [get_pins {u_ring.underruns[0]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[10]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[11]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[12]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[13]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[14]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[15]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[1]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[2]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[3]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[4]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[5]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[6]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[7]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[8]$_SDFFE_PN0P_/D}]\
+           [get_pins {u_ring.underruns[9]$_SDFFE_PN0P_/D}]\
            [get_pins {u_ring.write_low_bytes[0]$_DFFE_PP_/D}]\
            [get_pins {u_ring.write_low_bytes[10]$_DFFE_PP_/D}]\
            [get_pins {u_ring.write_low_bytes[11]$_DFFE_PP_/D}]\
