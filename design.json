@@ -95,7 +95,7 @@
     "plusargs": [
       "+test=workload48",
       "+test=counters_read_underruns,workload24",
-      "+test=capacity",
+      "+test=capacity,long_line",
       "+test=counters_resets,resets",
       "+test=reset_sweep",
       "+test=ring,counters_map",

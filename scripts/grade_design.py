@@ -2,7 +2,7 @@
 """Writes the 1.25 GHz grade's design JSON from design.json.
 
 The grade's runs are those of design.json. Only the core clocks change, to
-0.7993 ns and its double, and the capacity run clocks the PHY at 1.4 ns.
+0.7993 ns and its double, and the capacity run clocks the PHY at about 1.4 ns.
 With --check the file is compared with a fresh copy instead of written.
 """
 import argparse
@@ -11,7 +11,11 @@ import sys
 
 CORE_CLOCKS = {"core_fast_clk": (0.7993, 0.8), "core_slow_clk": (1.5986, 1.6)}
 CAPACITY_TEST = "capacity"
-CAPACITY_PHY = "+capacity_phy_ns=1.4"
+
+# The capacity run times its window between restarts, which fall on PHY edges. A PHY of
+# 7/4 core periods (1.398775 ns, the grade's 1.4 ns within 0.1%) puts both clocks on one
+# grid, so the window holds whole cycles of each and the count has no phase error.
+CAPACITY_PHY = f"+capacity_phy_ns={1.75 * CORE_CLOCKS['core_fast_clk'][0]:.6f}"
 
 
 def grade(design):

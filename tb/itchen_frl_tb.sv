@@ -127,12 +127,22 @@ module itchen_frl_tb;
   real dp_period = 1.6;
   real phy_period = 3.0;
   real ring_period = 10.0;
+  real capacity_phy_period = 1.6;
   bit core_clocks_run = 1;
+
+  // The core and PHY clock edges are placed on a grid of exact half periods, since
+  // a delay of half a period is rounded to the 1 ps step on every edge. That
+  // would run 0.7993 ns as 0.8 ns, where every dp_clk edge meets the core
+  // clock at the same phase, and 0.888889 ns as 0.888 ns.
+  realtime fast_edge = 0;
+  realtime slow_edge = 0;
+  realtime phy_clock_edge = 0.7;
 
   initial begin
     core_fast_clk = 0;
     forever begin
-      #(fast_period / 2);
+      fast_edge += fast_period / 2;
+      #(fast_edge - $realtime);
       if (core_clocks_run || core_fast_clk)
         core_fast_clk = !core_fast_clk;
     end
@@ -141,7 +151,8 @@ module itchen_frl_tb;
   initial begin
     core_slow_clk = 0;
     forever begin
-      #(fast_period);
+      slow_edge += fast_period;
+      #(slow_edge - $realtime);
       if (core_clocks_run || core_slow_clk)
         core_slow_clk = !core_slow_clk;
     end
@@ -155,8 +166,11 @@ module itchen_frl_tb;
 
   initial begin
     phy_clk = 0;
-    #0.7;
-    forever #(phy_period / 2) phy_clk = !phy_clk;
+    forever begin
+      phy_clock_edge += phy_period / 2;
+      #(phy_clock_edge - $realtime);
+      phy_clk = !phy_clk;
+    end
   end
 
   initial begin
@@ -655,6 +669,12 @@ module itchen_frl_tb;
   realtime core_ready_time = 0;
   bit no_underrun = 0;
 
+  // Slices whose next header must come at the first beat that the model
+  // allows, with the bytes of that packet and the beat of the header.
+  bit exact_watch [MAX_SLICES] = '{default: 0};
+  int exact_bytes [MAX_SLICES] = '{default: 0};
+  longint exact_header [MAX_SLICES] = '{default: -1};
+
   // capacity window
   bit window_open = 0;
   bit window_armed = 0;
@@ -663,6 +683,9 @@ module itchen_frl_tb;
   longint window_chars = 0;
   longint window_payload_chars = 0;
   longint window_gaps = 0;
+  realtime window_open_time = 0;
+  realtime window_first_gap = 0;
+  bit window_gap_watch = 0;
   int restart_count = 0;
   realtime restart_time_first = 0;
   realtime restart_time_last = 0;
@@ -1004,14 +1027,24 @@ module itchen_frl_tb;
           if (certainly_qualifies(q))
             fail($sformatf("round robin passed over slice %0d for slice %0d at beat %0d", q, s, beat_count));
       last_packet_slice = s;
+      if (s < MAX_SLICES && exact_watch[s]) begin
+        exact_watch[s] = 0;
+        exact_header[s] = beat_count;
+      end
       if (window_armed) begin
         window_armed = 0;
         window_open = 1;
+        window_open_time = $realtime;
+        window_gap_watch = 1;
       end
       payload_remaining = PAYLOAD_BEATS;
       model_step(-1, 0, 0);
     end else if (characters[0] == CHAR_GAP && characters[1] == CHAR_GAP && characters[2] == CHAR_GAP && characters[3] == CHAR_GAP) begin
       count_gap_beats++;
+      if (window_gap_watch) begin
+        window_gap_watch = 0;
+        window_first_gap = $realtime;
+      end
       if (window_open) begin
         window_gaps++;
         if (debug)
@@ -1024,6 +1057,10 @@ module itchen_frl_tb;
                          available_certain(q, $realtime - 64 * phy_period - 300.0), cursor_serial[q], cursor_byte[q]));
         count_gap_checks++;
       end
+      for (int q = 0; q < MAX_SLICES; q++)
+        if (exact_watch[q] && model_valid && model.qualifies(q, exact_bytes[q]))
+          fail($sformatf("gap beat %0d while slice %0d qualified with fullness %0d and a packet of %0d bytes", beat_count, q,
+                         model.fullness[q], exact_bytes[q]));
       model_step(-1, 0, 0);
     end else begin
       fail($sformatf("beat %0d between packets is neither header nor gap: %h %h %h %h", beat_count,
@@ -1140,6 +1177,8 @@ module itchen_frl_tb;
           restart_chars_last = window_chars;
           restart_payload_last = window_payload_chars;
           restart_gaps_last = window_gaps;
+          if (debug)
+            $display("%0.1f restart %0d after %0d characters", $realtime, restart_count, window_chars);
           if (restart_count == 1) begin
             restart_time_first = restart_time_last;
             restart_chars_first = window_chars;
@@ -1410,7 +1449,7 @@ module itchen_frl_tb;
       staged.core.drain[s] = 0;
     end
     apply();
-    phy_period = 1.6;
+    phy_period = capacity_phy_period;
 
     // fill the pool while every slice is held back
     force_admit = 1;
@@ -1429,17 +1468,25 @@ module itchen_frl_tb;
 
     // Measure between two restarts after an underrun, where the lane
     // FIFOs hold the same 16 words, so characters seen equal those sent.
-    // The pool holds four lines and refills at 40 Gb/s, which keeps every
-    // slice ready for about 2.5 us from the first header.
+    // Every slice must stay ready to the end of the window. The pool starts
+    // with four lines a slice, the next two are dropped for room while the
+    // slices are held, and 40 Gb/s refills it more slowly than the core
+    // empties it, so the first gap beat comes about 1.9 us after the first
+    // header at 1.125 GHz and 1.27 us at 1.25 GHz. A window of 1 us still
+    // holds at least three restarts at either grade.
     if (debug)
       $display("%0.1f window opens", $realtime);
-    #1500;
+    #1000;
     window_open = 0;
-    if (debug)
+    if (debug) begin
       $display("%0.1f window closes, restarts %0d from %0.1f to %0.1f", $realtime, restart_count, restart_time_first,
                restart_time_last);
+      for (int s = 0; s < dp_config.slices_per_line; s++)
+        $display("  slice %0d: at most %0d words stored", s, stored_words[s] - released_words[s]);
+    end
     check(restart_count >= 3, $sformatf("only %0d restarts in the capacity window", restart_count));
     check(restart_gaps_last == restart_gaps_first, $sformatf("%0d gap beats in the capacity window", restart_gaps_last - restart_gaps_first));
+    check(window_gaps == 0, $sformatf("%0d gap beats from the first header to the end of the capacity window", window_gaps));
     cycles = (restart_time_last - restart_time_first) / fast_period;
     if (cycles > 0) begin
       $display("FIGURE chars_per_cycle %0.3f", real'(restart_chars_last - restart_chars_first) / cycles);
@@ -1453,6 +1500,8 @@ module itchen_frl_tb;
     wait_dp_idle();
     stop_ingest();
     wait_output(10000.0);
+    if (debug)
+      $display("first gap beat %0.1f ns after the window opened", window_first_gap - window_open_time);
     check_status(1);
   endtask
 
@@ -2165,7 +2214,9 @@ module itchen_frl_tb;
     // qualify one at a time and none waits behind another's packet. The PHY
     // runs faster than the core, as in the capacity run, so the core sends
     // a beat in every cycle and the lanes underrun. The models still decode
-    // at the end, so this phase comes last.
+    // at the end, so this phase comes last. A PHY period of 1.8 core periods
+    // (1.6 ns at 1.125 GHz) keeps the lanes ahead of the core at either
+    // grade, where a fixed 1.6 ns would fall behind a 1.25 GHz core.
     staged.chunk_size = 128;
     staged.lines_per_frame = 10;
     staged.core.rc_size = 'hFFFFF;
@@ -2177,7 +2228,7 @@ module itchen_frl_tb;
       staged.core.threshold[s] = 8 * PACKET_BYTES + 300 + 300 * s;
     end
     relayout();
-    phy_period = 1.6;
+    phy_period = 1.8 * fast_period;
     send_frame(10, 16);
     wait_output(20000.0);
 
@@ -2272,6 +2323,106 @@ module itchen_frl_tb;
     reg_read(REG_MODEL_HIGH, value);
     check(value == 0, $sformatf("MODEL_HIGH %h after a frame of one packet", value));
     check_status();
+  endtask
+
+  // Lines at the 65,535-beat limit of line_period, two a frame, and an
+  // initial delay at the same limit. Slices 0 and 3 sit one bit above the
+  // limit of their second packet until the first draining beat of line 2
+  // and of the decode, so that header must come at exactly that beat, and a
+  // line or a wait of any other length moves it. Slice 1 drains to exactly
+  // zero in the frame's draining beats and slice 2 goes two bits below zero
+  // in the last of them, so MODEL_LOW fixes their number from both sides and
+  // shows a third line.
+  task automatic run_long_line();
+    int longest;
+    int active;
+    int second;
+    int watched [2] = '{0, 3};
+    longint headers_before [MAX_SLICES];
+    longint expected;
+    longint frame_end;
+    real beat_time;
+    realtime start;
+    longest = 'hFFFF;
+    active = 2000;
+    second = 2 * 500 - PACKET_BYTES;
+    staged.ingest_enable = 1;
+    staged.chunk_size = 500;
+    staged.slices_per_line = 4;
+    staged.lines_per_frame = 2;
+    staged.core.line_period = longest;
+    staged.core.line_active = active;
+    for (int s = 0; s < num_slices; s++) begin
+      staged.core.threshold[s] = 0;
+      staged.core.delay[s] = 0;
+      staged.core.drain[s] = 2 << 12;
+    end
+    staged.core.drain[0] = 1 << 12;
+    staged.core.drain[2] = (2 << 12) + 3;
+    staged.core.drain[3] = 1 << 12;
+    staged.core.delay[3] = longest;
+    apply();
+    phy_period = 1.8 * fast_period;
+    beat_time = fast_period;
+
+    // the frame stored while every slice is held back
+    send_frame(2);
+    wait_dp_idle();
+    #300;
+
+    // Slice 0 drains a bit a beat from its first payload beat and ends the
+    // active part of line 1 at 8 x 504 - active bits. Slice 3 keeps
+    // 8 x 504 bits until its decode starts.
+    staged.core.threshold[0] = 8 * PACKET_BYTES - active - 1 + 8 * second;
+    staged.core.threshold[1] = 'hFFFFF;
+    staged.core.threshold[2] = 'hFFFFF;
+    staged.core.threshold[3] = 8 * PACKET_BYTES - 1 + 8 * second;
+    headers_before = slice_headers;
+    apply();
+    start = $realtime;
+    while ((slice_headers[0] == headers_before[0] || slice_headers[3] == headers_before[3]) && $realtime - start < 5000.0)
+      #100;
+    foreach (watched[i]) begin
+      check(slice_headers[watched[i]] == headers_before[watched[i]] + 1,
+            $sformatf("slice %0d sent %0d packets before its decode", watched[i],
+                      slice_headers[watched[i]] - headers_before[watched[i]]));
+      exact_bytes[watched[i]] = second;
+      exact_watch[watched[i]] = 1;
+    end
+
+    // second headers, a line and a delay after the first payload beats
+    start = $realtime;
+    while ((exact_watch[0] || exact_watch[3]) && $realtime - start < (longest + 2000) * beat_time)
+      #500;
+    foreach (watched[i]) begin
+      int s;
+      s = watched[i];
+      expected = model.started[s] + 2 + longest;
+      if (debug)
+        $display("%0.1f slice %0d: first payload beat %0d, second header at beat %0d", $realtime, s, model.started[s],
+                 exact_header[s]);
+      check(exact_header[s] == expected || exact_header[s] == expected + 1 && expected % BLOCK_BEATS == BLOCK_BEATS - 1,
+            $sformatf("slice %0d second header at beat %0d, expected %0d, 65,537 beats after its first payload beat",
+                      s, exact_header[s], expected));
+      exact_watch[s] = 0;
+    end
+
+    // past the end of line 2 of slices 0 to 2
+    frame_end = 0;
+    for (int s = 0; s < 3; s++)
+      if (model.started[s] + 1 + 2 * longest > frame_end)
+        frame_end = model.started[s] + 1 + 2 * longest;
+    start = $realtime;
+    while (model.beat < frame_end + 100 && $realtime - start < (longest + 2000) * beat_time)
+      #500;
+    check(model.beat >= frame_end + 100, $sformatf("beat %0d at the end, frame ends at beat %0d", model.beat, frame_end));
+    #(64 * phy_period + 500.0);
+    check(model.fullness[1] == 0 && !model.low_flag[1] && model.low_count[2] == 1 && !model.low_flag[0] && !model.low_flag[3],
+          $sformatf("model of slices 0 to 3: fullness %0d %0d %0d %0d, MODEL_LOW steps %0d %0d %0d %0d", model.fullness[0],
+                    model.fullness[1], model.fullness[2], model.fullness[3], model.low_count[0], model.low_count[1],
+                    model.low_count[2], model.low_count[3]));
+    check_model_flags();
+    check_status(1);
   endtask
 
   task automatic run_apply_running();
@@ -2749,6 +2900,7 @@ module itchen_frl_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("period_ns=%f", fast_period));
+    void'($value$plusargs("capacity_phy_ns=%f", capacity_phy_period));
     void'($urandom(seed));
     debug = $test$plusargs("debug");
     errors = 0;
@@ -2767,7 +2919,7 @@ module itchen_frl_tb;
     end
     limit = 0;
     foreach (tests[i])
-      limit += (tests[i] == "reset_sweep") ? 400000.0 : 150000.0;
+      limit += (tests[i] == "reset_sweep") ? 400000.0 : (tests[i] == "long_line") ? 200000.0 : 150000.0;
     dp_rst_n = 0;
     core_rst_n = 0;
     phy_rst_n = 0;
@@ -2816,6 +2968,7 @@ module itchen_frl_tb;
         "held_slice": run_held_slice();
         "apply_running": run_apply_running();
         "frame_length": run_frame_length();
+        "long_line": run_long_line();
         "seeds": run_seeds();
         "reset_sweep": run_reset_sweep();
         default: run_counters(tests[i]);
