@@ -146,7 +146,10 @@ $(RESULTS)/6_final.def: $(STAMPS)/final
 CELL_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_ALLOW_EMPTY := fakeregfile.*
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def scripts/stream_gds.py
+$(STAMPS)/gds: FORCE | $(RESULTS)/6_final.def
+	$(call stamp,$(RESULTS)/6_final.def scripts/stream_gds.py,$(CELL_GDS_FILES) $(GDS_ALLOW_EMPTY))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_def=$(RESULTS)/6_final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(abspath $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES))' \
 	  -rd gds='$(CELL_GDS_FILES)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \

@@ -92,11 +92,12 @@ own-checks: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -k mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift macro-clocks \
 	  clock-report check-views counter-saturation
 
-# everything from a clean checkout to GDS, the views, the sign-off command and the own checks;
-# SIGNOFF_FLAGS=--release gives the release bars
+# everything from a clean checkout to GDS, the views, the sign-off command at each grade and
+# the own checks; SIGNOFF_FLAGS=--release gives the release bars
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl; status=$$?; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl_1250 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

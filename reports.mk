@@ -3,10 +3,14 @@
 ANALYSIS_DB ?= $(RESULTS)/6_final.odb
 ANALYSIS_DIR ?= $(RESULTS)/reports/analysis
 ANALYSIS_SPEF ?=
+# 1 for a database from before routing, with wires estimated from the placement;
+# ANALYSIS_TREE=1 as well once the tree is built, else the clocks are ideal
+ANALYSIS_PLACED ?=
+ANALYSIS_TREE ?=
 ANALYSIS_TIMEOUT := 1200
 TYPICAL_LIB_FILES := $(foreach vt,$(VT_LIST),$(call liberty_set,$(vt),TT))
 
-export ANALYSIS_DB ANALYSIS_DIR ANALYSIS_SPEF
+export ANALYSIS_DB ANALYSIS_DIR ANALYSIS_SPEF ANALYSIS_PLACED ANALYSIS_TREE
 
 .PHONY: analysis exceptions worst-paths hold-buffers
 

@@ -200,6 +200,52 @@ foreach clock [all_clocks] {
   }
 }
 
+# The rate models' level gates and the leaf buffers of the scheduler's own flops, whose
+# arrivals bound the skew of the rate-model loop's launch and capture
+proc arrival_of {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+if {$mode eq "func48"} {
+  set gate_pins [get_pins -quiet u_core.u_scheduler.g_model*.u_model.u_level_gate.u_icg/GCLK]
+  set leaf_pins {}
+  foreach pin [all_registers -clock core_fast -clock_pins] {
+    set pin_name [get_full_name $pin]
+    if {[string match u_core.u_scheduler.* $pin_name] && ![string match *g_model* $pin_name]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set leaf_pins [get_full_name $driver] $driver
+      }
+    }
+  }
+  if {[llength $gate_pins] != 10 || ![dict size $leaf_pins]} {
+    puts "clock_report: FAIL found [llength $gate_pins] level gate outputs and [dict size $leaf_pins] scheduler leaves"
+    incr misses
+  } else {
+    set gate_arrivals {}
+    set leaf_arrivals {}
+    foreach pin $gate_pins {
+      lappend gate_arrivals [arrival_of $pin]
+    }
+    foreach pin [dict values $leaf_pins] {
+      lappend leaf_arrivals [arrival_of $pin]
+    }
+    if {"" in [concat $gate_arrivals $leaf_arrivals]} {
+      puts "clock_report: FAIL a level gate output or scheduler leaf has no clock arrival"
+      incr misses
+    } else {
+      set all [concat $gate_arrivals $leaf_arrivals]
+      puts [format "clock_report: func48 level gate outputs %.1f to %.1f ps, %d scheduler leaves %.1f to %.1f ps" \
+        [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] [llength $leaf_arrivals] \
+        [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals]]
+      figure func48_level_gate_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    }
+  }
+}
+
 foreach name $expected {
   if {$name ni $reported} {
     puts "clock_report: FAIL $mode $name reaches no sink"

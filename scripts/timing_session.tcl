@@ -21,8 +21,18 @@ file mkdir $::env(ANALYSIS_DIR)
 read_db $::env(ANALYSIS_DB)
 source $::env(FLOW_DIR)/setup.tcl
 
+# A database from before routing has its wires estimated from the placement, and its
+# clocks stay ideal until the tree is built.
+proc env_flag {name} {
+  return [expr {[info exists ::env($name)] && [string is true -strict $::env($name)]}]
+}
+set placed_only [env_flag ANALYSIS_PLACED]
+set ideal_clocks [expr {$placed_only && ![env_flag ANALYSIS_TREE]}]
+
 proc annotate_parasitics {} {
-  if {[info exists ::env(ANALYSIS_SPEF)] && $::env(ANALYSIS_SPEF) ne ""} {
+  if {$::placed_only} {
+    estimate_parasitics -placement
+  } elseif {[info exists ::env(ANALYSIS_SPEF)] && $::env(ANALYSIS_SPEF) ne ""} {
     if {![file readable $::env(ANALYSIS_SPEF)]} {
       puts stderr "timing_session: no parasitics at $::env(ANALYSIS_SPEF)"
       exit 1
@@ -38,9 +48,11 @@ proc annotate_parasitics {} {
 # after the SDC, whose port loads would otherwise be timed wrongly. Only one corner is
 # loaded, because generated clock latencies mix corners when several are.
 annotate_parasitics
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$ideal_clocks}]
 read_sdc $constraint_file
-set_propagated_clock [all_clocks]
+if {!$ideal_clocks} {
+  set_propagated_clock [all_clocks]
+}
 annotate_parasitics
 
 proc analysis_file {name} {

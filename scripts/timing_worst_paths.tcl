@@ -18,8 +18,8 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
   -format full_clock_expanded -fields $fields -digits 2 > [analysis_file hold_${tag}.rpt]
 
 # worst path into each part of the datapath
-set parts {u_core.u_rs_encoder.* u_core.u_scheduler.* u_core.u_packetizer.* u_core.u_lanes.* u_chunk_buffer.*
-  u_ingest.* u_ring.*}
+set parts {u_core.u_rs_encoder.* u_core.u_scheduler.* u_core.u_scheduler.g_model* u_core.u_packetizer.*
+  u_core.u_packetizer.available* u_core.u_lanes.* u_chunk_buffer.* u_ingest.* u_ring.*}
 set part_report [analysis_file parts_${tag}.rpt]
 file delete $part_report
 foreach part $parts {
@@ -31,6 +31,15 @@ foreach part $parts {
   report_checks -path_delay max -to $pins -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields $fields -digits 2 >> $part_report
 }
+
+# the line queue's entry-end bits into the core, under the crossing bound
+set entry_end [get_cells -quiet u_ingest.u_queue.entry_end*]
+if {![llength $entry_end]} {
+  puts stderr "timing_worst_paths: no register matches u_ingest.u_queue.entry_end*"
+  exit 1
+}
+report_checks -path_delay max -from $entry_end -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields $fields -digits 2 >> $part_report
 
 # register files, from their outputs and into their inputs
 set register_files [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]

@@ -91,6 +91,7 @@ def parse_path(chunk, path):
         wire_delay=sum(entry["delay"] for entry in wires),
         hold_count=len(hold_buffers), hold_delay=sum(entry["delay"] for entry in hold_buffers),
         macro_in_path=any("fakeregfile" in entry["cell"] for entry in data),
+        cells=[(entry["cell"], entry["delay"]) for entry in cells],
         ports=ports, bounded=header["Path Group"] in ("path delay", "asynchronous"),
         values=values,
     )
@@ -109,6 +110,8 @@ def path_class(path):
         return "scan shift (SI)"
     if all("_reset.u_" in name for name in names):
         return "reset synchronizer"
+    if path["bounded"] and path["start"].startswith("u_ingest.u_queue.entry_end"):
+        return "crossing bound, entry-end select"
     if path["bounded"]:
         return "crossing bound"
     if "fakeregfile" in path["start_cell"] and "u_chunk_buffer" in path["start"]:
@@ -119,6 +122,8 @@ def path_class(path):
         return "rate-model loop"
     if any("u_rs_encoder" in name for name in names):
         return "Reed-Solomon"
+    if path["end"].startswith("u_core.u_packetizer.available"):
+        return "packetizer byte count"
     if any(name.startswith("u_chunk_buffer") for name in names):
         return "chunk buffer (" + unit_of(path["end"]).replace("u_chunk_buffer.", "") + ")"
     return "other: " + unit_of(path["end"])
@@ -221,6 +226,14 @@ def main():
     for path in sorted(setup + parts, key=lambda item: item["slack"]):
         classes.setdefault(path_class(path), path)
     table("Setup, func48 at SS, worst endpoint of each class", list(classes.values()), setup_limit)
+    print("Cells that take the most delay on each class's worst path (master, ps; SLVT masters end in _SL)")
+    print()
+    for name, path in classes.items():
+        slowest = sorted(path["cells"], key=lambda cell: -cell[1])[:4]
+        listed = ", ".join(f"{short(cell, 30)} {delay:.0f}" for cell, delay in slowest)
+        slvt = sum(1 for cell, _ in path["cells"] if cell.endswith("_SL"))
+        print(f"  {name}: {listed}; {slvt} of {len(path['cells'])} cells SLVT")
+    print()
 
     from_files = parse_report(directory / "regfile_from_func48_SS.rpt")
     to_files = parse_report(directory / "regfile_to_func48_SS.rpt")
