@@ -341,11 +341,11 @@ every ECO of this block is patched.
        read on the ring, the whole read mux over the ring map, hundreds of
        gates. The ECO then breaks its 50 removed and 400 added cells.
      - high
-     - The change is written at the points that change, as a module of its
-       own (``eco/event_counters/itchen_ring_eco.sv``): new terms OR'ed in
-       ahead of registers whose old mux reads zero there, the changed decode
-       and the changed constant. Its netlist is proved equal to the patched
-       synthesis.
+     - In release 1.2 the change was written at the points that change, as
+       a module of its own: new terms OR'ed in ahead of registers whose old
+       mux reads zero there, the changed decode and the changed constant. Its
+       netlist was proved equal to the patched synthesis. Version 02 is now
+       part of the RTL.
      - ``runs/eco_event_counters.rst``: 196 cells added, 0 removed or
        resized; sign-off equiv against the patched synthesis
    * - L3
@@ -355,7 +355,7 @@ every ECO of this block is patched.
      - medium
      - A setting is held and cleared only by the domain that uses it. The
        counters are cleared only by the ring reset.
-     - ECO bench ``counters_resets``: each datapath reset alone mid-traffic
+     - bench ``counters_resets``: each datapath reset alone mid-traffic
        leaves both counters as they were
    * - L4
      - The stated crossing latency of three phy_clk cycles ignored the output
@@ -364,7 +364,7 @@ every ECO of this block is patched.
      - low
      - A latency across a crossing is stated as a range from the arrival at
        the first stage, and checkers accept any value inside it.
-     - ECO bench ``counters_traffic``: single underruns launched at a
+     - bench ``counters_traffic``: single underruns launched at a
        spread of phases, each counted; ``counters_read``: a drop whose step
        is placed at each edge from one before to eight after a read's
        address byte
@@ -396,7 +396,7 @@ carries each fix.
      - The counters step on the term that sets the flag and never in a ring
        reset. The toggles stay cleared only by the ring reset, and they have
        crossed back within three of the reset's eight cycles.
-     - ECO bench ``counters_resets``: an odd and an even number of events,
+     - bench ``counters_resets``: an odd and an even number of events,
        then each reset alone and all together, both counters read after each
    * - E2
      - A read of ``06`` at ``00FF`` with an event while the response bytes
@@ -406,7 +406,7 @@ carries each fix.
      - The new terms join the register value ahead of the read data
        register, which loads once in the address byte's cycle. The
        specification says which cycle's count a read returns.
-     - ECO bench ``counters_read``: a read at ``00FF`` with the step at
+     - bench ``counters_read``: a read at ``00FF`` with the step at
        each edge of the response, which must return exactly ``00FF`` or
        ``0100``; ``counters_read_underruns``: reads across ``00FF`` to
        ``0100``, never mixed or falling; sign-off equiv
@@ -439,6 +439,116 @@ carries each fix.
      - low
      - ``UNDERRUNS`` counts event slots with an underrun, the events that set
        the flag, and the specification says so.
-     - ECO bench ``counters_traffic``: exact counts where underruns lie more
+     - bench ``counters_traffic``: exact counts where underruns lie more
        than two slots apart; for back-to-back underruns never above the
        underruns at the pins, never falling
+
+Release 2.0: the 1.25 GHz grade
+-------------------------------
+
+The plan for release 2.0 (version 02 in the RTL, a 1.25 GHz grade on the same
+layout, and spare cells) was read the same way, against the requirements and
+the landed design's constraints and worst-path records. Five faults were
+shown with a failing case, and the specification carries the fix for each.
+G3's failing case assumed that a beat lasts one core cycle. Checked against
+the scheduler, a beat follows the link, so the range that G3 asked to be
+stated is the same at both grades, and the fields are not widened. The
+release is split in two so that the testbench is ready for the grade before
+it is locked. The trial placement and the grade's bench belong to the first
+part. The grade's sign-off and G5's checks come with the second, together
+with the spare cells themselves. The last column names what will cover
+each fault, and a result counts only once its run is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The dp-to-core crossing is bounded to the shorter period with clock
+       latency ignored. The entry-end select had +69.3 ps at 1.125 GHz and
+       has about -20 ps at 800 ps, and the Reed-Solomon update falls from
+       +88.0 to about +2 ps. The plan named only the model loop and the
+       packetizer's byte count as binding, and its first means, the clock
+       tree, cannot help a bound that ignores latency.
+     - high
+     - All four classes are binding. The crossing gets SLVT on its select
+       cone. If that is not enough, the entry-end bits are registered in the
+       core every cycle. They are stable two synchronizer cycles before use,
+       so the latency does not change. The bound stays the shorter period.
+     - trial placement at 1.25 GHz with the worst paths by class
+       (``runs/grade_1250_trial.rst``); the grade's sign-off slack and
+       exceptions in the second part
+   * - G2
+     - Sign-off clocks every run at the design JSON's first period. At 0.8
+       ns the capacity run's 625 MHz PHY drains 5.0 G characters/s, as fast
+       as the core fills, so ``chars_per_cycle`` would measure the PHY. At
+       exactly 0.8 ns every dp_clk edge meets the core clock at one phase, so
+       each crossing is tried at one latency only. The reset, rate-model and
+       seed runs were left at 888.9 ps.
+     - high
+     - The capacity run takes the PHY period as a plusarg, about 1.4 ns
+       (5.72 G characters/s) at the grade, set to 7/4 of the core period
+       (1.398775 ns) so that its window holds whole cycles of both clocks.
+       Its window was checked again and cut from 1.5 to 1 us, since at the
+       grade the first gap beat came 1.27 us after the first header, and a
+       gap anywhere in the window now fails the run. Every run of the grade
+       runs at 0.7993 ns, so the phases drift. The testbench also kept its
+       core clock at 0.800 ns for 0.7993 ns, since it rounded each half
+       period to 1 ps, and now places the core and PHY edges on an exact
+       grid. The testbench is locked only after these changes.
+     - the grade's bench (``signoff/itchen_frl_1250.toml`` with
+       ``design_1250.json``): every run at 0.7993 ns, the capacity run with
+       the PHY at 1.398775 ns, ``chars_per_cycle`` at least 4.0 (4.000)
+   * - G3
+     - ``line_period``, ``line_active`` and ``DELAY_s`` are 16-bit beat
+       counts. Taken as core cycles they reach 58.3 us at 1.125 GHz but only
+       52.4 us at 1.25 GHz, and a 720p25 line (53.3 us) would need 66,667,
+       which wraps to 1,131, so the model would drain and end its frame 59
+       times a line.
+     - medium
+     - The models count the beats that the scheduler sends, which the lane
+       credits pace at the link's rate, 1.5 ns a beat at 48G and 3.0 ns at
+       24G, at either grade. The range is therefore 98.3 us at 48G and 196.6
+       us at 24G at both grades. DSC over FRL carries 1080p and above
+       (longest line 37.0 us, 1080p24), and 720p24 and 720p25 (37,038 and
+       35,556 beats at 48G) fit too. The specification and the integration
+       notes state the range and how the fields are worked out, with real
+       timings. The fields are not widened.
+     - the bench's ``long_line`` test (run ``capacity,long_line``): lines
+       and an initial delay of 65,535 beats at 0.888889 and 0.7993 ns, the
+       next header checked to the beat
+   * - G4
+     - The loop launches and captures behind different level gates, one per
+       rate model since the clock gating of 1.1, so common leaves cannot be
+       had without removing the gates and part of 1.1's power saving. The
+       1.1 tree already held the skew on these paths to 38 to 58 ps.
+     - medium
+     - The ten level gates and the scheduler's leaf take one shared parent
+       with matched loads, and their skew is measured from gate output to
+       gate output against a goal of 20 ps. SLVT and the precomputed compare
+       are planned from the start, not kept as fallbacks.
+     - own clock report on the gate outputs;
+       ``runs/grade_1250_trial.rst``, worst paths by class at placement and
+       after the clock tree
+   * - G5
+     - ASAP7's scan flops (SDFH, SDFL) have no reset, and spare flops with
+       tied scan pins break the rule that every flop but the synchronizers
+       and the core mux's is in a chain, so the floorplan and scan checks
+       fail on any layout with spares.
+     - low
+     - Spare flops are SDFHx1 without reset, and a fix that needs one builds
+       a synchronous reset from the cluster's AND2. The spare flops are the
+       one named exception to the scan rule and in its checks.
+     - own spare-cell report; scan shift through every chain; floorplan
+       check with the exception, seen to fail on a spare flop in a chain or
+       a logic flop left out (all in the second part)
+
+The requirements bound the phases of a core clock switch by half the 1.125
+GHz period (444 ps), which a 1.25 GHz clock cannot meet in its own cycles. The
+bound is read per grade: 444 ps at 1.125 GHz and 400 ps at 1.25 GHz, with
+the switch ending within 8 core_slow cycles of the grade.

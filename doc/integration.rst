@@ -12,25 +12,69 @@ block, and the firmware sequences.
 
 Figures here come from the layout of commit ``7b217bf``, rebuilt from the
 committed files (final DEF sha256 ``2e3422d2``), and the whole sign-off run on
-it, which passed. The own checks named below ran on the same layout. Figures that rest on the register files' typical-only views are
-marked as estimates.
+it, which passed. The own checks named below ran on the same layout. Figures
+that rest on the register files' typical-only views are marked as estimates.
+Every measured figure here is of the 1.125 GHz speed grade.
 
-Version 02
-----------
+Register map version
+--------------------
 
-Release 1.2 is version 02 of the register map, made as an ECO on the routed
-database of release 1.1. It adds two read-only counters, ``DROPPED_LINES``
-at ``06`` and ``UNDERRUNS`` at ``07``, cleared by a write of any value or by
-the ring reset, and ``ID`` reads version ``02``. Nothing changes at the pins:
-the ports, pin shapes and places, outline, clocks, constraints and supplies
-are those of 1.1, and the LEF is the same file. In the func48 slow timing
-model of version 02 (``views/v02``), every port arc and the clock latencies
-lie within 2.2 ps of 1.1's. The ring clock's internal minimum period grew by
-138 ps with the counters' logic, which the 10 ns ring period leaves far in
-hand. Firmware written for version 01 runs unchanged, since the
-two addresses were refused before and nothing else moved. The views of each
-version stand in their own folder, ``views`` for 1.1 and ``views/v02`` for
-1.2.
+The block carries version 02 of the register map. ``ID`` reads version
+``02``, and two read-only counters, ``DROPPED_LINES`` at ``06`` and
+``UNDERRUNS`` at ``07``, count the events behind the ``overflow`` and
+``underrun`` flags. A write of any value or the ring reset clears them.
+Firmware written for version 01 runs unchanged, since the two addresses were
+refused there and nothing else moved.
+
+Release 1.2 first delivered version 02 as a change on the 1.1 layout, with
+the pins, outline, supplies and constraints of 1.1, and no port arc of its
+timing models moved by more than 2.2 ps. Version 02 is now part of the RTL,
+and release 2.0 will lay the block out again in the same outline with the
+same pins.
+
+Speed grades
+------------
+
+The block comes in two speed grades, named by the frequency of
+``core_fast_clk``: 1.125 GHz, and 1.25 GHz for a chip whose core PLL runs at
+1.25 GHz. Release 2.0 is to sign off one layout at both, so a chip that orders
+the 1.25 GHz grade gets the same block in the same outline, with the same
+pins in the same order, and one floorplan slot takes either grade. ``ID`` reads the same at both. Release 2.0 is not yet closed at 1.25
+GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - ``core_fast_clk``
+     - 1.125 GHz (888.9 ps)
+     - 1.25 GHz (800 ps)
+   * - ``core_slow_clk``, the same PLL divided by two
+     - 562.5 MHz
+     - 625 MHz
+   * - core capacity, 48G and 24G
+     - 4.5 and 2.25 G characters/s
+     - 5.0 and 2.5 G characters/s
+   * - shortest phase at the core clock mux output
+     - 444 ps
+     - 400 ps
+   * - core clock switch, within 8 core_slow cycles
+     - 14.2 ns
+     - 12.8 ns
+   * - timing views (Liberty and SDC)
+     - ``views/``
+     - to come with release 2.0
+
+Everything else is the same at both grades: dp_clk, phy_clk, ring_clk and
+scan_clk, the port budgets, the reset lengths, the insertion delay and skew
+limits, the firmware sequences and the ring values. The links still take
+2.67 G characters/s at 48G and 1.33 G/s at 24G, so the payload capacity does
+not change, and at 1.25 GHz the core idles for about 47% of its cycles at
+48G. The line timing fields count link beats, so the range of line times they
+cover is the same at both grades (see Line timing). The LEF, GDS, netlist and
+SPEF of release 2.0 will serve both grades, since they come from one layout.
 
 Pins
 ----
@@ -235,12 +279,12 @@ Clocks
      - Runs
    * - core_fast
      - ``core_fast_clk``
-     - 1.125 GHz
+     - 1.125 GHz, or 1.25 GHz at that grade
      - chip PLL
      - always in functional operation, drives the core while ``rate`` is 0
    * - core_slow
      - ``core_slow_clk``
-     - 562.5 MHz
+     - 562.5 MHz, or 625 MHz at the 1.25 GHz grade
      - chip PLL, divided
      - always in functional operation, drives the core while ``rate`` is 1
    * - dp_clk
@@ -279,22 +323,27 @@ whenever the block is in functional operation. A rate change or a core reset
 
 The own mode-switch test on the final netlist of the run measured the switch
 from the edge on which the core's rate register changes to the first edge of
-the new clock at the mux output.
+the new clock at the mux output. It ran at the 1.125 GHz grade. At the 1.25
+GHz grade the same test will run at that grade's clocks with release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Limit
-     - Result
+     - Limit, 1.125 GHz
+     - Limit, 1.25 GHz
+     - Result, 1.125 GHz
    * - switch to core_slow
-     - 8 core_slow cycles
+     - 8 core_slow cycles (14.2 ns)
+     - 8 core_slow cycles (12.8 ns)
      - 4.25 core_slow cycles
    * - switch to core_fast
-     - 8 core_slow cycles
+     - 8 core_slow cycles (14.2 ns)
+     - 8 core_slow cycles (12.8 ns)
      - 3.75 core_slow cycles
    * - shortest phase at the mux output
      - 444 ps (half a core_fast period)
+     - 400 ps (half a core_fast period)
      - 444.4 ps
 
 phy_clk is switched by the chip, in the order given under Rate change
@@ -484,13 +533,72 @@ region is empty, so the change takes two applies.
 
 The ingest then waits for the next ``dp_frame_start``.
 
+Line timing
+~~~~~~~~~~~
+
+``line_period``, ``line_active`` and ``DELAY_s`` count beats, and once the
+lane FIFOs have filled the core sends beats only as fast as the PHY takes
+them, two a phy_clk cycle. A beat therefore lasts 1.5 ns at 48G and 3.0 ns at
+24G, and the core clock does not enter, so the values are the same at both
+speed grades. Each count is the sink's time divided by the beat time and
+rounded up, so that the model's lines and waits are never shorter than the
+sink's and the model errs towards a fuller buffer. ``DELAY_s`` is one less
+than the sink's initial delay in beats, because a model starts to drain
+``DELAY_s`` + 1 beats after the first payload beat. The real delay comes from
+the sink's DSC parameters, and the examples below take one line time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Rate
+     - ``line_period``
+     - ``line_active``
+     - ``DELAY_s``
+     - ``LINE``
+   * - 3840 x 2160 at 60 Hz (CTA-861 VIC 97), total 4400 x 2250 at 594
+       MHz: line 7.407 us, active 6.465 us
+     - 48G
+     - 7407.4 / 1.5 = 4938.3, so 4939
+     - 6464.6 / 1.5 = 4309.8, so 4310
+     - 4938
+     - ``10D6_134B``
+   * - the same
+     - 24G
+     - 7407.4 / 3.0 = 2469.1, so 2470
+     - 6464.6 / 3.0 = 2154.9, so 2155
+     - 2469
+     - ``086B_09A6``
+   * - 7680 x 4320 at 60 Hz (CTA-861 VIC 199), total 9000 x 4400 at 2376
+       MHz: line 3.788 us, active 3.232 us
+     - 48G
+     - 3787.9 / 1.5 = 2525.3, so 2526
+     - 3232.3 / 1.5 = 2154.9, so 2155
+     - 2525
+     - ``086B_09DE``
+   * - the same
+     - 24G
+     - 3787.9 / 3.0 = 1262.6, so 1263
+     - 3232.3 / 3.0 = 1077.4, so 1078
+     - 1262
+     - ``0436_04EF``
+
+Every value is far below the 16-bit limit of 65,535 beats, which is a line
+of 98.3 us at 48G and 196.6 us at 24G at either grade. DSC over FRL carries
+1080p and above, and the longest of those lines, 1080p24 at 37.0 us, takes
+24,692 beats at 48G. The 720p24 and 720p25 lines (55.6 and 53.3 us) fit as
+well. Note that counts taken in core cycles would be wrong: the 4K line is
+8,334 cycles of 888.9 ps and 9,260 of 800 ps, but 4,939 beats at 48G at
+both grades.
+
 Rate change
 ~~~~~~~~~~~
 
 A change between 48G and 24G switches the core clock inside the block and
 phy_clk outside it. The core must run on core_fast whenever phy_clk runs at
-333.3 MHz, because core_slow supplies 2.25 G characters/s against the 2.67 G/s
-that a 48G link takes, and the lane FIFOs would underrun. The order of the two
+333.3 MHz, because core_slow supplies 2.25 G characters/s (2.5 G/s at the
+1.25 GHz grade) against the 2.67 G/s that a 48G link takes, and the lane FIFOs
+would underrun. The order of the two
 steps therefore depends on the direction.
 
 From 24G to 48G:
@@ -551,7 +659,7 @@ calls for a change of configuration or of the source rather than a reset.
      - expected after a frame cut short, otherwise check ``DRAIN_s`` and
        ``LINE``
 
-In version 02, ``DROPPED_LINES`` and ``UNDERRUNS`` say how often ``overflow``
+``DROPPED_LINES`` and ``UNDERRUNS`` say how often ``overflow``
 and ``underrun`` happened since they were last cleared. They count events,
 so lines dropped within one 16-cycle dp event slot count once, and
 ``UNDERRUNS`` counts 32-cycle phy event slots with an underrun, not each empty
@@ -672,6 +780,11 @@ gates shift because ``scan_en`` drives each gate's test enable, so shift needs
 ``scan_en`` high for the whole load and unload; in capture the gates follow
 their functional enables. The own scan shift simulation of the final netlist
 of release 1.1 shifted a pattern through every chain without an error.
+
+Release 2.0 will add spare cells in 20 clusters, with two scan flops in each
+(SDFHx1). Those 40 flops stay out of the chains with their clock, data and
+scan pins tied, so pattern generation must leave them out. A metal fix that
+uses one keeps it out of the chains, and it stays listed with the spares.
 
 .. list-table::
    :header-rows: 1
@@ -799,6 +912,10 @@ the edge that agrees worse, for five ports in each functional mode and two
 in shift, at both corners. On the run's layout all 48 passed, the largest
 difference being 1.1 ps, and sign-off found the committed views equal to the
 ones built from it.
+
+The committed views are those of the 1.125 GHz grade. The Liberty models and
+SDC of the 1.25 GHz grade, written at that grade's core clocks, will come with
+release 2.0, whose LEF, GDS, netlist and SPEF will serve both grades.
 
 The chunk_ram and lane_ram macros are ASAP7's fakeregfile_128x64 and
 fakeregfile_64x64. These have LEF and Liberty views but no layout, so they are

@@ -96,12 +96,12 @@ and released through a synchronizer in its own domain.
      - in
      - 
      - south
-     - 1.125 GHz core clock for 48G mode
+     - core clock for 48G mode, 1.125 GHz or 1.25 GHz by speed grade
    * - ``core_slow_clk``
      - in
      - 
      - south
-     - 562.5 MHz core clock for 24G mode
+     - core clock for 24G mode, half of ``core_fast_clk``
    * - ``core_rst_n``
      - in
      - async
@@ -371,7 +371,6 @@ apply. The column "taken by" says which domain uses a field.
    * - ``00``
      - ``ID``
      - 31:24 ``49``, 23:16 ``46``, 15:8 NUM_SLICES, 7:0 version ``02``
-       (``01`` in version 01)
      - RO
      - 
      - 
@@ -472,9 +471,7 @@ apply. The column "taken by" says which domain uses a field.
      - 0
      - core
 
-Unused bits read as zero. Addresses ``06`` and ``07`` are version 02
-registers. In version 01 they are unused, and a read or a write of either is
-refused. A region must not overlap another active one, must
+Unused bits read as zero. A region must not overlap another active one, must
 hold at least one chunk (``size`` at least ceil(``chunk_size`` / 8) words) and
 must not pass word 2047; the block does not check this. Only slices below
 ``slices_per_line`` are active.
@@ -514,6 +511,11 @@ A write of any value to ``06`` or ``07`` clears that counter when the write
 takes effect, at the ``ring_clk`` edge after the one that samples the frame's
 last byte at ``ring_in``, as for every write. The write is accepted (``80``)
 even while an apply is pending, as for ``STATUS``.
+
+Software written for version 01 of the map (releases 1.0 and 1.1) runs
+unchanged. Version 01 differs only in that ``ID`` reads ``01`` and both
+counters are missing, so a read or a write of ``06`` or ``07`` is refused
+there.
 
 Apply
 -----
@@ -645,6 +647,19 @@ Core clock switch
 
 ``rate`` selects the core clock. A change takes effect at the beat boundary
 after the apply crosses. The mux first stops the old clock on its falling
-edge and then starts the new one, so no phase is shorter than half a
-core_fast period (444 ps), and the switch completes within eight core_slow
+edge and then starts the new one, so no phase at the mux output is shorter
+than half a core_fast period, and the switch completes within eight core_slow
 cycles. ``phy_clk`` must be changed by the chip to the new mode's frequency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Speed grade
+     - Shortest phase
+     - Switch within
+   * - 1.125 GHz
+     - 444 ps
+     - 14.2 ns
+   * - 1.25 GHz
+     - 400 ps
+     - 12.8 ns

@@ -5,9 +5,16 @@ Itchen-FRL is the compressed-stream transcoder of the PCON bridge. It takes
 DSC-compressed video from the DisplayPort receive link layer and re-emits the
 same bytes as HDMI FRL packets, protected by Reed-Solomon parity, on four lanes
 to the TX PHY. It never decompresses the video. The block is built in ASAP7 and
-closed at 1.125 GHz at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, with
-hold also closed at the fast corner, in three modes on one layout: func48,
-func24 and shift.
+timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, with hold also
+checked at the fast corner, in three modes on one layout: func48, func24 and
+shift.
+
+The block comes in two speed grades, which differ only in the core clocks.
+Releases 1.0 to 1.2 were built for the 1.125 GHz grade. Release 2.0 adds a
+1.25 GHz grade for a chip whose core PLL runs faster, in the same outline and
+with the same pins, and is to sign off one layout at both grades. It is not
+closed yet, and its timing plan and spare cells are given under Timing at
+1.25 GHz and Spare cells.
 
 The ports, character formats, register map and the outcome of every request
 that can meet another are given in the interface document. This document
@@ -19,8 +26,9 @@ Data flow
 
 The core handles one beat of four characters per core cycle, so it can send
 4.5 G characters/s at 1.125 GHz against the 2.67 G/s of a 48G link, and 2.25
-G/s at 562.5 MHz against the 1.33 G/s of a 24G link. The output side drains at
-the link rate, and the core idles for the rest.
+G/s at 562.5 MHz against the 1.33 G/s of a 24G link. At the 1.25 GHz grade
+these become 5.0 G/s and 2.5 G/s. The output side drains at the link rate,
+and the core idles for the rest.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +228,19 @@ in. In either case the model then idles without draining, so the
 slice is held until an apply raises the threshold or a reset flushes the
 datapath, and ``drained`` does not rise.
 
+Note that the models count beats, not core cycles. Once the lane FIFOs have
+filled, the scheduler gets a credit only when the PHY side has read a word, so
+beats follow the link, one every 1.5 ns at 48G and one every 3.0 ns at 24G, at
+either speed grade. ``line_period``, ``line_active`` and ``DELAY_s`` are
+written from the sink's timing in these beats, and keep their values at both
+grades. Each is a 16-bit count, so a line may last at most 65,535 beats, 98.3
+us at 48G and 196.6 us at 24G. DSC over FRL carries 1080p and above, whose
+longest line is 37.0 us (1080p24, 2750 pixels at 74.25 MHz, 24,692 beats at
+48G), and even the 720p24 and 720p25 lines (55.6 and 53.3 us, 37,038 and
+35,556 beats at 48G) fit at both grades. A count taken from the core period
+instead would be wrong, and for 720p25 at 800 ps (66,667 cycles) it would not
+even fit the field.
+
 Reed-Solomon encoder
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -274,56 +295,131 @@ the ring reset, in their own domains, and the ring's copies follow the
 synchronized toggles in every cycle, the reset included. The cleared toggles
 have crossed back within three ring cycles, well inside the ring reset's
 minimum of eight, so no count appears when the reset ends and no datapath
-reset can make one. The new terms of the read mux join the register value
-ahead of the read data register, which loads once in the address byte's
-cycle. Version 01 has neither counter, and its decode refuses ``06`` and
-``07``. Version 02 was built as a functional ECO on the routed database of
-release 1.1.
+reset can make one. The counters' terms join the register value of the read
+mux ahead of the read data register, which loads once in the address byte's
+cycle. Version 01 (releases 1.0 and 1.1) has neither counter, and its decode
+refuses ``06`` and ``07``. Release 1.2 carried version 02 as a change on the
+1.1 layout. It is now part of the RTL.
 
 Clocks and modes
 ----------------
 
-.. list-table::
+The two speed grades share every clock but the core clocks, and their modes,
+port budgets and limits are the same.
+
+.. list-table:: Clocks of the 1.125 GHz grade
    :header-rows: 1
 
    * - Clock
      - Port
      - Period (ns)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
      - Modes
    * - core_fast
      - ``core_fast_clk``
      - 0.888889
+     - 26.7
+     - 8
      - func48, func24
    * - core_slow
      - ``core_slow_clk``
      - 1.777778
+     - 53.3
+     - 8
      - func48, func24
    * - dp_clk
      - ``dp_clk``
      - 1.6
+     - 48.0
+     - 8
      - func48, func24
    * - phy_clk
      - ``phy_clk``
      - 3.0 in func48, 6.0 in func24
+     - 90.0 in func48, 180.0 in func24
+     - 8
      - func48, func24
    * - ring_clk
      - ``ring_clk``
      - 10.0
+     - 300.0
+     - 8
      - func48, func24
    * - scan_clk
      - ``scan_clk``
      - 10.0
+     - 300.0
+     - 8
      - shift
 
-Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The core
-clock mux is one AO222 cell: core_fast and its enable, core_slow and its
-enable, scan_clk and scan_mode. Each enable comes from a two-flop synchronizer
-on its own clock followed by a flop on that clock's falling edge, and
-scan_mode forces both enables low. The old enable falls before the new one
-rises, so every phase is at least half a core_fast period. A switch takes
-about two old and three new cycles. The dp, phy and ring roots each pass
-scan_clk through one AO22 in scan_mode, so scan_clk replaces every root
-through exactly one cell. No root mux holds a clock gate.
+.. list-table:: Clocks of the 1.25 GHz grade
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (ns)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+     - Modes
+   * - core_fast
+     - ``core_fast_clk``
+     - 0.8
+     - 24.0
+     - 8
+     - func48, func24
+   * - core_slow
+     - ``core_slow_clk``
+     - 1.6
+     - 48.0
+     - 8
+     - func48, func24
+   * - dp_clk
+     - ``dp_clk``
+     - 1.6
+     - 48.0
+     - 8
+     - func48, func24
+   * - phy_clk
+     - ``phy_clk``
+     - 3.0 in func48, 6.0 in func24
+     - 90.0 in func48, 180.0 in func24
+     - 8
+     - func48, func24
+   * - ring_clk
+     - ``ring_clk``
+     - 10.0
+     - 300.0
+     - 8
+     - func48, func24
+   * - scan_clk
+     - ``scan_clk``
+     - 10.0
+     - 300.0
+     - 8
+     - shift
+
+Setup uncertainty is 3% of each period. The constraints of both grades come from one source, which takes the grade as
+``SPEED_GRADE`` (1125 or 1250), so they differ only in the core clocks'
+periods and setup uncertainties and cannot drift apart. Every crossing keeps
+the shorter period of its pair as its bound, so at 1.25 GHz the crossings
+between the core and the dp, phy and ring clocks in func48, and those between
+core_fast and core_slow, are bounded to 800 ps. A layout that meets 800 ps
+meets 888.9 ps with about 86 ps more slack, so the 1.125 GHz grade needs no
+timing work of its own.
+
+The core clock mux is one AO222 cell: core_fast and its enable, core_slow and
+its enable, scan_clk and scan_mode. Each enable comes from a two-flop
+synchronizer on its own clock followed by a flop on that clock's falling
+edge, and scan_mode forces both enables low. The old enable falls before the
+new one rises, so no phase at the mux output is shorter than half a core_fast
+period, 444 ps at 1.125 GHz and 400 ps at 1.25 GHz. A switch takes about two
+old and three new cycles, and must end within 8 core_slow cycles, 14.2 ns at
+1.125 GHz and 12.8 ns at 1.25 GHz. The requirements bound the phases by half
+the 1.125 GHz period, which a 1.25 GHz clock cannot meet in its own cycles, so
+the bound is read per grade. The dp, phy and ring roots each pass scan_clk
+through one AO22 in scan_mode, so scan_clk replaces every root through exactly
+one cell. No root mux holds a clock gate.
 
 The SDC of each functional mode creates both core clocks at their ports and
 stops the unselected one by case analysis on its enable flop. No generated
@@ -354,7 +450,8 @@ All flops but the reset synchronizers and the clock mux's flops are scan flops
 (SDFH, whose output is inverted, so chains invert). Eight chains are stitched
 by location after the first global placement, each within one clock tree, with
 a lockup latch where a chain must cross trees. No chain ends on the first stage
-of a synchronizer.
+of a synchronizer. The spare flops of release 2.0 will be the one further
+exception (see Spare cells).
 
 Floorplan
 ---------
@@ -475,6 +572,74 @@ Static IR drop must stay within 3% on each rail. The sign-off power run adds
 2.0 mW for each chunk_ram and 1.2 mW for each lane_ram to what the macros'
 Liberty charges for their clock edges.
 
+Timing at 1.25 GHz
+~~~~~~~~~~~~~~~~~~
+
+At 800 ps a path has 88.9 ps less period and 2.7 ps less uncertainty, so its
+slack falls by about 86 ps. Four classes of path on the 1.125 GHz layout had
+less than that in hand, and release 2.0 treats all four as binding. The
+slacks below are from the worst-path analysis of the 1.0 and 1.1 layouts (run
+record "Worst setup and hold paths of the final layout"). The 1.2 change
+left them as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Path
+     - Slack at 888.9 ps
+     - Expected at 800 ps
+   * - rate-model loop
+     - fullness add, saturation compare and select, 22 to 25 cells, with
+       38 to 58 ps of skew against it
+     - +42.0 to +50.6
+     - about -44 to -36
+   * - packetizer byte count
+     - ``position`` to ``available``, with 54 ps of skew against it
+     - +40.4
+     - about -46
+   * - dp-to-core crossing
+     - the line queue's entry-end bits through the 16:1 select into the
+       byte accounts, bounded to the shorter period with clock latency
+       ignored
+     - +69.3
+     - about -20
+   * - Reed-Solomon update
+     - parity state through seven or eight XOR levels
+     - +88.0
+     - about +2
+
+The crossing's bound shrinks with the period, and because it ignores clock
+latency the clock tree cannot help it. The chunk read (about +186 ps at 800
+ps, an estimate) and the macro inputs are not expected to bind.
+
+The means are planned from the start and judged at placement on the worst
+paths by class:
+
+* Clock tree. Each rate model's fullness registers sit behind the model's
+  own level gate, so the loop launches and captures on different gate
+  outputs. The ten level gates and the scheduler's leaf are driven from one
+  shared parent with matched loads, and the skew goal is 20 ps, measured from
+  gate output to gate output. The packetizer's byte count is treated the same
+  way.
+* Vt mix. SLVT goes on the cones of the four classes and on the core tree,
+  within the 25% cap (10.05% in release 1.2).
+* RTL, only where a class still misses. A change keeps the cycle behaviour
+  at every port, so the locked testbench checks it unchanged, and each one
+  rests on a worst-path report. For the model loop we would precompute the
+  threshold compare from the registered fullness and each candidate payload,
+  or use a carry-select add. A pipeline stage is no option there, because the
+  decision is made every beat. For the crossing, the 16 entry-end bits are
+  registered in the core every cycle. They are stable for at least two
+  synchronizer cycles before the Gray count shows their entry, so the latency
+  does not change, and the select becomes a core-to-core path that the tree
+  can help. The bound stays as it is.
+
+SLVT cells are faster at FF too, so hold repair will grow. The release keeps
+the hold buffers at or below 1,000 in all, and reports those on register-file
+inputs against the target of 300 that release 1.1 set (485 there, of 763 in
+all).
+
 Sizing
 ------
 
@@ -484,3 +649,77 @@ synchronizers, its model, its configuration and its read state. The macros are
 16 chunk_ram and 4 lane_ram whatever NUM_SLICES is. The cell counts at the
 first synthesis and placement, and the setting chosen from them, are in the
 runs records.
+
+Spare cells
+-----------
+
+Release 2.0 adds spare cells, so that a fix found after the base layers are
+made can be done in metal alone. They will go in after global placement, in
+clusters on a grid over the standard-cell area, clear of the macro columns,
+so that no logic cell lies more than 30 um from the centre of a cluster.
+
+The grid follows from the core of 168.48 x 129.60 um and the macros. A
+cluster column must find free rows over the whole height, so the columns are
+the channels of chunk_ram pairs 0 and 2 (x = 24.4 and 74.0 um), the core
+datapath (x = 124.0 um) and the PHY strip east of the lane column (x = 163.4
+um). The widest gap between columns is 50.0 um, and the west edge is 24.4 um
+from the first. A point between columns a apart and rows b apart lies at
+most sqrt((a/2)^2 + (b/2)^2) from a cluster, so with a/2 = 25.0 um the rows
+may be at most 2 x sqrt(30^2 - 25.0^2) = 33.2 um apart. Four rows of 32.4
+um would leave 29.8 um at worst, too little room for legalization, so we take
+five rows of 25.92 um (y = 13.0, 38.9, 64.8, 90.7 and 116.6 um), with 28.2 um
+at worst. That makes 4 x 5 = 20 clusters. The channel clusters at y = 38.9 to
+90.7 um lie between the macros, and the others in the south and north strips,
+the core datapath and the PHY strip.
+
+Each cluster holds 24 cells, 8.6 um of row (about 2.3 um^2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``INVx2_ASAP7_75t_L``
+     - 3
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+   * - ``NAND2xp5_ASAP7_75t_L``
+     - 3
+   * - ``NOR2xp33_ASAP7_75t_L``
+     - 3
+   * - ``AND2x2_ASAP7_75t_L``
+     - 2
+   * - ``OR2x2_ASAP7_75t_L``
+     - 2
+   * - ``AOI22xp5_ASAP7_75t_L``
+     - 2
+   * - ``OAI22xp5_ASAP7_75t_L``
+     - 2
+   * - ``XOR2xp5_ASAP7_75t_L``
+     - 1
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+
+The 20 clusters hold 480 spare cells, about 1% of the 47,431 logic cells of
+release 1.2. They are counted and listed apart from the function's cells.
+
+Every gate input is tied to the cluster's TIELO, and the gates are
+dont_touch, so that no repair step resizes or removes them. The flops are not
+dont_touch, because the clock tree step stops on such a flop. Their CLK, D,
+SI and SE pins are tied instead, so the tree builder gives them no load. They
+are the one exception to the rule that every flop except the reset
+synchronizers and the core mux's flops is in a scan chain, and the scan shift
+simulation and the floorplan check name them as such. No ASAP7 scan flop has
+a reset, so a fix that needs one builds a synchronous reset from the
+cluster's AND2, the data ANDed with the domain's synchronized active-low
+reset, as the design does elsewhere.
+
+A metal-only fix takes a spare gate by cutting its inputs from the tie cell
+and connecting them, and its output, to the fix's nets. It takes a spare flop
+by connecting its CLK pin to the nearest leaf net of its domain's tree and
+its D pin to the fix. The SI and SE pins stay tied, so the fixed flop stays
+out of the chains and is listed with the exception.
