@@ -18,6 +18,11 @@ steps, each saving a database: ``insert`` (``7_1_insert.odb``), ``route``
 the GDS. The whole ECO takes about three minutes on 8 threads. Figures below
 come from the layout built from commit ``80aaa4f`` unless a run is named.
 
+Version 02 has since moved into the RTL, and the ECO's patches, change module,
+flow script, make include, sign-off configuration and views left main with it.
+They stand at ``d45de3e``, from which release 1.2 is rebuilt (see "Rebuilt from
+its commit" below).
+
 The patch
 ---------
 
@@ -251,3 +256,97 @@ What failed on the way
   synthesis's hints, with the resets named, and with the 1.1 synthesis's
   hints. It proves the 1.1 final netlist equal to the 1.1 RTL in about a
   minute. It stays open; sign-off's equiv and rtl pass.
+
+Rebuilt from its commit
+-----------------------
+
+Release 1.2 was rebuilt once in a separate checkout of ``80aaa4f``, with
+``make THREADS=8 final`` (234 s) and ``make THREADS=8 eco`` (93 s), then
+``make THREADS=8 eco-handoff`` (31 s). ``80aaa4f`` alone does not build the
+ECO: its make include applies ``eco/event_counters/bench.patch``, which first
+came in ``39f0285``, and ``make eco`` stopped at the missing file. The patch
+was copied in from ``39f0285`` (the same file as at ``d45de3e``). It patches
+only the bench and model copies, which no layout step reads. A second rebuild
+in a fresh build folder from ``d45de3e``, the last commit of 1.2, built the
+ECO without help (``make THREADS=8 final``, then ``make THREADS=8 eco``), and
+its 1.1 DEF, ECO DEF, ECO netlist, patched synthesis and GDS (dates zeroed)
+have the hashes below. The release table of the README therefore names
+``d45de3e`` as the commit that rebuilds 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - How
+     - Result
+   * - the ten text views (LEF, six Liberty files, three SDC) against the
+       committed ``views/v02`` of ``d45de3e``
+     - byte for byte
+     - all equal
+   * - 1.1 ``6_final.def`` and ``1_synth.v`` against an earlier 1.1 rebuild
+     - sha256
+     - equal
+   * - ECO ``6_final.def``, ``6_final.v``, patched ``1_synth.v`` and the
+       change netlist against the ECO build of the previous session
+     - sha256
+     - equal
+   * - ECO ``6_final.gds``
+     - sha256 with the BGNLIB and BGNSTR dates set to zero, since the stream
+       writes the time into 206 records
+     - equal
+   * - change module, leaf and scan-enable buffers, window, chain 6, routed
+       nets, the route step's timing lines, delay cell, cells added, removed
+       and resized, fill by row, placed and synthesized cells
+     - figures in the logs against this record
+     - no figure differs
+
+Sign-off's figures (551 nets rerouted, +53.5 ps, +4.6 ps, power, IR drop) and
+the own clock report were not run on the rebuild. "0 moved" rests on the locked
+start cells and 0 resized, since the flow's logs do not count moves. The
+hashes for later rebuilds are:
+
+.. csv-table::
+   :header: File, sha256
+   :delim: |
+
+   ``build/itchen_frl/6_final.def`` (1.1) | ``fbcee09cb3cbf8a9ed5b5807e47b647d5a02676fada805e680d1877da97c118a``
+   ``build/itchen_frl/1_synth.v`` (1.1) | ``79957e63867fac846b4469fe12355ce9b329dc7d0c4856bc95b7cba33f469d4e``
+   ``build/eco_event_counters/6_final.def`` | ``41dcba8e90aa50b580cf26f23638c1ba99b2c416dcbdd1f5fe785efc5970b9a1``
+   ``build/eco_event_counters/6_final.v`` | ``2783255122c4fe19aeac4c00b2d8a87bf96ba47bbad8279ad3f05684e9320822``
+   ``build/eco_event_counters/1_synth.v`` | ``d1bfa545859def986d581d4ff25c352f1b0fd8d63c00a0aa573e93b56b7154d7``
+   ``build/eco_event_counters/6_final.gds``, dates zeroed | ``50a91dedd054b929116a0c6a6895f90c42d04569f158c0bdf77cc333f445309f``
+
+The own equivalence check, traced
+---------------------------------
+
+The check was run once more on the rebuilt ECO netlist against the patched
+RTL, with the same job as before and the report widened to 64 differences
+(845 s, exit 2, no answer as in the three earlier tries). The lines it printed
+are kept in ``tools/excerpts/equivalence_eco_1_2.txt``.
+
+The eight reference registers without a partner are
+``u_core.u_packetizer.u_aligner.held[63:56]``, byte 7 of the aligner's
+``held``. The RTL never reads that byte, because ``held_count`` has three
+bits, and both syntheses remove it. The same eight are unpaired in the 1.1
+check, which passes, so they are not the cause. The 32 counter flops are
+paired by name, their polarity is that of every other flop (QN and an
+inverter), and synthesis merged no register.
+
+What the run does show is that the patched synthesis's stages, given to the
+check as hints, did not reach the netlist: almost every compare point was left
+undecided, where the same kind of hints settle the 1.1 check in 12 s. Without
+them the check found no relation between the registers, and the 64 points it
+listed are the input pins of ``bank[0]``'s register file, where the netlist's
+QN and inverter are correct. Reading the files afterwards gives a likely
+reason, not settled by a run: the ECO netlist comes from the 1.1 synthesis,
+while the hints come from the patched synthesis, and the two name 276
+``u_ingest`` registers differently (the patched synthesis mapped them with a
+synchronous reset, the 1.1 synthesis as plain flops, although the patch does
+not touch ``u_ingest``). The 1.1 hints match the netlist's names but start
+from the 1.1 RTL. So neither set of hints forms a chain from the reference to
+this netlist.
+
+One more run would settle whether the hints alone decide it: the same check on
+the 1.1 final netlist against the 1.1 RTL without hints. That run was not made,
+so the README's row for 1.2 stays as it was. Nothing in the trace points to a
+functional fault, and sign-off's equiv and rtl checks pass on the same netlist.

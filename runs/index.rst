@@ -144,3 +144,30 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 22,484 die, 7,142 cells, 197 added
      - ``eco_event_counters.rst``
+   * - release 1.2 rebuilt from ``80aaa4f`` (with the bench patch) and ``d45de3e``
+     - GDS and views; hashes and figures compared, no sign-off run
+     - as recorded
+     - 
+     - as recorded
+     - 
+     - 
+     - the same hashes both times
+     - ``eco_event_counters.rst``
+   * - version 02 in the RTL at 1.125 GHz (``0467d1f``)
+     - GDS, whole sign-off FAIL on record only (30 passed); own clock report FAIL (core and scan_clk skew 82.0 ps)
+     - +49.6 (func48 SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,231 cells, 58.32 mW
+     - README, "Release 2.0, first part"
+   * - trial at 1.25 GHz, version 02 (``0467d1f``)
+     - placement and tree analysed; routed, sign-off slack, clocks, electrical PASS at 800 ps
+     - -34.6 at the tree, +17.7 repaired (estimates); +51.1 routed (sign-off)
+     - 0 repaired
+     - +6.0 repaired, +4.0 routed (FF)
+     - 0
+     - 0
+     - 7,345 cells at the tree stage, 1,840 hold buffers
+     - ``grade_1250_trial.rst``
