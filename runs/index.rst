@@ -171,3 +171,12 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 7,345 cells at the tree stage, 1,840 hold buffers
      - ``grade_1250_trial.rst``
+   * - testbench at the 1.25 GHz grade (``32a92c6``)
+     - lock, design, bench, coverage and mutants PASS at 1.125 GHz; lock, design and bench PASS at 1.25 GHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.000 characters a cycle at both grades
+     - ``bench_grade_1250.rst``

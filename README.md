@@ -322,4 +322,5 @@ Documents
   [runs/eco_event_counters.rst](runs/eco_event_counters.rst) is the record of
   the version 02 ECO of release 1.2, and
   [runs/grade_1250_trial.rst](runs/grade_1250_trial.rst) that of the trial
-  layout at 1.25 GHz.
+  layout at 1.25 GHz, and [runs/bench_grade_1250.rst](runs/bench_grade_1250.rst)
+  that of the testbench at the grade's clocks.
