@@ -300,7 +300,10 @@ layout, GDS and netlist as `signoff/itchen_frl.toml`; both include
 1.125 GHz layout, which the grade's configuration is expected to fail on
 setup at 800 ps (the trial's layout at 1.25 GHz is built apart). CI leaves out the layout past global placement,
 the grade's coverage and mutants, and sign-off's coverage, gate-level, layout
-and timing checks of either configuration.
+and timing checks of either configuration. A CI run on a fresh clone of
+`61e04a1` with an empty HOME passed its 6 steps in 754 s: function 345 s,
+grade-function 79 s, flow 26 s, equivalence 11 s, early 154 s and
+grade-early 139 s.
 
 The machine's `signoff` command is the project's sign-off and must be
 installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
