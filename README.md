@@ -141,6 +141,12 @@ Release 2.0, first part
 | grade's early sign-off on the trial placement | `signoff run signoff/itchen_frl_1250.toml --early build/itchen_frl_1250/3_1_global.def` on `0467d1f` | SIGNOFF PARTIAL, 5 checks passed (lock, placement, constrained, sdc, exceptions) |
 | trial layout at 1.25 GHz | `make BUILD=build/itchen_frl_1250 SPEED_GRADE=1250 THREADS=8 final`, `make worst-paths` at three stages, `runs/grade_1250_trial.rst` | every class positive after the tree's repair (worst +17.7 ps, estimated wires); sign-off slack, clocks and electrical of the grade on its routed layout pass, setup +51.1 ps, hold +4.0 ps; 1,840 hold buffers at the tree stage, over the plan's 1,000 |
 
+`signoff/pending` lists what `make signoff` misses on main's layout, each
+with its figure: the two record items below, the grade's setup on the layout
+built for 1.125 GHz (-36.6 ps at 800 ps, 479 endpoints, from `signoff run
+signoff/itchen_frl_1250.toml --only slack` on `0467d1f`; release 2.0 builds
+one layout for both grades), and the own clock report's 82.0 ps of skew.
+
 The record check of the whole run compares with the figures that 1.1 recorded
 in `runs/signoff.csv`: the excepted endpoints rose by 32 (16,370, the new
 counter flops, as in 1.2) and the wire length by 3.5% (373,725 um against
