@@ -78,7 +78,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: FORCE | $(RESULTS)/1_synth.v
-	$(call stamp,$(RESULTS)/1_synth.v $(CONSTRAINT_FILES) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl,$(SCAN_EXCLUDE) $(SPEED_GRADE) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/1_synth.v $(CONSTRAINT_FILES) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl,$(SCAN_EXCLUDE) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	NETLIST=$(RESULTS)/1_synth.v SCAN_EN_FREE=1 $(LAYOUT) flow/floorplan.tcl > $(RESULTS)/2_floorplan.log 2>&1 || { tail -20 $(RESULTS)/2_floorplan.log; exit 1; }

@@ -136,33 +136,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pins by edge, core clocks mid-way along the south edge
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
-
-set die_width [expr {$core_width + 2 * $margin}]
-set middle [snap [expr {$die_width / 2}] 0.048]
-# Both sit on M5 tracks (offset 0.012, pitch 0.048), or the router's wire into them runs off the grid.
-set m5_track [expr {$middle + 0.012}]
-place_pin -pin_name core_fast_clk -layer M5 -location [list [expr {$m5_track - 0.96}] 0] -pin_size {0.024 0.4}
-place_pin -pin_name core_slow_clk -layer M5 -location [list [expr {$m5_track + 0.96}] 0] -pin_size {0.024 0.4}
-
-set_io_pin_constraint -pin_names [ports_matching {dp_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching {phy_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_matching {ring_*}] -region top:*
-set_io_pin_constraint -pin_names [ports_matching {core_rst_n scan_*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+# Pins at the places of release 1.2
+# The pin placer would follow the netlist, so every later netlist would move them. The pins
+# are instead placed where release 1.2's LEF has them, and the file is made from that LEF.
+source $::env(FLOW_DIR)/pins.tcl
 
 # Root clock muxes beside their clock pins
 # The placer pulls each root mux towards the scan clock, which all four share, and so to the
