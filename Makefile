@@ -88,7 +88,7 @@ global_place: $(RESULTS)/3_1_global.odb
 place: $(RESULTS)/3_2_detail.odb
 
 $(STAMPS)/global_place: FORCE | $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.def $(CONSTRAINT_FILES) flow/setup.tcl flow/global_place.tcl flow/scan.tcl,$(SCAN_CHAINS) $(SPEED_GRADE) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/2_floorplan.def $(CONSTRAINT_FILES) flow/setup.tcl flow/global_place.tcl flow/scan.tcl flow/spares.tcl,$(SCAN_CHAINS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/3_1_global.odb: $(STAMPS)/global_place
 	SCAN_EN_FREE=1 $(LAYOUT) flow/global_place.tcl > $(RESULTS)/3_1_global.log 2>&1 || { tail -20 $(RESULTS)/3_1_global.log; exit 1; }
@@ -178,7 +178,7 @@ doc/layout.png: $(STAMPS)/picture
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(RESULTS)/picture.log 2>&1 || { tail -20 $(RESULTS)/picture.log; exit 1; }
 	magick $@ -colors 64 PNG8:$@
 
-# continuous integration: the flow through global placement and its checks
+# continuous integration: the flow through global placement and its checks, spare cells included
 ci-flow: $(RESULTS)/3_1_global.odb
 	@status=0; for mode in $(MODES) grid; do \
 	  stage=3_1_global; [ $$mode = grid ] && stage=2_floorplan; \
@@ -186,6 +186,7 @@ ci-flow: $(RESULTS)/3_1_global.odb
 	  grep '^check:' $(RESULTS)/checks_$$mode.log || { echo "check: $$mode did not run"; status=1; }; \
 	done; exit $$status
 	python3 scripts/check_floorplan.py --global $(RESULTS)/3_1_global.def $(RESULTS)/2_floorplan.log
+	python3 scripts/check_spares.py $(RESULTS)/3_1_global.def --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES)
 
 # the last netlist of the continuous-integration flow against the RTL
 EQUIVALENCE_NETLIST ?= $(RESULTS)/3_1_global.v

@@ -16,6 +16,11 @@ global_connect
 # The chains add a net to every scan flop, so the placement is refined around them.
 global_placement -density $density -timing_driven -pad_left 1 -pad_right 1 -incremental
 
+# spare cells on their grid, legalized with the rest
+source $::env(FLOW_DIR)/spares.tcl
+place_spare_clusters
+global_connect
+
 write_db $::env(RESULTS)/3_1_global.odb
 write_def $::env(RESULTS)/3_1_global.def
 write_verilog $::env(RESULTS)/3_1_global.v

@@ -35,6 +35,10 @@ EDGES = [
     ("scan_*", "south"),
 ]
 
+# Spare flops sit in their clusters with CLK, D, SI and SE on the cluster's low tie net.
+SPARE_FLOP = re.compile(r"spare_c(\d\d)_SDFH_\d+$")
+FLOP_TIE_PINS = ("CLK", "D", "SI", "SE")
+
 SHOWN_PER_KIND = 10
 failures = []
 
@@ -345,12 +349,24 @@ def check_scan(design):
                 return inst, pin
         return None
 
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    # Spare flops are the one exception to the chains, and only while all
+    # four of their inputs stay on their cluster's low tie.
+    spare_flops = {name for name, master in masters.items() if master.startswith("SDF") and SPARE_FLOP.match(name)}
+    for flop in sorted(spare_flops):
+        low = f"spare_c{SPARE_FLOP.match(flop).group(1)}_lo"
+        for pin in FLOP_TIE_PINS:
+            if net_of.get((flop, pin)) != low:
+                fail(f"spare flop {flop} has {pin} on {net_of.get((flop, pin), 'no net')}, not {low}", "spare pin")
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDF")} - spare_flops
+
     port_net = {inst_pin[1]: net for inst_pin, net in net_of.items() if inst_pin[0] == "PIN"}
     enabled = {inst for inst, pin, _ in sinks(port_net["scan_en"]) if pin == "SE"} if "scan_en" in port_net else set()
     if scan_flops - enabled:
         missing = sorted(scan_flops - enabled)
         fail(f"{len(missing)} scan flops do not take scan_en, such as {missing[0]}")
+    if spare_flops & enabled:
+        taken = sorted(spare_flops & enabled)
+        fail(f"{len(taken)} spare flops take scan_en, such as {taken[0]}")
 
     # walk each chain from its input to its output
     chained = set()
@@ -370,6 +386,8 @@ def check_scan(design):
                 fail(f"chain {index} reaches {len(heads)} scan inputs after {length} flops")
                 break
             flop, latched = heads[0]
+            if flop in spare_flops:
+                fail(f"chain {index} passes through spare flop {flop}")
             flop_root = clock_root(flop)
             if root is not None and flop_root != root and not latched:
                 fail(f"chain {index} crosses from the tree of {root} to that of {flop_root} without a lockup latch")
@@ -389,6 +407,7 @@ def check_scan(design):
     if scan_flops - chained:
         missing = sorted(scan_flops - chained)
         fail(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
+    print(f"check_floorplan: {len(spare_flops - chained)} spare flops outside the chains")
 
 
 def main():

@@ -79,6 +79,7 @@ module scan_shift_tb;
     int longest;
     int errors;
     int total;
+    int spare_flops;
 
     // lengths from the stitching, one +chain_lengthN=COUNT a chain
     errors = 0;
@@ -94,8 +95,13 @@ module scan_shift_tb;
       end
       lfsr[chain] = 32'h1234_5678 ^ (32'h9E37_79B9 * (chain + 1));
     end
+    // Spare flops are tied off outside the chains; their count comes from the netlist.
+    if (!$value$plusargs("spare_flops=%d", spare_flops)) begin
+      $display("ERROR: no +spare_flops given");
+      errors++;
+    end
     if (errors != 0) begin
-      $display("SCAN SHIFT FAIL, chain lengths missing");
+      $display("SCAN SHIFT FAIL, chain lengths or spare flop count missing");
       $fatal(1, "scan shift cannot run");
     end
     cycles = longest + MARGIN;
@@ -139,6 +145,7 @@ module scan_shift_tb;
       end
     end
     $display("FIGURE scan_flops %0d", total);
+    $display("FIGURE scan_spare_flops_left_out %0d", spare_flops);
     $display("FIGURE scan_chain_errors %0d", errors);
     if (errors != 0) begin
       $display("SCAN SHIFT FAIL");
