@@ -1,9 +1,10 @@
 # Itchen-FRL implementation flow
 DESIGN_TOP := itchen_frl
 NUM_SLICES ?= 10
-THREADS ?= 4
+# The layout repeats exactly only at one thread count, so every stage runs on eight.
+override THREADS := 8
 # core clock grade in MHz, 1125 or 1250, read by the constraints
-SPEED_GRADE ?= 1125
+SPEED_GRADE ?= 1250
 BUILD ?= build/itchen_frl
 RESULTS := $(BUILD)
 STAMPS := $(BUILD)/stamps
@@ -56,10 +57,11 @@ export FLOW_DIR := $(CURDIR)/flow
 export RESULTS
 
 # A stage runs again only when the hash of its inputs and settings changes; the stamp keeps its
-# date otherwise, so a touched file alone redoes nothing.
+# date otherwise, so a touched file alone redoes nothing. Only contents count, not paths, so a
+# copied build folder is still current.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 

@@ -58,6 +58,57 @@ foreach gate $gates {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
+# shared parent of the level gates
+# The rate-model loop launches and captures behind different level gates, and behind the
+# scheduler's own flops. All ten gates and a buffer for those flops hang on one parent
+# buffer, so that the tree builds their branches from one point and balances them alike.
+set level_gate_pins {}
+set gate_x 0
+set gate_y 0
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_scheduler.g_model*.u_model.u_level_gate.u_icg [$inst getName]]} {
+    lappend level_gate_pins "[$inst getName]/CLK"
+    lassign [$inst getLocation] x y
+    incr gate_x $x
+    incr gate_y $y
+  }
+}
+set scheduler_pins {}
+set flop_x 0
+set flop_y 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_core.u_scheduler.* $name] || [string match *g_model* $name] ||
+      ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  lappend scheduler_pins "$name/CLK"
+  lassign [$inst getLocation] x y
+  incr flop_x $x
+  incr flop_y $y
+}
+if {[llength $level_gate_pins] != 10 || ![llength $scheduler_pins]} {
+  error "cts: found [llength $level_gate_pins] level gates and [llength $scheduler_pins] scheduler flops"
+}
+
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $level_gate_pins] \
+  -location [list [expr {double($gate_x) / 10 / $dbu}] [expr {double($gate_y) / 10 / $dbu}]] \
+  -buffer_name level_parent -net_name level_parent
+set parent [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] level_parent*] 0]
+set parent_net [[[$block findInst $parent] findITerm Y] getNet]
+
+set count [llength $scheduler_pins]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $scheduler_pins] \
+  -location [list [expr {double($flop_x) / $count / $dbu}] [expr {double($flop_y) / $count / $dbu}]] \
+  -buffer_name scheduler_gate -net_name scheduler_gate
+set scheduler_gate [$block findInst [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] scheduler_gate*] 0]]
+set gate_input [$scheduler_gate findITerm A]
+$gate_input disconnect
+$gate_input connect $parent_net
+set_dont_touch [get_cells [list $parent [$scheduler_gate getName]]]
+puts "cts: level gates and $count scheduler flops behind $parent and [$scheduler_gate getName]"
+detailed_placement
+
 # trees
 set buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis \

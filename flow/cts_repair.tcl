@@ -12,12 +12,12 @@ estimate_parasitics -placement
 report_cell_count 4_1_tree
 report_scenes 4_1_tree
 
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -setup -setup_margin 10 -skip_pin_swap -few_cells
 report_cell_count 4_setup
 set hold_start [llength [[ord::get_db_block] getInsts]]
 repair_hold 5
 puts "cts: hold repair added [expr {[llength [[ord::get_db_block] getInsts]] - $hold_start}] cells"
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 5 -skip_pin_swap -few_cells
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

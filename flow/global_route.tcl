@@ -41,7 +41,7 @@ report_scenes 5_1_routed
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+repair_timing -setup -setup_margin 5 -skip_pin_swap -few_cells
 # The tree stage already kept 5 ps of hold in hand, so only ends that now miss are mended.
 repair_hold -0.001
 set_placement_padding -global -left 1 -right 1

@@ -122,9 +122,9 @@ proc clock_pin_arrival {pin_name} {
 }
 
 # Earliest and latest register clock pin of each tree at the slow corner of func48, the
-# core mux's own flops and the given launch branches aside. The specification's skew counts the macro clock pins too,
-# so they and the launch branches must stay within 76 ps of the registers, which leaves
-# 4 ps of the 80 ps limit for the routed wires.
+# core mux's own flops and the given launch branches aside. The specification's skew counts
+# the macro clock pins too, so they and the launch branches must stay within a span of the
+# registers that leaves room for the routed wires in the 80 ps limit.
 proc tree_windows {launch_gates} {
   set windows {}
   set block [ord::get_db_block]
@@ -179,11 +179,15 @@ proc tree_windows {launch_gates} {
       }
     }
 
-    # Macro pins may come up to 12 ps ahead of the earliest register, about what the taps
-    # add to the tree above them, and launch branches may take the rest up to 76 ps after
-    # the earliest pin, within the core's insertion limit of 380 ps less 8.
-    set low [expr {max($latest - 76.0, $earliest - 12.0)}]
-    set high [expr {min($low + 76.0, $earliest_macro + 76.0, 372.0)}]
+    # Macro pins may come a little ahead of the earliest register, about what the taps add
+    # to the tree above them, and launch branches may take the rest of the span after the
+    # earliest pin, within the core's insertion limit of 380 ps less 8. The core tree keeps
+    # 14 ps of its 80 ps for the routed wires, since its read clocks and read address
+    # branches set its skew. The dp tree has room, so its write clocks may lead by 24 ps,
+    # which saves a hold cell on each write data pin of a bank that would hang lower.
+    lassign [dict get {core_fast {12.0 66.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}} $clock] lead span
+    set low [expr {max($latest - $span, $earliest - $lead)}]
+    set high [expr {min($low + $span, $earliest_macro + $span, 372.0)}]
     dict set windows $clock [list $low $high]
     puts [format "cts: %s registers %.1f ps (%s) to %.1f ps (%s), macro pins from %.1f ps at SS, macro pins and launch branches within %.1f to %.1f ps" \
       $clock $earliest $earliest_pin $latest $latest_pin $earliest_macro $low $high]

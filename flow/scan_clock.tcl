@@ -100,5 +100,65 @@ proc balance_scan_roots {} {
     }
   }
   puts "scan clock: $added delay buffers on the scan legs"
+
+  # The skew of scan_clk runs from the earliest sink of any tree to the latest of any, and
+  # the clocks of the register files sit at both ends. The root whose earliest sink leads
+  # all others takes one more buffer each round, as long as that narrows the window of all
+  # trees together.
+  set window_added 0
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set windows {}
+    dict for {root pin} $roots {
+      dict set windows $root [scan_root_window [dict get $sinks $root]]
+    }
+    set first ""
+    set last -1e9
+    dict for {root window} $windows {
+      lassign $window earliest latest
+      if {$first eq "" || $earliest < [lindex [dict get $windows $first] 0]} {
+        set first $root
+      }
+      set last [expr {max($last, $latest)}]
+    }
+    set next 1e9
+    dict for {root window} $windows {
+      if {$root ne $first} {
+        set next [expr {min($next, [lindex $window 0])}]
+      }
+    }
+    lassign [dict get $windows $first] earliest latest
+    set now [expr {$last - $earliest}]
+    set after [expr {max($last, $latest + 16.0) - min($next, $earliest + 16.0)}]
+    puts [format "scan clock: window round %d, %s from %.1f to %.1f ps, all trees %.1f ps wide, %.1f ps with a buffer" \
+      $round $first $earliest $latest $now $after]
+    if {$after > $now - 2.0} {
+      break
+    }
+    set inst [[ord::get_db_block] findInst $first]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins "$first/[dict get $roots $first]"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_clock_delay -net_name scan_clock_delay
+    incr window_added
+  }
+  puts "scan clock: $window_added delay buffers for the window of all trees"
   estimate_parasitics -placement
+}
+
+# earliest and latest late arrival of scan_clk over every sink of a root, at the slow corner
+proc scan_root_window {sinks} {
+  set earliest 1e9
+  set latest -1e9
+  foreach sink $sinks {
+    with_output_to_variable text {report_arrival -scene slow_shift -digits 3 [get_pins $sink]}
+    if {[regexp {\(scan_clk \^\) r [^:]*:([-0-9.]+)} $text -> late]} {
+      set earliest [expr {min($earliest, $late)}]
+      set latest [expr {max($latest, $late)}]
+    }
+  }
+  if {$latest < $earliest} {
+    error "scan clock: no scan_clk arrival at [lindex $sinks 0]"
+  }
+  return [list $earliest $latest]
 }

@@ -121,7 +121,15 @@ foreach clock [all_clocks] {
   set tree_latest {}
   set tree_earliest {}
 
-  foreach pin [all_registers -clock $name -clock_pins] {
+  # The timer lists a register file's read clock among the register clock pins, but not its
+  # write clock, so every macro clock pin is added here.
+  set clock_pins [all_registers -clock $name -clock_pins]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "is_memory || is_macro"] -filter "is_clock"] {
+    if {[lsearch -exact $clock_pins $pin] < 0} {
+      lappend clock_pins $pin
+    }
+  }
+  foreach pin $clock_pins {
     set pin_name [get_full_name $pin]
     # the mux's own enable flops sit ahead of the AO222, so they are no sinks of the core tree
     if {[string match *u_core_mux* $pin_name]} {
@@ -200,8 +208,8 @@ foreach clock [all_clocks] {
   }
 }
 
-# The rate models' level gates and the leaf buffers of the scheduler's own flops, whose
-# arrivals bound the skew of the rate-model loop's launch and capture
+# The rate models' level gates and the scheduler's own gate hang on one parent. Their
+# outputs are the roots of the branches that launch and capture the rate-model loop.
 proc arrival_of {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL" || $path eq ""} {
@@ -212,37 +220,45 @@ proc arrival_of {pin} {
 
 if {$mode eq "func48"} {
   set gate_pins [get_pins -quiet u_core.u_scheduler.g_model*.u_model.u_level_gate.u_icg/GCLK]
-  set leaf_pins {}
+  set gate_arrivals {}
+  foreach pin $gate_pins {
+    set arrival [arrival_of $pin]
+    if {$arrival ne ""} {
+      lappend gate_arrivals $arrival
+    }
+  }
+  if {[llength $gate_arrivals] != 10} {
+    puts "clock_report: FAIL found [llength $gate_pins] level gate outputs, [llength $gate_arrivals] with a clock arrival"
+    incr misses
+  } else {
+    puts [format "clock_report: func48 level gate outputs %.1f to %.1f ps" \
+      [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals]]
+    set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
+    figure func48_level_gate_spread_ps [format %.1f $spread]
+    judge "func48 level gate spread (ps)" $spread 20.0
+  }
+
+  # The scheduler's own flops sit behind a buffer on the same parent, whose branch is no
+  # gate, so the loop is also measured at its registers. This figure is not judged.
+  set loop_arrivals {}
   foreach pin [all_registers -clock core_fast -clock_pins] {
-    set pin_name [get_full_name $pin]
-    if {[string match u_core.u_scheduler.* $pin_name] && ![string match *g_model* $pin_name]} {
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set leaf_pins [get_full_name $driver] $driver
+    if {[string match u_core.u_scheduler.* [get_full_name $pin]] && ![string match *u_icg* [get_full_name $pin]]} {
+      set arrival [arrival_of $pin]
+      if {$arrival ne ""} {
+        lappend loop_arrivals $arrival
       }
     }
   }
-  if {[llength $gate_pins] != 10 || ![dict size $leaf_pins]} {
-    puts "clock_report: FAIL found [llength $gate_pins] level gate outputs and [dict size $leaf_pins] scheduler leaves"
+  set scheduler_gate [get_pins -quiet scheduler_gate*/Y]
+  if {![llength $loop_arrivals] || [llength $scheduler_gate] != 1} {
+    puts "clock_report: FAIL no scheduler registers or no scheduler gate"
     incr misses
   } else {
-    set gate_arrivals {}
-    set leaf_arrivals {}
-    foreach pin $gate_pins {
-      lappend gate_arrivals [arrival_of $pin]
-    }
-    foreach pin [dict values $leaf_pins] {
-      lappend leaf_arrivals [arrival_of $pin]
-    }
-    if {"" in [concat $gate_arrivals $leaf_arrivals]} {
-      puts "clock_report: FAIL a level gate output or scheduler leaf has no clock arrival"
-      incr misses
-    } else {
-      set all [concat $gate_arrivals $leaf_arrivals]
-      puts [format "clock_report: func48 level gate outputs %.1f to %.1f ps, %d scheduler leaves %.1f to %.1f ps" \
-        [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] [llength $leaf_arrivals] \
-        [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals]]
-      figure func48_level_gate_spread_ps [format %.1f [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
-    }
+    puts [format "clock_report: func48 scheduler gate output %.1f ps, %d scheduler registers %.1f to %.1f ps" \
+      [arrival_of $scheduler_gate] [llength $loop_arrivals] \
+      [tcl::mathfunc::min {*}$loop_arrivals] [tcl::mathfunc::max {*}$loop_arrivals]]
+    figure func48_scheduler_register_spread_ps \
+      [format %.1f [expr {[tcl::mathfunc::max {*}$loop_arrivals] - [tcl::mathfunc::min {*}$loop_arrivals]}]]
   }
 }
 
