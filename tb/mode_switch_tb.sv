@@ -8,14 +8,19 @@
 `define CORE_MUX_CELL dut.u_clocks.u_core_mux.u_root
 `endif
 
-module mode_switch_tb;
+// The speed grade's core periods and switch bounds are parameters, set per grade
+// by the make include, with the 1.125 GHz grade as the default.
+module mode_switch_tb #(
+  parameter int GRADE = 1125,
+  parameter realtime FAST_PERIOD = 888.889,
+  parameter realtime SLOW_PERIOD = 1777.778,
+  parameter realtime MIN_PHASE = 444.0,
+  parameter realtime MAX_SWITCH_TIME = 14200.0
+);
 
-  localparam realtime FAST_PERIOD = 888.889;
-  localparam realtime SLOW_PERIOD = 1777.778;
   localparam realtime DP_PERIOD = 1600.0;
   localparam realtime RING_PERIOD = 10000.0;
   localparam realtime SCAN_PERIOD = 10000.0;
-  localparam realtime MIN_PHASE = 444.0;
   localparam real MAX_SLOW_CYCLES = 8.0;
   localparam realtime WATCHDOG = 400_000_000.0;
 
@@ -54,11 +59,18 @@ module mode_switch_tb;
 
   itchen_frl dut (.*);
 
+  // Every error is counted, and the first ones are shown.
+  localparam int SHOWN_ERRORS = 20;
   int errors;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %0.3f ns: %s", $realtime / 1000.0, message);
+    if (errors <= SHOWN_ERRORS) begin
+      $display("ERROR %0.3f ns: %s", $realtime / 1000.0, message);
+    end
+    if (errors == SHOWN_ERRORS + 1) begin
+      $display("ERROR %0.3f ns: further errors are counted but not shown", $realtime / 1000.0);
+    end
   endfunction
 
   // clocks
@@ -242,6 +254,8 @@ module mode_switch_tb;
   endtask
 
   // one switch
+  realtime longest_switch;
+
   // The apply takes effect at the third rising edge at the mux output after
   // the request toggles, because two edges cross the synchronizer and the
   // third loads the rate register. That edge is the start, and the end is the
@@ -345,6 +359,13 @@ module mode_switch_tb;
     if (slow_cycles > MAX_SLOW_CYCLES) begin
       fail($sformatf("%s took %0.2f core_slow cycles", name, slow_cycles));
     end
+    if (end_time - start_time > longest_switch) begin
+      longest_switch = end_time - start_time;
+    end
+    if (end_time - start_time > MAX_SWITCH_TIME) begin
+      fail($sformatf("%s took %0.3f ns, over %0.3f ns", name, (end_time - start_time) / 1000.0,
+                     MAX_SWITCH_TIME / 1000.0));
+    end
 
     rise_time.delete();
     rise_leg.delete();
@@ -367,6 +388,13 @@ module mode_switch_tb;
   endtask
 
   initial begin
+    // The slow clock is made by halving the fast one.
+    if (SLOW_PERIOD < 2.0 * FAST_PERIOD - 1.0 || SLOW_PERIOD > 2.0 * FAST_PERIOD + 1.0) begin
+      fail($sformatf("core_slow period %0.3f ps is not twice core_fast's %0.3f ps", SLOW_PERIOD, FAST_PERIOD));
+    end
+    $display("grade %0d: core_fast %0.3f ps, core_slow %0.3f ps, phases from %0.1f ps, switch within %0.3f ns",
+             GRADE, FAST_PERIOD, SLOW_PERIOD, MIN_PHASE, MAX_SWITCH_TIME / 1000.0);
+
     // All resets are held well past the 80 ns ring minimum with every clock running.
     #200_000.0;
     dp_rst_n = 1'b1;
@@ -403,11 +431,13 @@ module mode_switch_tb;
     rise_leg.delete();
     switch_both();
 
-    $display("FIGURE mode_switch_min_phase_ps %0.1f", min_phase);
-    $display("FIGURE mode_switch_to_slow_cycles %0.2f", to_slow_cycles);
-    $display("FIGURE mode_switch_to_fast_cycles %0.2f", to_fast_cycles);
-    $display("FIGURE mode_switch_slow_cycles %0.2f", to_slow_cycles > to_fast_cycles ? to_slow_cycles : to_fast_cycles);
-    $display("FIGURE mode_switch_unknown_edges %0d", unknown_edges);
+    $display("FIGURE mode_switch_%0d_min_phase_ps %0.1f", GRADE, min_phase);
+    $display("FIGURE mode_switch_%0d_to_slow_cycles %0.2f", GRADE, to_slow_cycles);
+    $display("FIGURE mode_switch_%0d_to_fast_cycles %0.2f", GRADE, to_fast_cycles);
+    $display("FIGURE mode_switch_%0d_slow_cycles %0.2f", GRADE,
+             to_slow_cycles > to_fast_cycles ? to_slow_cycles : to_fast_cycles);
+    $display("FIGURE mode_switch_%0d_longest_ns %0.3f", GRADE, longest_switch / 1000.0);
+    $display("FIGURE mode_switch_%0d_unknown_edges %0d", GRADE, unknown_edges);
     if (errors != 0) begin
       $display("MODE SWITCH FAIL, %0d errors", errors);
       $fatal(1, "mode switch failed");
