@@ -43,30 +43,42 @@ design_1250.json: design.json scripts/grade_design.py
 
 ci-equivalence: equivalence
 
-# hand-off views: Liberty by mode and corner, LEF, SPEF, netlist, SDC by mode, GDS
+# hand-off views: LEF, SPEF, netlist and GDS of the layout, and for each speed grade the
+# Liberty models by mode and corner and the SDC by mode
 HANDOFF ?= $(RESULTS)/handoff
+GRADES := 1125 1250
 VIEW_CORNERS := slow fast
 MODEL_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-HANDOFF_MODELS := $(foreach view,$(MODEL_VIEWS),$(HANDOFF)/itchen_frl_$(view).lib)
-HANDOFF_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/itchen_frl_$(mode).sdc)
-HANDOFF_LAYOUT_VIEWS := $(HANDOFF)/itchen_frl.lef $(HANDOFF)/itchen_frl.v $(HANDOFF)/itchen_frl.spef $(HANDOFF_SDCS)
-COMMITTED_VIEWS := itchen_frl.lef $(notdir $(HANDOFF_MODELS) $(HANDOFF_SDCS))
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF)/itchen_frl.lef $(HANDOFF)/itchen_frl.v $(HANDOFF)/itchen_frl.spef
+grade_models = $(foreach view,$(MODEL_VIEWS),$(HANDOFF)/grade_$(1)/itchen_frl_$(view).lib)
+grade_sdcs = $(foreach mode,$(MODES),$(HANDOFF)/grade_$(1)/itchen_frl_$(mode).sdc)
+HANDOFF_GRADE_VIEWS := $(foreach grade,$(GRADES),$(call grade_models,$(grade)) $(call grade_sdcs,$(grade)))
 .PHONY: handoff views check-views signoff own-checks
 
-handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODELS) $(HANDOFF)/itchen_frl.gds
+handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_GRADE_VIEWS) $(HANDOFF)/itchen_frl.gds
 
 $(STAMPS)/handoff: FORCE | $(RESULTS)/6_final.gds
-	$(call stamp,$(RESULTS)/6_final.odb $(CONSTRAINT_FILES) $(SDC_HELPER_DIR)/sdc.tcl flow/handoff.tcl,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(EXTRACT_ARGS) $(SPEED_GRADE) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/6_final.odb $(CONSTRAINT_FILES) $(SDC_HELPER_DIR)/sdc.tcl flow/handoff.tcl,$(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(EXTRACT_ARGS) $(LAYOUT_VERSION))
 
 $(HANDOFF_LAYOUT_VIEWS) &: $(STAMPS)/handoff
 	@mkdir -p $(HANDOFF)
 	VIEW=layout HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/layout.log 2>&1 || \
 	  { rm -f $(HANDOFF_LAYOUT_VIEWS); tail -20 $(HANDOFF)/layout.log; exit 1; }
 
-$(HANDOFF)/itchen_frl_%.lib: $(STAMPS)/handoff
-	@mkdir -p $(HANDOFF)
-	VIEW=$* HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(HANDOFF)/$*.log 2>&1 || \
-	  { rm -f $@; tail -20 $(HANDOFF)/$*.log; exit 1; }
+# the models and constraints of one grade, written with that grade's core clocks
+define grade_views
+$(call grade_sdcs,$(1)) &: $(STAMPS)/handoff
+	@mkdir -p $(HANDOFF)/grade_$(1)
+	SPEED_GRADE=$(1) VIEW=constraints HANDOFF_DIR=$(HANDOFF)/grade_$(1) $(LAYOUT) flow/handoff.tcl \
+	  > $(HANDOFF)/grade_$(1)/constraints.log 2>&1 || \
+	  { rm -f $(call grade_sdcs,$(1)); tail -20 $(HANDOFF)/grade_$(1)/constraints.log; exit 1; }
+
+$(HANDOFF)/grade_$(1)/itchen_frl_%.lib: $(STAMPS)/handoff
+	@mkdir -p $(HANDOFF)/grade_$(1)
+	SPEED_GRADE=$(1) VIEW=$$* HANDOFF_DIR=$(HANDOFF)/grade_$(1) $(LAYOUT) flow/handoff.tcl \
+	  > $(HANDOFF)/grade_$(1)/$$*.log 2>&1 || { rm -f $$@; tail -20 $(HANDOFF)/grade_$(1)/$$*.log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
 
 $(HANDOFF)/itchen_frl.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(HANDOFF)
@@ -76,21 +88,29 @@ $(HANDOFF)/itchen_frl.gds: $(RESULTS)/6_final.gds
 VIEWS_DIR ?= views
 
 views: handoff
-	@mkdir -p $(VIEWS_DIR)
-	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
+	@mkdir -p $(foreach grade,$(GRADES),$(VIEWS_DIR)/grade_$(grade))
+	cp $(HANDOFF)/itchen_frl.lef $(VIEWS_DIR)/
+	$(foreach grade,$(GRADES),cp $(call grade_models,$(grade)) $(call grade_sdcs,$(grade)) $(VIEWS_DIR)/grade_$(grade)/;)
 
-# port arcs of the committed models against the final layout's own timing
-MODEL_DIR ?= views
-VIEWS_CHECK ?= build/views_check
+# port arcs of the committed models of one grade against the final layout's own timing
+MODEL_DIR ?= views/grade_$(SPEED_GRADE)
+VIEWS_CHECK ?= build/views_check/grade_$(SPEED_GRADE)
 
 check-views:
 	$(call require_file,$(RESULTS)/6_final.odb,check-views)
 	python3 scripts/check_timing_model.py --layout '$(LAYOUT)' --views $(MODEL_DIR) --out $(VIEWS_CHECK)/check
 
-# the project's own checks on the final layout and the RTL
-own-checks: $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -k mode-switch-rtl mode-switch-netlist reset-x reset-x-netlist scan-shift macro-clocks \
-	  clock-report check-views counter-saturation
+# the project's own checks on the final layout and the RTL, those that depend on the core
+# clocks at each grade
+own-checks: $(RESULTS)/6_final.gds $(HANDOFF)/itchen_frl.lef
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -k SPEED_GRADE=$$grade mode-switch-rtl mode-switch-netlist clock-report check-views \
+	    || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k reset-x reset-x-netlist scan-shift macro-clocks counter-saturation lef-pins \
+	  spare-report || status=1; \
+	exit $$status
 
 # everything from a clean checkout to GDS, the views, the sign-off command at each grade and
 # the own checks; SIGNOFF_FLAGS=--release gives the release bars

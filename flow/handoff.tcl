@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, the layout views or one MODE_CORNER timing model a session
+# Hand-off views of the final layout: the layout views, the constraints or one MODE_CORNER timing model a session
 read_db $::env(RESULTS)/6_final.odb
 set_thread_count $::env(THREADS)
 set view $::env(VIEW)
@@ -22,8 +22,9 @@ proc mark_generated {file opening closing} {
 }
 
 # One corner a session, since a model written with several corners loaded takes the
-# slow clock-to-output at the fast corner too.
-if {$view eq "layout"} {
+# slow clock-to-output at the fast corner too. The layout views and the constraints are
+# written at the slow corner.
+if {$view in {layout constraints}} {
   set mode ""
   set corner slow
 } else {
@@ -45,6 +46,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set constraints_dir [file join [file dirname $::env(FLOW_DIR)] constraints]
 set ::clock_tree_built 1
+
+# Each mode's SDC is written from the constraints as read at the grade's clocks, so that it
+# stands alone, with the reference pins of its port budgets resolved on this layout.
+if {$view eq "constraints"} {
+  foreach mode $::env(MODES) {
+    read_sdc -mode $mode [file join $constraints_dir $mode.sdc]
+    write_sdc -mode $mode $out/itchen_frl_$mode.sdc
+    mark_generated $out/itchen_frl_$mode.sdc "#" ""
+  }
+  exit
+}
+
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
 
 # timing model of one mode and corner
@@ -117,11 +130,3 @@ set channel [open $out/itchen_frl.lef w]
 puts -nonewline $channel $text
 close $channel
 mark_generated $out/itchen_frl.lef "#" ""
-
-# Each mode's SDC is written from the constraints as read, so that it stands alone,
-# with the reference pins of its port budgets resolved on this layout.
-foreach mode $::env(MODES) {
-  read_sdc -mode $mode [file join $constraints_dir $mode.sdc]
-  write_sdc -mode $mode $out/itchen_frl_$mode.sdc
-  mark_generated $out/itchen_frl_$mode.sdc "#" ""
-}

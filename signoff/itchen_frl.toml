@@ -16,25 +16,26 @@ vars = { SPEED_GRADE = "1125" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# hand-off views, committed from make views and compared with a fresh make handoff
+# hand-off views, committed from make views and compared with a fresh make handoff: the
+# layout's LEF and this grade's models and constraints
 [[rebuilt]]
 committed = "views/itchen_frl.lef"
 built = "build/itchen_frl/handoff/itchen_frl.lef"
 
 [[rebuilt]]
-committed = "views/itchen_frl_*.lib"
-built = "build/itchen_frl/handoff/itchen_frl_*.lib"
+committed = "views/grade_1125/itchen_frl_*.lib"
+built = "build/itchen_frl/handoff/grade_1125/itchen_frl_*.lib"
 
 [[rebuilt]]
-committed = "views/itchen_frl_*.sdc"
-built = "build/itchen_frl/handoff/itchen_frl_*.sdc"
+committed = "views/grade_1125/itchen_frl_*.sdc"
+built = "build/itchen_frl/handoff/grade_1125/itchen_frl_*.sdc"
 
 # own checks, each shown to fail on a planted fault
 
 [[fault]]
 name = "core_mux_without_interlock"
 patch = "tests/faults/mux_without_interlock.patch"
-command = "make mode-switch-rtl"
+command = "make mode-switch-rtl SPEED_GRADE=1125"
 says = "MODE SWITCH FAIL"
 
 [[fault]]
@@ -51,7 +52,7 @@ fails = "bench"
 [[fault]]
 name = "core_mux_enables_tied"
 build = "python3 tests/faults/tie_core_mux_enables.py build/itchen_frl/6_final.v"
-command = "make mode-switch-netlist"
+command = "make mode-switch-netlist SPEED_GRADE=1125"
 says = "MODE SWITCH FAIL"
 needs = ["build/itchen_frl/6_final.v"]
 
@@ -70,8 +71,8 @@ needs = ["build/itchen_frl/6_final.v"]
 
 [[fault]]
 name = "ring_out_model_fast"
-build = "python3 tests/faults/scale_arc.py views/itchen_frl_func48_fast.lib ring_out[0] 0.95"
-command = "make check-views"
+build = "python3 tests/faults/scale_arc.py views/grade_1125/itchen_frl_func48_fast.lib ring_out[0] 0.95"
+command = "make check-views SPEED_GRADE=1125"
 says = "ps FAIL"
 needs = ["build/itchen_frl/6_final.odb"]
 
@@ -88,7 +89,7 @@ needs = ["build/itchen_frl/1_synth.v", "build/itchen_frl/2_floorplan.odb", "buil
 name = "scan_legs_unbalanced"
 patch = "tests/faults/scan_legs_unbalanced.patch"
 build = "make final"
-command = "make clock-report"
+command = "make clock-report SPEED_GRADE=1125"
 says = "FAIL shift scan_clk skew"
 needs = ["build/itchen_frl/1_synth.v", "build/itchen_frl/2_floorplan.odb", "build/itchen_frl/2_floorplan.def",
          "build/itchen_frl/3_1_global.odb", "build/itchen_frl/3_1_global.def",
@@ -100,3 +101,38 @@ name = "write_clock_inverted"
 patch = "tests/faults/write_clock_inverted.patch"
 command = "make macro-clocks"
 says = "write clock rose with enable"
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py build/itchen_frl/handoff/itchen_frl.lef ring_in[3] 0.384"
+command = "make lef-pins"
+says = "compare_lef_pins: pin ring_in[3] at M5 (99.792"
+needs = ["build/itchen_frl/handoff/itchen_frl.lef"]
+
+[[fault]]
+name = "spare_cluster_moved"
+build = "python3 tests/faults/move_spare_cluster.py build/itchen_frl/6_final.def 0 30 0"
+command = "make spare-report"
+says = "from the nearest cluster, over 30 um"
+needs = ["build/itchen_frl/6_final.def"]
+
+[[fault]]
+name = "spare_flop_in_chain"
+build = "python3 tests/faults/rewire_scan_def.py build/itchen_frl/3_1_global.def spare_in_chain"
+command = "python3 scripts/check_floorplan.py --global build/itchen_frl/3_1_global.def build/itchen_frl/2_floorplan.log"
+says = "passes through spare flop"
+needs = ["build/itchen_frl/3_1_global.def", "build/itchen_frl/2_floorplan.log"]
+
+[[fault]]
+name = "spare_flop_on_scan_en"
+build = "python3 tests/faults/rewire_scan_def.py build/itchen_frl/3_1_global.def spare_on_scan_en"
+command = "python3 scripts/check_floorplan.py --global build/itchen_frl/3_1_global.def build/itchen_frl/2_floorplan.log"
+says = "spare flops take scan_en"
+needs = ["build/itchen_frl/3_1_global.def", "build/itchen_frl/2_floorplan.log"]
+
+[[fault]]
+name = "logic_flop_out_of_chain"
+build = "python3 tests/faults/rewire_scan_def.py build/itchen_frl/3_1_global.def logic_flop_open"
+command = "python3 scripts/check_floorplan.py --global build/itchen_frl/3_1_global.def build/itchen_frl/2_floorplan.log"
+says = "scan flops are in no chain"
+needs = ["build/itchen_frl/3_1_global.def", "build/itchen_frl/2_floorplan.log"]
