@@ -63,6 +63,23 @@ hold-buffers: $(HOLD_SESSIONS)
 	  { cat $(ANALYSIS_DIR)/hold_buffers.txt; exit 1; }
 	@cat $(ANALYSIS_DIR)/hold_buffers.txt
 
+# Early paths into the chunk_ram inputs and the scan enable pins at FF, traced pin by pin with their
+# clock branches, their setup room at SS, and the scan clock at the scan enable pins in shift. scan_en
+# is timed in func48 as the flow's repair sees it. HOLD_TRACE_AGAINST names the folder of another
+# database's trace, whose worst pins are then set beside the same pins here.
+HOLD_TRACE_AGAINST ?=
+HOLD_TRACE_SESSIONS := $(ANALYSIS_DIR)/hold_trace-func48-FF.log $(ANALYSIS_DIR)/hold_trace-func48-SS.log \
+  $(ANALYSIS_DIR)/hold_trace-shift-FF.log
+
+.PHONY: hold-trace
+
+hold-trace: export SCAN_EN_FREE := 1
+hold-trace: $(HOLD_TRACE_SESSIONS)
+	$(call provenance,$(ANALYSIS_DIR)/hold_trace.txt)
+	python3 scripts/hold_trace_table.py --dir $(ANALYSIS_DIR) $(if $(HOLD_TRACE_AGAINST),--against $(HOLD_TRACE_AGAINST)) \
+	  >> $(ANALYSIS_DIR)/hold_trace.txt || { cat $(ANALYSIS_DIR)/hold_trace.txt; exit 1; }
+	@cat $(ANALYSIS_DIR)/hold_trace.txt
+
 # Power by class and the IR drop against an earlier layout, both from sign-off folders
 POWER_SIGNOFF ?= build/signoff/itchen_frl
 POWER_DIR ?= $(RESULTS)/reports/power
