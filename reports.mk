@@ -63,6 +63,14 @@ hold-buffers: $(HOLD_SESSIONS)
 	  { cat $(ANALYSIS_DIR)/hold_buffers.txt; exit 1; }
 	@cat $(ANALYSIS_DIR)/hold_buffers.txt
 
+# Vt mix of the four binding classes' cones, and their setup paths near the worst, at func48 SS
+.PHONY: class-cones
+
+class-cones: $(ANALYSIS_DIR)/class_cones-func48-SS.log
+	$(call provenance,$(ANALYSIS_DIR)/class_cones_table.txt)
+	@cat $(ANALYSIS_DIR)/class_cones.txt >> $(ANALYSIS_DIR)/class_cones_table.txt
+	@cat $(ANALYSIS_DIR)/class_cones_table.txt
+
 # Early paths into the chunk_ram inputs and the scan enable pins at FF, traced pin by pin with their
 # clock branches, their setup room at SS, and the scan clock at the scan enable pins in shift. scan_en
 # is timed in func48 as the flow's repair sees it. HOLD_TRACE_AGAINST names the folder of another
