@@ -1,19 +1,19 @@
 name,figure,value
-itchen_frl,bench_chars_per_cycle,4.004
-itchen_frl,bench_payload_chars_per_cycle,3.787
-itchen_frl,cell_area_um2,7114.98
+itchen_frl,bench_chars_per_cycle,4
+itchen_frl,bench_payload_chars_per_cycle,3.778
+itchen_frl,cell_area_um2,7368.19
 itchen_frl,core_area_um2,21835
 itchen_frl,die_area_um2,22483.5
-itchen_frl,excepted_endpoints,16338
+itchen_frl,excepted_endpoints,16370
 itchen_frl,exceptions,51
-itchen_frl,hold_slack_ns,0.004595
+itchen_frl,hold_slack_ns,0.002791
 itchen_frl,max_delays_ns,23.2667
 itchen_frl,period_ns,0.888889
-itchen_frl,power_mw,58.3523
-itchen_frl,setup_slack_ns,0.053492
-itchen_frl,synth_cells,41609
-itchen_frl,timed_endpoints,52545
-itchen_frl,wire_length_um,361180
+itchen_frl,power_mw,58.6853
+itchen_frl,setup_slack_ns,0.134377
+itchen_frl,synth_cells,42542
+itchen_frl,timed_endpoints,52705
+itchen_frl,wire_length_um,379091
 itchen_frl-eco,bench_chars_per_cycle,4.004
 itchen_frl-eco,bench_payload_chars_per_cycle,3.787
 itchen_frl-eco,cell_area_um2,7141.65
@@ -29,3 +29,18 @@ itchen_frl-eco,setup_slack_ns,0.053478
 itchen_frl-eco,synth_cells,42325
 itchen_frl-eco,timed_endpoints,52705
 itchen_frl-eco,wire_length_um,365243
+itchen_frl_1250,bench_chars_per_cycle,4
+itchen_frl_1250,bench_payload_chars_per_cycle,3.781
+itchen_frl_1250,cell_area_um2,7368.19
+itchen_frl_1250,core_area_um2,21835
+itchen_frl_1250,die_area_um2,22483.5
+itchen_frl_1250,excepted_endpoints,16370
+itchen_frl_1250,exceptions,51
+itchen_frl_1250,hold_slack_ns,0.002791
+itchen_frl_1250,max_delays_ns,21.4
+itchen_frl_1250,period_ns,0.8
+itchen_frl_1250,power_mw,59.0116
+itchen_frl_1250,setup_slack_ns,0.048154
+itchen_frl_1250,synth_cells,42542
+itchen_frl_1250,timed_endpoints,52705
+itchen_frl_1250,wire_length_um,379091
