@@ -29,18 +29,18 @@ refused there and nothing else moved.
 Release 1.2 first delivered version 02 as a change on the 1.1 layout, with
 the pins, outline, supplies and constraints of 1.1, and no port arc of its
 timing models moved by more than 2.2 ps. Version 02 is now part of the RTL,
-and release 2.0 will lay the block out again in the same outline with the
-same pins.
+and release 2.0 lays the block out again in the same outline with the same
+pins.
 
 Speed grades
 ------------
 
 The block comes in two speed grades, named by the frequency of
 ``core_fast_clk``: 1.125 GHz, and 1.25 GHz for a chip whose core PLL runs at
-1.25 GHz. Release 2.0 is to sign off one layout at both, so a chip that orders
+1.25 GHz. Release 2.0 signs off one layout at both, so a chip that orders
 the 1.25 GHz grade gets the same block in the same outline, with the same
-pins in the same order, and one floorplan slot takes either grade. ``ID`` reads the same at both. Release 2.0 is not yet closed at 1.25
-GHz.
+pins in the same order, and one floorplan slot takes either grade. ``ID``
+reads the same at both.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +64,8 @@ GHz.
      - 14.2 ns
      - 12.8 ns
    * - timing views (Liberty and SDC)
-     - ``views/``
-     - to come with release 2.0
+     - ``views/grade_1125/``
+     - ``views/grade_1250/``
 
 Everything else is the same at both grades: dp_clk, phy_clk, ring_clk and
 scan_clk, the port budgets, the reset lengths, the insertion delay and skew
@@ -74,7 +74,8 @@ limits, the firmware sequences and the ring values. The links still take
 not change, and at 1.25 GHz the core idles for about 47% of its cycles at
 48G. The line timing fields count link beats, so the range of line times they
 cover is the same at both grades (see Line timing). The LEF, GDS, netlist and
-SPEF of release 2.0 will serve both grades, since they come from one layout.
+SPEF of release 2.0 serve both grades, since they come from one layout, built
+with the 1.25 GHz grade's constraints.
 
 Pins
 ----
@@ -323,8 +324,8 @@ whenever the block is in functional operation. A rate change or a core reset
 
 The own mode-switch test on the final netlist of the run measured the switch
 from the edge on which the core's rate register changes to the first edge of
-the new clock at the mux output. It ran at the 1.125 GHz grade. At the 1.25
-GHz grade the same test will run at that grade's clocks with release 2.0.
+the new clock at the mux output. It ran at each grade's own clocks, on the RTL
+and on the final netlist of release 2.0, with the same results on both.
 
 .. list-table::
    :header-rows: 1
@@ -333,18 +334,27 @@ GHz grade the same test will run at that grade's clocks with release 2.0.
      - Limit, 1.125 GHz
      - Limit, 1.25 GHz
      - Result, 1.125 GHz
+     - Result, 1.25 GHz
    * - switch to core_slow
      - 8 core_slow cycles (14.2 ns)
      - 8 core_slow cycles (12.8 ns)
+     - 4.25 core_slow cycles
      - 4.25 core_slow cycles
    * - switch to core_fast
      - 8 core_slow cycles (14.2 ns)
      - 8 core_slow cycles (12.8 ns)
      - 3.75 core_slow cycles
+     - 3.75 core_slow cycles
+   * - longest switch
+     - 14.2 ns
+     - 12.8 ns
+     - 7.554 ns
+     - 6.800 ns
    * - shortest phase at the mux output
      - 444 ps (half a core_fast period)
      - 400 ps (half a core_fast period)
      - 444.4 ps
+     - 400.0 ps
 
 phy_clk is switched by the chip, in the order given under Rate change
 below.
@@ -356,9 +366,11 @@ The chip's clock unit balances the block against its neighbours with the
 insertion delay from each clock pin to the registers. The Liberty models
 carry this latency as clock-tree arcs on each clock pin, so a chip clock tree
 that reads them balances the block without further numbers. The table gives
-the own clock report on the final layout, at SS with the 5% late derate.
-Insertion is the latest arrival at a register or register file clock pin, and
-skew the spread between latest and earliest.
+the own clock report on the final layout of release 2.0, at SS with the 5%
+late derate. Insertion is the latest arrival at a register or register file
+clock pin, and skew the spread between latest and earliest over registers and
+register file clock pins, read and write. The tree is the same at both
+grades, so the figures are too.
 
 .. list-table::
    :header-rows: 1
@@ -371,44 +383,47 @@ skew the spread between latest and earliest.
      - Skew (ps)
    * - core (core_fast)
      - func48
-     - 5,152
-     - 278.5
+     - 5,177
+     - 264.0
      - 380
-     - 52.4
+     - 64.3
    * - core (core_slow)
      - func24
-     - 5,152
-     - 290.6
+     - 5,177
+     - 277.3
      - 380
-     - 52.4
+     - 64.3
    * - dp_clk
      - func48, func24
-     - 2,991
-     - 232.3
+     - 3,009
+     - 259.4
      - none
-     - 10.1
+     - 71.4
    * - phy_clk
      - func48, func24
      - 185
-     - 181.4
+     - 176.2
      - 350
-     - 22.8
+     - 66.8
    * - ring_clk
      - func48, func24
-     - 1,099
-     - 139.4
+     - 1,131
+     - 185.9
      - none
-     - 5.5
+     - 10.7
    * - scan_clk, all trees
      - shift
-     - 9,427
-     - 343.7
+     - 9,502
+     - 360.7
      - none
-     - 55.9
+     - 76.3
 
 Skew is limited to 80 ps in each domain, and in shift both over all trees
 together and over each tree apart. In shift the trees keep their functional
-skews (core 52.4, dp 10.1, phy 22.8, ring 5.5 ps).
+skews. The register files' clock pins lead their launch registers on
+purpose, for hold at their inputs, so they set one end of the core, dp and
+phy figures. Releases before 2.0 counted read clocks only, since the timer
+lists no write clock among the register clock pins.
 
 Resets
 ------
@@ -775,16 +790,18 @@ invert (SDFH), so test patterns must be generated from the delivered netlist.
      - phy_clk
      - 179
 
-The chains hold 9,422 flops together. The 6,646 flops behind register clock
+The chains hold 9,454 flops together. The 6,646 flops behind register clock
 gates shift because ``scan_en`` drives each gate's test enable, so shift needs
 ``scan_en`` high for the whole load and unload; in capture the gates follow
 their functional enables. The own scan shift simulation of the final netlist
-of release 1.1 shifted a pattern through every chain without an error.
+of release 2.0 shifted a pattern through every chain without an error.
 
-Release 2.0 will add spare cells in 20 clusters, with two scan flops in each
+Release 2.0 carries spare cells in 20 clusters, with two scan flops in each
 (SDFHx1). Those 40 flops stay out of the chains with their clock, data and
-scan pins tied, so pattern generation must leave them out. A metal fix that
-uses one keeps it out of the chains, and it stays listed with the spares.
+scan pins tied, so pattern generation must leave them out. Their instance
+names start with ``spare_`` (``spare_cCC_SDFH_0`` and ``_1`` in cluster CC). A
+metal fix that uses one keeps it out of the chains, and it stays listed with
+the spares.
 
 .. list-table::
    :header-rows: 1
@@ -873,12 +890,12 @@ the repository.
      - yes
      - outline, signal pins, M8 and M9 supply pins, M1 to M7 blocked
    * - Liberty
-     - ``itchen_frl_MODE_slow.lib``, ``itchen_frl_MODE_fast.lib``
+     - ``grade_GRADE/itchen_frl_MODE_slow.lib``, ``grade_GRADE/itchen_frl_MODE_fast.lib``
      - yes
      - timing model of the ports for each mode (func48, func24, shift) at
-       SS (0.63 V, 100 C) and FF
+       SS (0.63 V, 100 C) and FF, at each grade (1125, 1250)
    * - SDC
-     - ``itchen_frl_MODE.sdc``
+     - ``grade_GRADE/itchen_frl_MODE.sdc``
      - yes
      - each mode's constraints as read, standing alone, with the reference
        registers of the port budgets resolved on this layout
@@ -905,17 +922,19 @@ or ``-through``. The shift models therefore carry setup and hold arcs from
 the data ports to scan flop D pins, which shift does not use, and these arcs
 are pessimistic.
 
-``make check-views`` times 48 port arcs of the committed models against the
-final layout, and holds each within 2 ps or 1% of the arc. The arcs are
+``make check-views SPEED_GRADE=GRADE`` times 48 port arcs of one grade's
+committed models against the final layout, and holds each within 2 ps or 1%
+of the arc. The arcs are
 setup and hold of an input, or maximum and minimum delay of an output, at
 the edge that agrees worse, for five ports in each functional mode and two
-in shift, at both corners. On the run's layout all 48 passed, the largest
-difference being 1.1 ps, and sign-off found the committed views equal to the
-ones built from it.
+in shift, at both corners. On the 2.0 layout all 48 passed at each grade,
+and each sign-off configuration found the committed LEF and its own grade's
+models and SDC equal to the ones built from it.
 
-The committed views are those of the 1.125 GHz grade. The Liberty models and
-SDC of the 1.25 GHz grade, written at that grade's core clocks, will come with
-release 2.0, whose LEF, GDS, netlist and SPEF will serve both grades.
+The two grades' models differ only where the core clocks enter, for example
+in the clock-tree arcs of the core clock ports and in the SDC's periods and
+uncertainties. The LEF keeps every pin of release 1.2 in name, layer, size
+and position, which ``make lef-pins`` checks against release 1.2's LEF.
 
 The chunk_ram and lane_ram macros are ASAP7's fakeregfile_128x64 and
 fakeregfile_64x64. These have LEF and Liberty views but no layout, so they are
@@ -928,9 +947,9 @@ Known limits
 The limits of this release are kept in the Itchen-FRL README under "What
 stays open or is known weak". In the run they stand as follows.
 
-- Sign-off's clock skew figure (66.3 ps) and the own clock report (52.4 ps
-  in the core) measure skew differently, and the difference has not been
-  looked into. Both are within the 80 ps limit.
+- Sign-off's clock skew figure and the own clock report measure skew
+  differently: the own report counts the register files' clock pins, which
+  lead their launch registers on purpose. Both are within the 80 ps limit.
 - Two mutants survive, an inverted write-clock gate input and the slice
   reader's issue condition. They were judged unobservable at the ports in
   functional simulation, which is not proved.

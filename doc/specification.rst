@@ -450,8 +450,8 @@ All flops but the reset synchronizers and the clock mux's flops are scan flops
 (SDFH, whose output is inverted, so chains invert). Eight chains are stitched
 by location after the first global placement, each within one clock tree, with
 a lockup latch where a chain must cross trees. No chain ends on the first stage
-of a synchronizer. The spare flops of release 2.0 will be the one further
-exception (see Spare cells).
+of a synchronizer. The 40 spare flops are the one further exception (see
+Spare cells).
 
 Floorplan
 ---------
@@ -543,13 +543,16 @@ stay at or below 350 ps.
 Skew is at most 80 ps in each domain. It is the spread of the late clock
 arrival over every register and macro clock pin that the clock reaches, at SS
 with the 5% late derate, on the routed layout with extracted parasitics, in
-each mode in which the clock runs. The macro clock pins count even though
-they are placed early on purpose (see below), so the figure bounds the whole
-tree. In shift, scan_clk runs every tree through its root mux, so its skew is
-taken both over all the trees together and over each tree apart. The scan leg
-of each root mux carries delay buffers that bring the trees' mean arrivals in
-shift to within one buffer of the core tree's. The functional trees are not
-touched by this, since the buffers sit ahead of the mux.
+each mode in which the clock runs. The macro clock pins, read and write
+clocks alike, count even though they are placed early on purpose (see
+below), so the figure bounds the whole tree. In shift, scan_clk runs every
+tree through its root mux, so its skew is taken both over all the trees
+together and over each tree apart. The scan leg of each root mux carries
+delay buffers that bring the trees' mean arrivals in shift to within one
+buffer of the latest, and then the tree whose earliest sink leads all others
+takes one more buffer at a time while that narrows the window of all trees.
+The functional trees are not touched by this, since the buffers sit ahead of
+the mux.
 
 Each macro input needs 50 ps of hold and 8 ps of uncertainty at every corner,
 against a clock to Q of about 33 ps at FF, so a macro clock pin must arrive
@@ -557,9 +560,13 @@ some 25 ps before its launch registers at FF. The launch registers sit in the
 macro's channel behind a register clock gate of their own. The tree step
 hangs each macro clock gate, through a tap buffer, on the tree net above them
 that gives the port's data pins 10 ps of hold at FF, and puts delay buffers
-ahead of the launch registers' gate where that is not enough. Both stay
-within 76 ps of the tree's registers at SS, so that the skew limit holds.
-About 500 pins still need one delay cell each.
+ahead of the launch registers' gate where that is not enough. In the core
+tree, whose read clocks and read address branches set its skew, both stay
+within a span of 66 ps at SS, which leaves 14 ps for the routed wires. The dp
+tree's write clocks may lead its registers by up to 24 ps, and macro pins
+and launch branches stay within 76 ps there, since the dp registers
+themselves spread by under 30 ps. About 700 macro input pins still need a
+delay cell each, most of them write data of the chunk_ram banks.
 
 Register groups that hold their value for many cycles are clocked through
 their own clock gates: configuration, rate-model state, packetizer accounts,
@@ -618,10 +625,13 @@ paths by class:
 
 * Clock tree. Each rate model's fullness registers sit behind the model's
   own level gate, so the loop launches and captures on different gate
-  outputs. The ten level gates and the scheduler's leaf are driven from one
-  shared parent with matched loads, and the skew goal is 20 ps, measured from
-  gate output to gate output. The packetizer's byte count is treated the same
-  way.
+  outputs. Before the tree is built, the ten level gates and a buffer that
+  drives the scheduler's own 51 flops are hung on one parent buffer, so the
+  tree builder grows and balances all eleven branches from one point. The
+  skew goal is 20 ps, measured from gate output to gate output over the ten
+  level gates, and the scheduler's registers are reported beside it. The
+  packetizer's byte count, which met 800 ps with about 45 ps in hand, got no
+  parent of its own.
 * Vt mix. SLVT goes on the cones of the four classes and on the core tree,
   within the 25% cap (10.05% in release 1.2).
 * RTL, only where a class still misses. A change keeps the cycle behaviour
@@ -635,7 +645,7 @@ paths by class:
   does not change, and the select becomes a core-to-core path that the tree
   can help. The bound stays as it is.
 
-SLVT cells are faster at FF too, so hold repair will grow. The release keeps
+SLVT cells are faster at FF too, so hold repair grows. The release keeps
 the hold buffers at or below 1,000 in all, and reports those on register-file
 inputs against the target of 300 that release 1.1 set (485 there, of 763 in
 all).
@@ -654,7 +664,7 @@ Spare cells
 -----------
 
 Release 2.0 adds spare cells, so that a fix found after the base layers are
-made can be done in metal alone. They will go in after global placement, in
+made can be done in metal alone. They go in after global placement, in
 clusters on a grid over the standard-cell area, clear of the macro columns,
 so that no logic cell lies more than 30 um from the centre of a cluster.
 
