@@ -534,7 +534,9 @@ each fault, and a result counts only once its run is recorded.
        are planned from the start, not kept as fallbacks.
      - own clock report on the gate outputs;
        ``runs/grade_1250_trial.rst``, worst paths by class at placement and
-       after the clock tree
+       after the clock tree; ``runs/grade_1250.rst`` (14.4 ps routed). The
+       scheduler's flops hang on a buffer of the same parent, which is no
+       gate, so its registers are reported beside the gates (19.2 ps)
    * - G5
      - ASAP7's scan flops (SDFH, SDFL) have no reset, and spare flops with
        tied scan pins break the rule that every flop but the synchronizers
@@ -546,7 +548,8 @@ each fault, and a result counts only once its run is recorded.
        one named exception to the scan rule and in its checks.
      - own spare-cell report; scan shift through every chain; floorplan
        check with the exception, seen to fail on a spare flop in a chain or
-       a logic flop left out (all in the second part)
+       a logic flop left out; all three are sign-off faults of release 2.0
+       (``runs/grade_1250.rst``)
 
 The requirements bound the phases of a core clock switch by half the 1.125
 GHz period (444 ps), which a 1.25 GHz clock cannot meet in its own cycles. The

@@ -180,3 +180,12 @@ views are estimates. The record of each run gives its commit.
      - 
      - 4.000 characters a cycle at both grades
      - ``bench_grade_1250.rst``
+   * - release 2.0 layout, built at 1.25 GHz (``053fdaf``)
+     - GDS, whole sign-off of both grades
+     - +48.2 at 800 ps, +134.4 at 888.9 ps (func48 SS)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 22,484 die, 7,368 cells, 992 hold buffers, 480 spare cells
+     - ``grade_1250.rst``
