@@ -1,7 +1,12 @@
-# Landing checks; make ci runs them all and ends on a count of passed and failed steps
+# Landing checks; make ci runs them all and ends on a count of passed and failed steps.
+# Two lanes run side by side: the RTL checks of the 1.125 GHz configuration, and the rest in
+# order, since early and grade-early need the placed layout that flow builds. Each lane runs
+# its steps one after the other; a step that leaves no verdict counts as failed.
 
 CI_OUT ?= build/ci
-CI_STEPS := function grade-function flow equivalence early grade-early
+CI_LANE_RTL := function
+CI_LANE_LAYOUT := grade-function flow equivalence early grade-early
+CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
 SIGNOFF_CONFIG := signoff/itchen_frl.toml
 GRADE_CONFIG := signoff/itchen_frl_1250.toml
 
@@ -9,16 +14,32 @@ GRADE_CONFIG := signoff/itchen_frl_1250.toml
 
 ci:
 	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
+	@rm -f $(addprefix $(CI_OUT)/,$(addsuffix .verdict,$(CI_STEPS)))
+	@ci_lane() { \
+	  for step in $$1; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	      echo "ci: $$step passed in $$(( $$(date +%s) - start )) s" > $(CI_OUT)/$$step.verdict; \
+	    else \
+	      echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s" > $(CI_OUT)/$$step.verdict; \
+	    fi; \
+	  done; \
+	}; \
+	start=$$(date +%s); \
+	ci_lane "$(CI_LANE_RTL)" & rtl_lane=$$!; \
+	ci_lane "$(CI_LANE_LAYOUT)" & layout_lane=$$!; \
+	wait $$rtl_lane; wait $$layout_lane; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  if [ ! -f $(CI_OUT)/$$step.verdict ]; then \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED, it left no verdict"; \
+	  elif grep -q ' passed in ' $(CI_OUT)/$$step.verdict; then \
+	    passed=$$((passed + 1)); cat $(CI_OUT)/$$step.verdict; \
 	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; tail -40 $(CI_OUT)/$$step.log; \
+	    failed=$$((failed + 1)); cat $(CI_OUT)/$$step.verdict; tail -40 $(CI_OUT)/$$step.log; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # lock, design, bench and mutants on the RTL
