@@ -950,11 +950,12 @@ stays open or is known weak". In the run they stand as follows.
 - Sign-off's clock skew figure and the own clock report measure skew
   differently: the own report counts the register files' clock pins, which
   lead their launch registers on purpose. Both are within the 80 ps limit.
-- Two mutants survive, an inverted write-clock gate input and the slice
-  reader's issue condition. They were judged unobservable at the ports in
-  functional simulation, which is not proved.
+- Sign-off's mutant 97 (``layout_settled`` held at 1) survives at both
+  grades. It is argued to change nothing at the ports, which is not proved.
+  At 1.25 GHz mutant 8 survives as well: the clock into rate model 5's
+  fraction gate inverted. The bench catches it at 1.125 GHz only.
 - The DRC deck ran on 51 of the die's 252 windows.
-- 64 of 31,335 compare points of sign-off's RTL check (the Reed-Solomon
+- 64 of 31,500 compare points of sign-off's RTL check (the Reed-Solomon
   parity) rest on 20,000 random cycles rather than a proof.
 - The false path on scan flop D inputs in shift is justified by the cells'
   function and the scan shift simulation, not by a formal proof.

@@ -338,8 +338,62 @@ copied, 107 minutes with the own checks):
 The pending rows were removed and the record committed at ``4fa53c3``. The
 release run from a clean clone of that commit is in the README.
 
+Release run on a replaced machine
+---------------------------------
+
+The build machine was replaced after ``9ce9aa4``. ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of ``9ce9aa4`` there (173
+minutes, with a CI run beside it for its first 21 minutes) rebuilt a final
+DEF with the same sha256 (``3105a148...``) and gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``signoff/itchen_frl.toml``
+     - SIGNOFF PASS, 30 passed
+     - setup +134.4 ps, hold +2.8 ps, 58.685 mW, coverage PASS with no line
+       or branch uncovered, mutants 30 of 30 (mutant 9, whose run hung, among
+       those caught) and 19 of 20 (survivor 97), faults 15 of 15, record 17 of 17
+   * - ``signoff/itchen_frl_1250.toml``
+     - SIGNOFF PASS, 30 passed
+     - setup +48.2 ps, hold +2.8 ps, 59.012 mW, coverage PASS with no line
+       or branch uncovered, mutants 29 of 30 (survivor 8) and 19 of 20
+       (survivor 97), faults 5 of 5, record 17 of 17
+
+The clone stood where sign-off finds no lock to compare, so lock was not
+applicable in this run. ``signoff run --only lock`` passed for both
+configurations on the checkout of ``9ce9aa4``. Every own check passed on the
+same build, with the figures above: the mode switch and clock report at both
+grades, the 48 model arcs of each grade, the four-state reset on the RTL and
+netlist, the scan shift, the macro clocks, the counters' saturation, the
+pins and the spare cells.
+
+The README before this run said that the 1.25 GHz configuration runs no
+coverage or mutants. That was wrong: sign-off runs both in every whole run
+of either configuration. At 1.25 GHz, sign-off's mutant 8 survives. It
+inverts the clock into the fraction accumulator's clock gate of rate model
+5 (``u_core.u_scheduler.g_model[5].u_model.u_fraction_gate.u_icg``), so
+that model's fraction registers load at the falling edge and lead the rest
+of the model by one core cycle. At 1.125 GHz the same mutant is caught by
+the run ``counters_traffic,rate_model`` (two threshold errors of slice 5, at
+97,917 ns and 105,676 ns). A copy of the mutant, planted in the RTL by hand
+for this record (a parameter that inverts that clock in model 5 alone) and
+run in the four-state simulator, gave the same: the run
+``counters_traffic,rate_model`` fails at 1.125 GHz and passes at 1.25 GHz,
+and ``workload48``, ``workload24``, ``rate_model``, ``counters_traffic``,
+``capacity`` and ``seeds`` with seeds 3 to 8 all pass at 1.25 GHz. The
+locked bench holds no test that sees a one-cycle lead of one model's drain
+at the grade's clocks, so the mutant stays listed as a survivor at that
+grade.
+
 What failed or went unchecked
 -----------------------------
+
+- Sign-off's mutant 8 survives at 1.25 GHz (above), and the locked bench
+  has no test for it at that grade.
 
 - P3 is met in full only for the rate-model loop (above).
 - The register-file inputs take 702 hold buffers against release 1.1's 300.

@@ -189,3 +189,12 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 22,484 die, 7,368 cells, 992 hold buffers, 480 spare cells
      - ``grade_1250.rst``
+   * - release run of 2.0 on a replaced machine (clean clone of ``9ce9aa4``)
+     - GDS, ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS at both grades, every own check
+     - +48.2 at 800 ps, +134.4 at 888.9 ps (func48 SS)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - the same final DEF (sha256 ``3105a148...``); mutant 8 survives at 1.25 GHz
+     - ``grade_1250.rst``, "Release run on a replaced machine"

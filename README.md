@@ -159,6 +159,16 @@ pins against release 1.2 and the spare cells. Release 2.0 is signed off; what
 stays open below are targets reported rather than met in full, and weaknesses
 carried from earlier releases.
 
+The build machine was replaced after `9ce9aa4`. The same release run from a
+clean clone of `9ce9aa4` on the new machine (173 minutes, with a CI run
+beside it for its first 21 minutes) rebuilt the same final DEF and gave
+SIGNOFF PASS at both grades with the same figures, and every own check
+passed. Its clone stood where sign-off finds no lock, so lock was not
+applicable there (30 checks passed each); `signoff run --only lock` passed
+for both configurations on the checkout of `9ce9aa4`. Its mutant figures are
+in the table below; `runs/grade_1250.rst`, "Release run on a replaced
+machine", has the run.
+
 Targets and results
 -------------------
 
@@ -186,7 +196,7 @@ brackets where it differs).
 | control outputs known after reset | 0 unknown | 0 (RTL and final netlist) | the same | 0 | own four-state simulation |
 | scan shift through every chain | all 8 chains | 9,454 flops, 40 spare flops outside the chains | the same | 9,454 [9,422] | own scan shift simulation |
 | cells | 100,000 ceiling | 49,315 placed logic cells with the 480 spares, 42,542 synthesized | the same | 47,431, 42,325 | flow log, sign-off size |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | (not run at this grade) | 100% lines and branches; 30 of 30, 19 of 20 | the same | sign-off coverage, mutants |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30 (mutant 8 survives), 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | the same | sign-off coverage, mutants (release run on `9ce9aa4`) |
 | hand-off views | equal to a rebuild | LEF and grade views equal; 48 arcs within 2 ps or 1% | the same | 10 of 10; 48 arcs | sign-off rebuilt, `make check-views` |
 | DRC, LVS, routing | no violation | 0 markers, LVS clean, 0 router violations | the same | the same | sign-off drc, lvs, routing |
 
@@ -268,9 +278,16 @@ What stays open or is known weak:
   defect during its writing.
 - The own equivalence check of release 1.2's ECO netlist has no answer (see
   "Release 1.2").
-- The grade's configuration runs no coverage or mutants of its own; the bench
-  and RTL are the same at both grades, and the 1.125 GHz configuration runs
-  them.
+- Sign-off's mutant 8 survives at 1.25 GHz: the clock into rate model 5's
+  fraction gate inverted, so that model's drain leads by one core cycle. The
+  1.125 GHz configuration catches it (`counters_traffic,rate_model`, two
+  threshold errors of slice 5), and a copy planted by hand fails that run at
+  1.125 GHz and passes it and 11 other runs of the locked bench at 1.25 GHz
+  (`runs/grade_1250.rst`, "Release run on a replaced machine"). The locked
+  bench has no test that sees it at the grade's clocks. Earlier versions of
+  this README said that the grade's configuration runs no coverage or
+  mutants, which was wrong: sign-off runs both in every whole run of either
+  configuration.
 - Slices 8 and 9, unused by the workload, keep their account gates open most
   of the time, since the gate opens for any slice beyond `slices_per_line`.
 - The own mode-switch fault at 1.25 GHz that only that grade's bound can
@@ -306,10 +323,13 @@ How to build and test
 The two configurations judge the same layout, GDS and netlist. CI leaves out
 the layout past global placement, the grade's coverage and mutants, and
 sign-off's coverage, gate-level, layout and timing checks of either
-configuration. A CI run on a fresh clone of `3a3034e` with an empty HOME
-passed its 6 steps in 12 min 38 s: function 365 s, grade-function 86 s, flow
-24 s, equivalence 11 s, early 135 s and grade-early 137 s (with the release
-sign-off running beside it).
+configuration. CI runs the 1.125 GHz configuration's function step beside
+the other five, which run in order. On the replaced build machine a CI run
+on a fresh clone of `3589c78` with an empty HOME, alone on the machine,
+passed its 6 steps in 706 s (11 min 46 s): function 525 s beside
+grade-function 131 s, flow 53 s, equivalence 24 s, early 273 s and
+grade-early 225 s. The same steps one after another had taken 1,082 s there
+on `9ce9aa4`.
 
 The machine's `signoff` command is the project's sign-off and must be
 installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
