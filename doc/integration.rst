@@ -19,18 +19,26 @@ Every measured figure here is of the 1.125 GHz speed grade.
 Register map version
 --------------------
 
-The block carries version 02 of the register map. ``ID`` reads version
-``02``, and two read-only counters, ``DROPPED_LINES`` at ``06`` and
+Release 2.1 carries version 03 of the register map, and ``ID`` reads
+``4946_0A03``. Version 03 refuses a write to ``APPLY`` while an apply is
+pending (``C1``), where version 02 accepted it (``81``) and dropped the
+request. Nothing else changes: no port, clock, other register or other reply.
+Since version 02, two read-only counters, ``DROPPED_LINES`` at ``06`` and
 ``UNDERRUNS`` at ``07``, count the events behind the ``overflow`` and
 ``underrun`` flags. A write of any value or the ring reset clears them.
-Firmware written for version 01 runs unchanged, since the two addresses were
-refused there and nothing else moved.
+Firmware written for version 01 or 02 runs on version 03. The counters'
+addresses were refused in version 01, and an ``APPLY`` write that version 02
+dropped is now refused, so the request is lost as before but the reply says
+so (see Firmware for a driver that retries refused writes).
 
 Release 1.2 first delivered version 02 as a change on the 1.1 layout, with
 the pins, outline, supplies and constraints of 1.1, and no port arc of its
 timing models moved by more than 2.2 ps. Version 02 is now part of the RTL,
 and release 2.0 lays the block out again in the same outline with the same
-pins.
+pins. Release 2.1 makes version 03 as a change of the metal masks on the
+routed 2.0 database. It uses only spare cells of 2.0, adds, moves, removes
+and resizes no cell, fill included, and changes only M1 to M3, V1 and V2.
+The outline, pins, supplies and base layers are those of 2.0.
 
 Speed grades
 ------------
@@ -491,9 +499,19 @@ fields (``rate``, ``LINE``, ``RC_SIZE``, ``DRAIN_s``, ``THRESHOLD_s``,
 ``DELAY_s``) are taken at any time, together at a beat boundary.
 
 The node answers every write in its command byte, with ``80`` or'ed in when
-done and ``C0`` when refused. Firmware checks the answer to every write,
-because writes to configuration registers are refused while an apply is
-pending.
+done and ``C0`` when refused (``81`` or ``C1``). Firmware checks the answer
+to every write, because writes to configuration registers and to ``APPLY``
+are refused while an apply is pending.
+
+Firmware waits for ``pending`` to read 0 before it writes ``APPLY``, as the
+sequences below do, rather than repeating a refused ``APPLY`` write until it
+is accepted. A repeat is harmless, though. If a write to ``APPLY`` comes
+back ``C1`` and is written again after ``pending`` clears, the block applies
+a second time, with the same staged set, since the configuration registers
+could not be written in between. A domain that took the first apply takes
+the same values again, so nothing changes, and a layout that the first apply
+refused is refused and flagged again. On version 02 the repeated request
+would have been accepted and lost.
 
 Bring-up
 ~~~~~~~~
@@ -501,8 +519,8 @@ Bring-up
 #. Hold all four resets low with ``scan_mode`` and ``scan_en`` low, and start
    every clock, with phy_clk at the frequency of the first mode. Keep the
    resets low for at least 80 ns with the clocks running, then release them.
-#. Read ``ID``. It returns ``49``, ``46``, NUM_SLICES and the version ``02``
-   (``01`` before release 1.2) from the top byte down.
+#. Read ``ID``. It returns ``49``, ``46``, NUM_SLICES and the version ``03``
+   from the top byte down (``02`` in releases 1.2 and 2.0, ``01`` before).
 #. Write ``CHUNK``, ``FRAME``, ``REGION_s`` of every active slice, ``LINE``,
    ``RC_SIZE``, ``DRAIN_s``, ``THRESHOLD_s`` and ``DELAY_s``, then ``CONTROL``
    with ``ingest_enable`` set and ``rate`` matching phy_clk.
@@ -519,7 +537,8 @@ Apply
 
 #. Read ``APPLY`` and wait until ``pending`` reads 0.
 #. Write the changed configuration registers.
-#. Write 1 to ``APPLY`` and poll until ``pending`` reads 0.
+#. Write 1 to ``APPLY``, check that it is answered ``81``, and poll until
+   ``pending`` reads 0.
 #. If the layout was changed, read ``STATUS`` and check that
    ``layout_refused`` is 0.
 

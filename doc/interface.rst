@@ -342,15 +342,24 @@ to it. A frame is eight bytes:
 Between frames any byte other than ``7E`` is idle and is copied unchanged. A
 ``7E`` starts a frame, and the next seven bytes belong to it whatever their
 values. The node answers an addressed frame by rewriting its command byte:
-``80`` or'ed into it when done, ``C0`` or'ed into it when refused. A read
+``80`` or'ed into it when done, ``C0`` or'ed into it when refused, so a write
+comes back as ``81`` or ``C1`` and a read as ``82`` or ``C2``. A read
 replaces the four data bytes with the register's value. A write takes effect
 when its last byte has arrived. Frames addressed elsewhere pass unchanged.
 
-A write is refused, and the register keeps its value, when the address is not
-writable or when the register is a configuration register and an apply is
-pending. A read of an unused address is refused and returns zero. A frame
+A write is refused, and nothing changes, when the address is not writable,
+or when an apply is pending and the address is a configuration register or
+``APPLY``. A read of an unused address is refused and returns zero. Reads of
+every other address, ``APPLY`` included, are never refused. A frame
 addressed to this node with any other command is refused with its data
 unchanged.
+
+The answer is decided at the ``ring_clk`` edge that samples the register
+address byte (byte 3) at ``ring_in``, from the address and from whether an
+apply is pending at that edge. The data bytes take no part in it, so a write
+of 0 to ``APPLY`` while an apply is pending is refused like a write of 1. An
+apply that ends between the address byte and the last data byte does not
+change the answer: the write stays refused and changes nothing.
 
 Register map
 ------------
@@ -370,7 +379,8 @@ apply. The column "taken by" says which domain uses a field.
      - Taken by
    * - ``00``
      - ``ID``
-     - 31:24 ``49``, 23:16 ``46``, 15:8 NUM_SLICES, 7:0 version ``02``
+     - 31:24 ``49``, 23:16 ``46``, 15:8 NUM_SLICES, 7:0 version ``03``
+       (``4946_0A03`` with ten slices)
      - RO
      - 
      - 
@@ -382,9 +392,10 @@ apply. The column "taken by" says which domain uses a field.
      - dp (bit 0), core (bit 1)
    * - ``02``
      - ``APPLY``
-     - write 1 to bit 0 to request an apply. Read: 0 ``pending``, 1
-       ``dp_configured``, 2 ``core_configured``, 3 ``drained`` (ingest stopped,
-       every region and the line queue empty)
+     - write 1 to bit 0 to request an apply; any write is refused while
+       ``pending`` is set. Read: 0 ``pending``, 1 ``dp_configured``, 2
+       ``core_configured``, 3 ``drained`` (ingest stopped, every region and
+       the line queue empty)
      - W / RO
      - ``8`` (``drained``)
      - 
@@ -512,10 +523,42 @@ takes effect, at the ``ring_clk`` edge after the one that samples the frame's
 last byte at ``ring_in``, as for every write. The write is accepted (``80``)
 even while an apply is pending, as for ``STATUS``.
 
-Software written for version 01 of the map (releases 1.0 and 1.1) runs
-unchanged. Version 01 differs only in that ``ID`` reads ``01`` and both
-counters are missing, so a read or a write of ``06`` or ``07`` is refused
-there.
+Map versions
+------------
+
+Release 2.1 carries version 03 of the map. The earlier versions differ from
+it only as the table gives, and no port, clock or other register changed
+between them. The ``ID`` values are those of the ten-slice block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Releases
+     - ``ID``
+     - Differences from version 03
+   * - ``01``
+     - 1.0, 1.1
+     - ``4946_0A01``
+     - no event counters, so a read or a write of ``06`` or ``07`` is
+       refused; a write to ``APPLY`` while an apply is pending is accepted
+       and ignored, as in version 02
+   * - ``02``
+     - 1.2, 2.0
+     - ``4946_0A02``
+     - a write to ``APPLY`` while an apply is pending is accepted (``81``)
+       and ignored, so the reply does not show that the request was not
+       taken
+   * - ``03``
+     - 2.1
+     - ``4946_0A03``
+     - 
+
+Software written for version 01 or 02 runs on version 03. A write to
+``APPLY`` that those versions dropped while an apply was pending is now
+refused, so its request is lost as before, but the reply says so. Software
+that repeats a refused write until it is accepted will apply once more after
+``pending`` clears, which sends the same staged set again (see Apply).
 
 Apply
 -----
@@ -540,8 +583,19 @@ each domain:
 reset acknowledges an apply that is pending in that domain without taking it,
 so the request is never taken after the reset. Writes to
 configuration registers are refused while it is set, so the staged values
-never change under an apply. A second apply request while one is pending is
-ignored.
+never change under an apply.
+
+A write to ``APPLY`` while an apply is pending is refused as well (``C1``),
+whatever its value, and the pending apply goes on as before. Version 02
+accepted that write (``81``) and ignored it, so firmware that had lost track
+of an earlier apply could not tell from the reply that its own request had
+not been taken. A write to ``APPLY`` with no apply pending is unchanged. A
+request refused this way and written again after ``pending`` clears starts a
+second apply. That apply sends the same staged set, because the
+configuration registers could not be written in between, so a domain that
+took the first apply takes the same values again and nothing changes. A
+layout that the first apply refused is refused again, since the ingest still
+runs, and ``layout_refused`` is set again.
 
 To change the layout, firmware disables the ingest with an apply, waits for
 ``drained``, writes the new layout with ``ingest_enable`` set, and applies
@@ -558,6 +612,16 @@ Requests that meet
      - Outcome
    * - ring write to a configuration register while an apply is pending
      - refused (``C0`` in the command byte), value unchanged
+   * - ring write to ``APPLY`` while an apply is pending, of any value
+     - refused (``C1``), no new request, the pending apply unchanged;
+       version 02 accepted it (``81``) and ignored it
+   * - an apply that ends between a write's address byte and its last data
+       byte
+     - the answer given at the address byte stands; a write to a
+       configuration register or ``APPLY`` refused there stays refused and
+       changes nothing
+   * - ring read of ``APPLY`` while an apply is pending
+     - accepted (``82``), with ``pending`` read as 1
    * - apply of a layout while the ingest runs
      - layout refused and flagged, the other fields taken
    * - apply of core fields while packets flow
