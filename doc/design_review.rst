@@ -555,3 +555,80 @@ The requirements bound the phases of a core clock switch by half the 1.125
 GHz period (444 ps), which a 1.25 GHz clock cannot meet in its own cycles. The
 bound is read per grade: 444 ps at 1.125 GHz and 400 ps at 1.25 GHz, with
 the switch ending within 8 core_slow cycles of the grade.
+
+Release 2.1: version 03 as a metal-only ECO
+-------------------------------------------
+
+Release 2.1 refuses a write to ``APPLY`` while an apply is pending and reads
+version 03 in ``ID`` (Itchen-FRL interface, sections "Apply" and "Map
+versions"). Release 2.0 is handed off and its base layers are fixed, so the
+change is a respin of the metal masks on the routed 2.0 database. Only spare
+cells of 2.0 are used, no cell is added, moved, removed or resized, fill
+included, and only M1 to M3, V1 and V2 change. The plan was read the same
+way, against the 2.0 netlist and DEF, and four faults were shown with a
+failing case. The last column names the ECO sign-off's checks and the ECO
+bench's test that cover each fault. Their results belong in the record
+"Version 03 as a metal-only ECO", and a result counts only once it is
+recorded there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The plan took its gates from clusters c05 and c06 and held every mask
+       from V3 and M4 up. Any spare used there changes the pins of its
+       cluster's tie net (``spare_c05_lo``, ``spare_c06_lo``), and in the
+       2.0 DEF both tie nets cross on M4 with VIA34 cuts. A tie net rerouted
+       whole has those shapes redrawn or dropped, so the held M4 and V3
+       masks differ and the frozen check fails, or the respin grows by two
+       masks. ``apply_pending`` and the address byte's load enable also run
+       on M4 and M5, and tapping them would do the same.
+     - high
+     - No tie net is rerouted whole. Only the stub to a freed input is cut,
+       or the spare is chosen so that its stub leaves the M4 part intact, or
+       it comes from a cluster whose tie net lies on M1 to M3 only (c07).
+       The patch taps only nets on M1 to M3, such as the existing combined
+       refusal and address terms. The frozen table of the ECO's sign-off
+       configuration names the held layers, so sign-off proves them
+       unchanged.
+     - ECO sign-off's frozen check with the held layers, at both grades;
+       the record "Version 03 as a metal-only ECO", which lists each
+       changed net and its layers
+   * - M2
+     - The plan budgeted 10 to 16 gates and 15 to 30 nets from an estimate
+       at RTL level. The 2.0 netlist already decodes addresses 02 and 00,
+       and the load values of ``accepted`` and ``read_value[0]`` pass
+       through one gate ahead of the enable logic, so about two gates and 7
+       nets make the change. A budget four times the need would hide a
+       patch that grew without reason.
+     - low
+     - The patch is planned at about two gates and 7 nets besides the tie
+       nets, and at most 20 nets rerouted.
+     - ECO sign-off's frozen figures; the record "Version 03 as a
+       metal-only ECO"
+   * - M3
+     - The plan told firmware never to repeat a refused ``APPLY`` write, for
+       fear of a second apply. A repeat after ``pending`` clears sends the
+       same staged set, because configuration writes are refused while an
+       apply is pending, so it changes nothing.
+     - low
+     - The integration notes (section "Firmware") say that a repeat applies
+       the same set again and is harmless, and advise polling ``pending``
+       before an apply.
+     - ECO bench, test ``apply_while_pending``: an ``APPLY`` write while an
+       apply is pending is refused, and a write after ``pending`` clears is
+       accepted and changes no field
+   * - M4
+     - The bench expects ``81`` for an ``APPLY`` write while an apply is
+       pending. Version 03 answers ``C1``, so the unpatched bench fails on
+       the ECO netlist.
+     - low
+     - The ECO's bench patch expects ``C1`` there, and adds a write of 0 to
+       ``APPLY`` while an apply is pending, which must be refused as well.
+     - ECO bench on the patched RTL and on the ECO netlist, at both grades
