@@ -963,8 +963,9 @@ derate, so every figure that rests on them is an estimate.
 Known limits
 ------------
 
-The limits of this release are kept in the Itchen-FRL README under "What
-stays open or is known weak". In the run they stand as follows.
+The limits of this release are listed in the Itchen-FRL README under "What
+stays open" and argued, each with its cause, in the record "Open items and
+weak points". In the run they stand as follows.
 
 - Sign-off's clock skew figure and the own clock report measure skew
   differently: the own report counts the register files' clock pins, which

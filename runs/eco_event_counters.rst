@@ -350,3 +350,124 @@ One more run would settle whether the hints alone decide it: the same check on
 the 1.1 final netlist against the 1.1 RTL without hints. That run was not made,
 so the README's row for 1.2 stays as it was. Nothing in the trace points to a
 functional fault, and sign-off's equiv and rtl checks pass on the same netlist.
+
+Release 1.2 against 1.1
+-----------------------
+
+Version 02 adds ``DROPPED_LINES`` (06) and ``UNDERRUNS`` (07) to the register
+ring: 16-bit counters of the events that set the ``overflow`` and
+``underrun`` flags, saturating at ``FFFF``, cleared by a write or the ring
+reset, and ``ID`` reads version 02 (Itchen-FRL interface, sections "Register
+map" and "Event counters"). Nothing changes at the pins.
+
+Release 1.2 made it the way a late change is made to a block already handed
+off: a functional ECO on the routed 1.1 database, with the RTL and bench
+changes as patches applied to a copy and a sign-off configuration of its own
+with a ``[frozen]`` table. The whole run with ``--record`` on the ECO layout
+(record commit ``86eb09b``) gave **SIGNOFF PASS**: 31 checks passed, with
+frozen, equiv against the patched synthesis, rtl against the patched RTL, 6
+of 6 goals and 5 of 5 faults. The ``--release`` run on ``f9300d3`` gave
+SIGNOFF PASS, 32 checks. The own checks passed on the same layout, except the
+own equivalence check of the ECO's final netlist against the patched RTL,
+which gave no answer (exit 2) in three tries. Release 1.2 is therefore not
+signed off in full. One more run traced it in this state: the eight
+unpartnered registers are an unread byte of the aligner, unpartnered in the
+passing 1.1 check too, and the check's hints from the patched synthesis did
+not reach a netlist that the 1.1 synthesis made. No run has settled it, so
+the row for 1.2 in the README's releases table stands (section "The own
+equivalence check, traced").
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO target
+     - Limit
+     - Result
+     - Source
+   * - start cells moved
+     - 0
+     - 0
+     - sign-off frozen
+   * - logic cells added
+     - 400
+     - 197 (194 of the change, leaf buffer, scan-enable buffer, one delay
+       cell)
+     - sign-off frozen, ECO log
+   * - logic cells removed
+     - 50
+     - 0 (0 resized)
+     - sign-off frozen
+   * - nets rerouted
+     - 2,000
+     - 551 (the ECO routed 247; the router redrew neighbours' wires for the
+       rest)
+     - sign-off frozen
+   * - fill, counted apart
+     -
+     - 3,557 cells taken out of rows 90 to 111, 2,724 put back
+     - ECO log
+   * - ECO netlist against the patched synthesis and RTL
+     - equal
+     - equal (equiv; rtl with 64 points on random runs, as 1.1)
+     - sign-off equiv, rtl
+
+What 1.2 changed from 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+     - Source
+   * - ``ID`` version
+     - 01
+     - 02
+     - bench, ``counters_map``
+   * - placed logic cells, cell area
+     - 47,234, 7,115.0 um^2
+     - 47,431, 7,141.6 um^2
+     - ECO log, sign-off placement
+   * - synthesized cells (patched RTL)
+     - 41,609
+     - 42,325
+     - sign-off size
+   * - flops of the ring clock (scan chain 6), all flops in chains
+     - 1,097, 9,422
+     - 1,129, 9,454
+     - own scan shift simulation
+   * - ring clock insertion, skew
+     - 174.0 ps, 9.4 ps
+     - 176.4 ps, 11.4 ps
+     - own clock report
+   * - core insertion func48, func24
+     - 287.6 ps, 299.5 ps
+     - 288.7 ps, 300.5 ps
+     - own clock report
+   * - scan_clk skew over all trees
+     - 76.2 ps
+     - 75.0 ps
+     - own clock report
+   * - setup func48 SS, hold FF
+     - +53.5 ps, +4.6 ps
+     - +53.5 ps, +4.6 ps
+     - sign-off slack
+   * - total power, logic share
+     - 58.35 mW, 9.54 mW
+     - 58.36 mW, 9.55 mW
+     - sign-off power
+
+Version 02 moved into the RTL
+-----------------------------
+
+The RTL changed twice after its freeze at ``4df2b51``: the register clock
+gates of 1.1 (``bc1f690``), made for the power table of 1.0, and version 02,
+whose reason is release 1.2. The RTL patch of 1.2 now stands in
+``rtl/itchen_ring.sv`` and ``rtl/itchen_frl_pkg.sv``, and its bench and model
+patch in ``tb/`` and ``model/``. The ECO's patches, change module, flow, make
+include, sign-off configuration and views left main at ``41cb59e``. They
+stand at ``d45de3e``, and this record covers them. The outline has not changed
+since RTL freeze. The version 02 layout of ``0467d1f`` had let the pin placer
+move 238 of the 255 signal pins along their edges, and release 2.0 places
+every pin where release 1.2's LEF has it (Closure at 1.25 GHz, section
+"Pins (found by the pin comparison)").

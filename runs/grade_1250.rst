@@ -255,7 +255,8 @@ through the core root), and each tree apart is within 72.3 ps.
 Timing by class
 ---------------
 
-No class failed at any stage, so no RTL change was made. Worst setup path
+No class failed at any stage, so no RTL change was made, and the RTL is as at
+``59909a7``. Worst setup path
 of each class, func48 SS, release flow:
 
 .. list-table::
@@ -316,6 +317,12 @@ RTL.
 Sign-off
 --------
 
+The one layout is judged by ``signoff/itchen_frl.toml`` against the 1.125 GHz
+limits and by ``signoff/itchen_frl_1250.toml`` against the grade's. Both
+configurations include ``signoff/itchen_frl.common.toml``, so they read the
+same database, netlist and GDS, and the constraints take the grade from
+``SPEED_GRADE``.
+
 Whole runs with ``--record`` on the release layout (``make signoff
 SIGNOFF_FLAGS=--record``, on ``053fdaf`` with the working tree's build
 copied, 107 minutes with the own checks):
@@ -335,8 +342,22 @@ copied, 107 minutes with the own checks):
      - setup +48.2 ps, hold +2.8 ps, 59.01 mW (10.20 mW logic), IR 1.29% and
        1.07%, faults 4 of 4 (the release-only fault not run)
 
-The pending rows were removed and the record committed at ``4fa53c3``. The
-release run from a clean clone of that commit is in the README.
+The pending rows were removed and the record committed at ``4fa53c3``.
+
+Release run
+-----------
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+of ``4fa53c3`` (112 minutes), rebuilt the layout with the same final DEF hash
+and gave **SIGNOFF PASS** for both configurations: 31 checks passed each
+(frozen, antenna and levels not applicable), record 17 of 17, faults 15 of 15
+at 1.125 GHz and 5 of 5 at 1.25 GHz. Every own check passed on that build:
+the mode switch, clock report and model arcs at both grades, the four-state
+reset on RTL and netlist, the scan shift, the macro clocks, the counters'
+saturation, the pins against release 1.2 and the spare cells. Release 2.0 is
+signed off. What stays open are targets reported rather than met in full,
+and weaknesses carried from earlier releases, which the record "Open items
+and weak points" gives with their causes.
 
 Release run on a replaced machine
 ---------------------------------
@@ -388,6 +409,12 @@ and ``workload48``, ``workload24``, ``rate_model``, ``counters_traffic``,
 locked bench holds no test that sees a one-cycle lead of one model's drain
 at the grade's clocks, so the mutant stays listed as a survivor at that
 grade.
+
+On the same machine a CI run on a fresh clone of ``3589c78`` with an empty
+HOME, alone on the machine, passed its 6 steps in 706 s (11 min 46 s):
+function 525 s beside grade-function 131 s, flow 53 s, equivalence 24 s,
+early 273 s and grade-early 225 s. The same steps one after another had
+taken 1,082 s there on ``9ce9aa4``.
 
 What failed or went unchecked
 -----------------------------

@@ -195,3 +195,204 @@ The tables rest on estimated wires. No whole sign-off was run on the trial
 layout, the own checks other than the clock report were not run on it, and
 its power and IR drop were not measured. Paths through the register files use
 their typical-only views and are estimates.
+
+The first part of release 2.0
+-----------------------------
+
+Release 2.0 was made in two parts. The first put version 02 into the RTL and
+brought the grade's specification, bench, constraints and sign-off
+configuration, with the trial layout above. Main then still built the
+version 02 layout at 1.125 GHz (``0467d1f``). The runs of that state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - Result
+   * - grade's locked limits, configuration and design JSON
+     - ``signoff lock``; ``signoff/itchen_frl_1250.toml`` with
+       ``design_1250.json``, written by ``scripts/grade_design.py``
+     - LOCK PASS
+   * - grade's lock, design and bench
+     - ``signoff run signoff/itchen_frl_1250.toml --only lock,design,bench``
+       on ``32a92c6``
+     - PASS: lock 2 of 2, design 14 of 14, bench 20 of 20 at 0.7993 ns (runs
+       114 s in all); ``chars_per_cycle`` 4.000 (payload 3.781) with the PHY
+       at 1.398775 ns
+   * - 1.125 GHz lock, design, bench, coverage and mutants with the grade's
+       bench changes
+     - ``signoff run signoff/itchen_frl.toml --only
+       lock,design,bench,coverage,mutants`` on ``32a92c6``
+     - PASS: bench 20 of 20 (runs 89 s), lines and branches 100%, mutants 30
+       of 30 and 19 of 20; ``chars_per_cycle`` 4.000 (payload 3.778)
+   * - whole sign-off of the 1.125 GHz configuration on the version 02 layout
+     - ``signoff run signoff/itchen_frl.toml`` on ``0467d1f``
+     - SIGNOFF FAIL: 30 checks passed, record failed (below); frozen, antenna
+       and levels not applicable
+   * - own checks on that layout
+     - ``make own-checks`` on ``0467d1f``
+     - all pass but the clock report: core skew 82.0 ps and scan_clk skew 82.0
+       ps against 80
+   * - grade's early sign-off on the trial placement
+     - ``signoff run signoff/itchen_frl_1250.toml --early
+       build/itchen_frl_1250/3_1_global.def`` on ``0467d1f``
+     - SIGNOFF PARTIAL, 5 checks passed (lock, placement, constrained, sdc,
+       exceptions)
+   * - trial layout at 1.25 GHz
+     - ``make BUILD=build/itchen_frl_1250 SPEED_GRADE=1250 THREADS=8 final``,
+       ``make worst-paths`` at three stages, ``runs/grade_1250_trial.rst``
+     - every class positive after the tree's repair (worst +17.7 ps, estimated
+       wires); sign-off slack, clocks and electrical of the grade on its
+       routed layout pass, setup +51.1 ps, hold +4.0 ps; 1,840 hold buffers at
+       the tree stage, over the plan's 1,000
+
+``signoff/pending`` listed what ``make signoff`` missed on main's layout then,
+each with its figure: the two record items below, the grade's setup on the
+layout built for 1.125 GHz (-36.6 ps at 800 ps, 479 endpoints, from
+``signoff run signoff/itchen_frl_1250.toml --only slack`` on ``0467d1f``;
+release 2.0 builds one layout for both grades), and the own clock report's
+82.0 ps of skew.
+
+The record check of the whole run compares with the figures that 1.1 recorded
+in ``runs/signoff.csv``: the excepted endpoints rose by 32 (16,370, the new
+counter flops, as in 1.2) and the wire length by 3.5% (373,725 um against
+361,180), both past its 2%. The record is rewritten only for a release.
+
+The plan's estimate that the line-time fields would cover 58.3 us at 1.125
+GHz and 52.4 us at 1.25 GHz does not hold for this design. The fields count
+beats, and beats follow the link once the lane FIFOs are full (1.5 ns at 48G,
+3.0 ns at 24G), so 65,535 beats are 98.3 us at 48G at either grade, and 720p24
+and 720p25 fit both (Itchen-FRL design specification, section "Scheduler and
+rate-buffer model"; integration notes, section "Line timing"). The bench's
+``long_line`` test runs lines at the 65,535-beat limit at both grades.
+
+Against its targets, main's version 02 layout at 1.125 GHz (``0467d1f``,
+whole sign-off and own checks of that state) stood as follows, beside release
+1.2 (record commit ``86eb09b`` and the own checks on the ECO layout of
+``80aaa4f``), with 1.1's figure in brackets where it differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - Main, version 02 (``0467d1f``)
+     - Release 1.2 [1.1]
+     - Source
+   * - core clock, func48 at SS with 5% OCV
+     - 888.9 ps, 5% in hand (44.4 ps)
+     - setup slack +49.6 ps
+     - +53.5 ps
+     - sign-off slack
+   * - 24G core clock, func24 at SS
+     - 1777.8 ps
+     - +370.8 ps
+     - +344.3 ps
+     - sign-off slack
+   * - hold, every mode at FF (and SS, TT)
+     - 0 ps, 4 ps in hand
+     - +5.0 ps at FF, +21.4 ps at SS
+     - +4.6 ps at FF, +22.2 ps at SS
+     - sign-off slack
+   * - shift at SS
+     - 10 ns
+     - setup +6.1 ns, hold +5.7 ps (FF)
+     - setup +6.1 ns, hold +4.6 ps (FF)
+     - sign-off slack
+   * - core insertion, pin to flop through the mux
+     - 380 ps
+     - 300.1 ps (func48), 312.5 ps (func24)
+     - 288.7 ps, 300.5 ps [287.6, 299.5]
+     - own clock report
+   * - phy_clk insertion
+     - 350 ps
+     - 180.1 ps
+     - 174.5 ps
+     - own clock report
+   * - skew in each domain
+     - 80 ps
+     - core 82.0 ps (missed), dp 61.2, phy 51.3, ring 7.7; scan_clk 82.0 ps
+       over all trees (missed); sign-off ``clock_skew_ns`` 68.3 ps
+     - core 64.1 ps, dp 45.5, phy 64.5, ring 11.4; scan_clk 75.0 ps [core
+       64.2, ring 9.4, scan_clk 76.2]; sign-off 42.9 ps
+     - own clock report, sign-off clocks
+   * - SLVT share of cells
+     - 25%
+     - 10.75%
+     - 10.05% [10.07%]
+     - own clock report
+   * - static IR drop per rail
+     - 3%
+     - 1.29% (estimate)
+     - VDD 1.29%, VSS 1.13% [1.12%] (estimate)
+     - sign-off ir
+   * - characters a core cycle, capacity run
+     - at least 4.0
+     - 4.000 (payload 3.778) with the exact-period bench of ``32a92c6``; 4.004
+       at ``0467d1f``
+     - 4.004 (payload 3.787), with the bench's core clock at 888 ps
+     - bench, sign-off goal
+   * - cells, planned about 50,000
+     - 100,000 ceiling
+     - 48,709 placed (no fill, tap, decap), 42,325 synthesized
+     - 47,431 [47,234], 42,325 [41,609]
+     - flow log, sign-off size
+   * - die area at RTL freeze
+     - 22,484 um^2
+     - 22,483.5 um^2, 58.7%
+     - 22,483.5 um^2 (core 168.48 x 129.60 um), 58.3% [58.2%]
+     - sign-off, own clock report
+   * - logic power at the 48G workload
+     - 15.0 mW
+     - 9.51 mW (58.32 mW in all)
+     - 9.55 mW [9.54]
+     - sign-off power
+   * - hold buffers on register-file inputs, all
+     - 300, 1,000
+     - 559 (missed), 956
+     - 485 (missed), 764: 1.1's 763 and the ECO's one delay cell
+     - ``make analysis``
+   * - core clock switch
+     - 8 core_slow cycles, no phase under 444 ps
+     - 4.25 cycles, 444.4 ps (RTL and final netlist)
+     - 4.25 cycles, 444.4 ps
+     - own mode-switch test
+   * - control outputs known after reset
+     - 0 unknown
+     - 0 (RTL and final netlist)
+     - 0
+     - own four-state simulation
+   * - scan shift through every chain
+     - all 8 chains
+     - 8 chains, 9,454 flops, no error
+     - 9,454 [9,422]
+     - own scan shift simulation
+   * - coverage
+     - 90% lines and branches
+     - 100% and 100%, two unreachable branches excluded (``0467d1f`` and
+       ``32a92c6``)
+     - 100% and 100%, two unreachable branches excluded
+     - sign-off coverage
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 19 of 20 (``0467d1f`` and ``32a92c6``)
+     - 30 of 30, 19 of 20
+     - sign-off mutants
+   * - hand-off views
+     - equal to a rebuild
+     - 10 of 10 equal (views of this layout, committed at ``0467d1f``); 48
+       model arcs within 2 ps or 1%
+     - 10 of 10; 48 arcs
+     - sign-off rebuilt, own check-views
+   * - DRC, LVS, routing
+     - no violation
+     - 0 markers judged, LVS clean, 0 router violations
+     - the same
+     - sign-off drc, lvs, routing
+
+Timing through the register files rests on their typical-only views with a
+10% derate, so every figure that includes a macro path is an estimate, and so
+is the macros' share of the power. The capacity figures of 1.2 and before
+came from a bench whose core clock ran at 888 ps, since each half period was
+rounded to 1 ps. The bench now keeps exact periods on average.

@@ -107,7 +107,7 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 0
      - 22,484 die, 7,115 cells, 58.35 mW
-     - README, "Mutant 97"
+     - ``open_items.rst``, "Mutant 97"
    * - version 02 ECO, first insert (window centred on every register read)
      - insert step failed in legalization (DPL-0036)
      - not timed
@@ -161,7 +161,7 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 0
      - 22,484 die, 7,231 cells, 58.32 mW
-     - README, "Release 2.0, first part"
+     - ``grade_1250_trial.rst``, "The first part of release 2.0"
    * - trial at 1.25 GHz, version 02 (``0467d1f``)
      - placement and tree analysed; routed, sign-off slack, clocks, electrical PASS at 800 ps
      - -34.6 at the tree, +17.7 repaired (estimates); +51.1 routed (sign-off)
@@ -198,3 +198,9 @@ views are estimates. The record of each run gives its commit.
      - 0
      - the same final DEF (sha256 ``3105a148...``); mutant 8 survives at 1.25 GHz
      - ``grade_1250.rst``, "Release run on a replaced machine"
+
+One record gathers what stays open across the runs, with the cause of each:
+``open_items.rst`` (Open items and weak points). The records of releases 1.1
+and 1.2 also compare each release with the one before, in ``power.rst``
+(section "Release 1.1 against 1.0") and ``eco_event_counters.rst`` (section
+"Release 1.2 against 1.1").

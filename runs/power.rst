@@ -64,7 +64,8 @@ Each gate's flop count follows its GCLK through the tree to register clock
 pins. The duty is the fraction of the workload for which its enable is high,
 from the activity that the sign-off's power run used. The ten rate-model
 gates of a kind behave alike, and slices 8 and 9, which the workload leaves
-unused, keep their account gates open most of the time (see the README).
+unused, keep their account gates open most of the time (Open items and weak
+points, section "Power").
 
 .. csv-table:: Register clock gates
    :header: Gate, Flops clocked, ENA duty (fraction high), ENA toggle density (1/s)
@@ -207,6 +208,59 @@ unused, keep their account gates open most of the time (see the README).
    u_ingest.u_tracker.u_chunk_gate.u_icg | 51 | 0.0109 | 1.364e+07
    u_ingest.u_tracker.u_line_gate.u_icg | 18 | 0.0014 | 1.705e+06
    u_ingest.u_tracker.u_region_gate.u_icg | 340 | 0.0155 | 1.377e+07
+
+Release 1.1 against 1.0
+-----------------------
+
+Release 1.1 is release 1.0 with register clock gating, a macro clock lead
+judged at FF and a setup ECO. Its layout was rebuilt from the committed files
+of ``0e854bf``. The whole sign-off with ``--record`` gave **SIGNOFF PASS** (30
+checks passed; frozen, antenna, levels and record not applicable), and the
+own checks passed on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - Source
+   * - logic power at the 48G workload (total less the macros' share)
+     - 18.89 mW
+     - 9.54 mW
+     - sign-off power, this record
+   * - total power, macros' share (estimate)
+     - 67.70 mW, 48.81 mW
+     - 58.35 mW, 48.81 mW
+     - sign-off power
+   * - flops behind register clock gates
+     - 0
+     - 6,646 of 9,436, 137 gates
+     - this record
+   * - hold buffers, on register-file inputs
+     - 3,009, 2,294
+     - 763, 485
+     - ``make analysis``, Hold buffers of the final layout
+   * - placed cells, cell area
+     - 51,604, 7,431.9 um^2
+     - 47,234, 7,115.0 um^2
+     - sign-off placement
+   * - synthesized cells
+     - 43,914
+     - 41,609
+     - sign-off size
+   * - setup, func48 SS
+     - +50.3 ps
+     - +53.5 ps
+     - sign-off slack
+   * - hold at FF, every mode
+     - +4.1 ps
+     - +4.6 ps
+     - sign-off slack
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.47%, 1.26%
+     - 1.29%, 1.12%
+     - sign-off ir, Static IR drop of the rebuilt layout
 
 Not checked
 -----------

@@ -19,6 +19,12 @@ cells. The figures below come from the layout of commit `053fdaf` (record
 commit `4fa53c3`), which a clean checkout rebuilds byte for byte with `make
 final`.
 
+Release 2.1 brings version 03 of the register map, in which a write to
+`APPLY` while an apply is pending is refused, as a change of the metal masks
+alone on the routed 2.0 database (Itchen-FRL interface, section "Map
+versions"; Itchen-FRL design review, section "Release 2.1: version 03 as a
+metal-only ECO"). No figure below is of release 2.1.
+
 ![layout](doc/layout.png)
 
 The picture is the release 2.0 layout (`make picture` at `4fa53c3`).
@@ -34,140 +40,16 @@ Releases
 | 1.2 | `d45de3e` (the ECO flow of `80aaa4f` on the 1.1 database) | `86eb09b`: SIGNOFF PASS, 31 checks | on `f9300d3`, and on `4c31ed4` with `signoff/pending`: SIGNOFF PASS, 32 checks, 5 faults caught; own equivalence check open | setup +53.5 ps, hold +4.6 ps, 47,431 cells (197 added, 0 removed or moved), 58.36 mW (9.55 mW logic), 551 nets rerouted |
 | 2.0 | `4fa53c3` | `4fa53c3`: both configurations, all checks passed but the stale pending rows (below) | on `4fa53c3` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 31 checks each, 15 and 5 faults caught; every own check passed | 1.25 GHz: setup +48.2 ps, hold +2.8 ps, 10.20 mW logic; 1.125 GHz: setup +134.4 ps, 9.87 mW logic; 49,315 cells with 480 spares, 992 hold buffers |
 
-The repository carries no tags. Release 2.0 is rebuilt by `make final` at
-its commit (every stage runs on eight threads). Releases 1.0 and 1.1 are
-rebuilt by checking out the commit named and running `make THREADS=8 final`
-(about 4 minutes),
-and 1.2 by `make THREADS=8 final` and then `make THREADS=8 eco` (about 1.5
-minutes more) at `d45de3e`. Every stage is deterministic at a fixed thread
-count. `80aaa4f`, where the ECO flow was finished, lacks the bench patch that
-its make include applies, so `make eco` stops there. Release 1.2 was rebuilt
-from `80aaa4f` with that file added and again from `d45de3e`: the DEF,
-netlist, patched synthesis and GDS (its dates set aside) have the same hashes
-both times, and the ten views equal those committed with 1.2
-(`runs/eco_event_counters.rst`, section "Rebuilt from its commit").
-
-Version 02 in the RTL
----------------------
-
-The RTL changed twice after its freeze at `4df2b51`: the register clock gates
-of 1.1 (`bc1f690`), made for the power table of 1.0, and version 02, whose
-reason is release 1.2. The RTL patch of 1.2 now stands in
-`rtl/itchen_ring.sv` and `rtl/itchen_frl_pkg.sv`, and its bench and model
-patch in `tb/` and `model/`. The ECO's patches, change module, flow, make
-include, sign-off configuration and views left main at `41cb59e`; they stand
-at `d45de3e`, and `runs/eco_event_counters.rst` is their record. The outline
-has not changed since RTL freeze. The version 02 layout of `0467d1f` had let
-the pin placer move 238 of the 255 signal pins along their edges; release 2.0
-places every pin where release 1.2's LEF has it.
-
-Release 1.2
------------
-
-Version 02 adds `DROPPED_LINES` (06) and `UNDERRUNS` (07) to the register
-ring: 16-bit counters of the events that set the `overflow` and `underrun`
-flags, saturating at `FFFF`, cleared by a write or the ring reset, and `ID`
-reads version 02 (Itchen-FRL interface, sections "Register map" and "Event
-counters"). Nothing changes at the pins.
-
-Release 1.2 made it the way a late change is made to a block already handed
-off: a functional ECO on the routed 1.1 database, with the RTL and bench
-changes as patches applied to a copy and a sign-off configuration of its own
-with a `[frozen]` table. The whole run with `--record` on the ECO layout
-(record commit `86eb09b`) gave **SIGNOFF PASS**: 31 checks passed, with
-frozen, equiv against the patched synthesis, rtl against the patched RTL, 6
-of 6 goals and 5 of 5 faults, and the `--release` run on `f9300d3` gave
-SIGNOFF PASS, 32 checks. The own checks passed on the same layout, except the
-own equivalence check of the ECO's final netlist against the patched RTL,
-which gave no answer (exit 2) in three tries. Release 1.2 is therefore not
-signed off in full. One more run traced it in this state: the eight
-unpartnered registers are an unread byte of the aligner, unpartnered in the
-passing 1.1 check too, and the check's hints from the patched synthesis did
-not reach a netlist that the 1.1 synthesis made. No run has settled it, so the
-row stands (`runs/eco_event_counters.rst`, section "The own equivalence
-check, traced").
-
-| ECO target | Limit | Result | Source |
-|---|---|---|---|
-| start cells moved | 0 | 0 | sign-off frozen |
-| logic cells added | 400 | 197 (194 of the change, leaf buffer, scan-enable buffer, one delay cell) | sign-off frozen, ECO log |
-| logic cells removed | 50 | 0 (0 resized) | sign-off frozen |
-| nets rerouted | 2,000 | 551 (the ECO routed 247; the router redrew neighbours' wires for the rest) | sign-off frozen |
-| fill, counted apart | | 3,557 cells taken out of rows 90 to 111, 2,724 put back | ECO log |
-| ECO netlist against the patched synthesis and RTL | equal | equal (equiv; rtl with 64 points on random runs, as 1.1) | sign-off equiv, rtl |
-
-What 1.2 changed from 1.1
--------------------------
-
-| Figure | 1.1 | 1.2 | Source |
-|---|---|---|---|
-| `ID` version | 01 | 02 | bench, `counters_map` |
-| placed logic cells, cell area | 47,234, 7,115.0 um^2 | 47,431, 7,141.6 um^2 | ECO log, sign-off placement |
-| synthesized cells (patched RTL) | 41,609 | 42,325 | sign-off size |
-| flops of the ring clock (scan chain 6), all flops in chains | 1,097, 9,422 | 1,129, 9,454 | own scan shift simulation |
-| ring clock insertion, skew | 174.0 ps, 9.4 ps | 176.4 ps, 11.4 ps | own clock report |
-| core insertion func48, func24 | 287.6 ps, 299.5 ps | 288.7 ps, 300.5 ps | own clock report |
-| scan_clk skew over all trees | 76.2 ps | 75.0 ps | own clock report |
-| setup func48 SS, hold FF | +53.5 ps, +4.6 ps | +53.5 ps, +4.6 ps | sign-off slack |
-| total power, logic share | 58.35 mW, 9.54 mW | 58.36 mW, 9.55 mW | sign-off power |
-
-Release 1.1 is release 1.0 with register clock gating, a macro clock lead
-judged at FF and a setup ECO. Its layout was rebuilt from the committed files
-of `0e854bf`; the whole sign-off with `--record` gave **SIGNOFF PASS** (30
-checks passed; frozen, antenna, levels and record not applicable), and the
-own checks passed on the same layout.
-
-What 1.1 changed from 1.0
--------------------------
-
-| Figure | 1.0 | 1.1 | Source |
-|---|---|---|---|
-| logic power at the 48G workload (total less the macros' share) | 18.89 mW | 9.54 mW | sign-off power, `runs/power.rst` |
-| total power, macros' share (estimate) | 67.70 mW, 48.81 mW | 58.35 mW, 48.81 mW | sign-off power |
-| flops behind register clock gates | 0 | 6,646 of 9,436, 137 gates | `runs/power.rst` |
-| hold buffers, on register-file inputs | 3,009, 2,294 | 763, 485 | `make analysis`, `runs/hold_buffers.rst` |
-| placed cells, cell area | 51,604, 7,431.9 um^2 | 47,234, 7,115.0 um^2 | sign-off placement |
-| synthesized cells | 43,914 | 41,609 | sign-off size |
-| setup, func48 SS | +50.3 ps | +53.5 ps | sign-off slack |
-| hold at FF, every mode | +4.1 ps | +4.6 ps | sign-off slack |
-| static IR drop, VDD and VSS (estimate) | 1.47%, 1.26% | 1.29%, 1.12% | sign-off ir, `runs/ir_drop.rst` |
-
-Release 2.0
------------
-
-One layout, built with the 1.25 GHz grade's constraints, is judged by
-`signoff/itchen_frl.toml` against the 1.125 GHz limits and by
-`signoff/itchen_frl_1250.toml` against the grade's. Both configurations
-include `signoff/itchen_frl.common.toml`, so they read the same database,
-netlist and GDS, and the constraints take the grade from `SPEED_GRADE`. The
-closure is recorded in `runs/grade_1250.rst`: the shared parent of the level
-gates, setup repair on failing paths only, the macro clock windows of each
-tree, the scan legs' window, the pins of release 1.2 and the spare cells. No
-class of path failed at any stage, so the RTL is as at `59909a7`.
-
-The whole run of each configuration with `--record` (on `053fdaf`, 107
-minutes with the own checks) passed every check but one stale pending row
-each, which were then removed. The release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of `4fa53c3` (112 minutes),
-rebuilt the layout with the same final DEF hash and gave **SIGNOFF PASS** for
-both configurations: 31 checks passed each (frozen, antenna and levels not
-applicable), record 17 of 17, faults 15 of 15 at 1.125 GHz and 5 of 5 at
-1.25 GHz. Every own check passed on that build: the mode switch, clock
-report and model arcs at both grades, the four-state reset on RTL and
-netlist, the scan shift, the macro clocks, the counters' saturation, the
-pins against release 1.2 and the spare cells. Release 2.0 is signed off; what
-stays open below are targets reported rather than met in full, and weaknesses
-carried from earlier releases.
-
-The build machine was replaced after `9ce9aa4`. The same release run from a
-clean clone of `9ce9aa4` on the new machine (173 minutes, with a CI run
-beside it for its first 21 minutes) rebuilt the same final DEF and gave
-SIGNOFF PASS at both grades with the same figures, and every own check
-passed. Its clone stood where sign-off finds no lock, so lock was not
-applicable there (30 checks passed each); `signoff run --only lock` passed
-for both configurations on the checkout of `9ce9aa4`. Its mutant figures are
-in the table below; `runs/grade_1250.rst`, "Release run on a replaced
-machine", has the run.
+Release 2.0 is signed off. The whole runs with `--record` on `053fdaf`
+passed every check but one stale pending row each, which were then removed,
+and the release run from a clean clone of `4fa53c3`
+gave SIGNOFF PASS for both configurations and every own check passed, and
+the same run on a replaced build machine rebuilt the same final DEF with the
+same figures (Closure at 1.25 GHz, sections "Sign-off", "Release run" and
+"Release run on a replaced machine"). What 1.1 and 1.2 changed from the
+release before is in Power of release 1.1, section "Release 1.1 against
+1.0", and in Version 02 event counters, an ECO on the 1.1 database, section
+"Release 1.2 against 1.1".
 
 Targets and results
 -------------------
@@ -207,105 +89,54 @@ is the macros' share of the power. The own clock report of releases before
 the timer lists only read clocks among the register clock pins; its dp
 figures then were too low.
 
-Mutant 97
----------
+What stays open
+---------------
 
-Sign-off's mutant 97 holds `layout_settled` at 1 in
-`rtl/itchen_ingest_config.sv`, so the clock gate of the derived layout
-registers (`chunk_words`, `last_line`, `region_limit`, 146 flops) stays open.
-The derived registers are computed from the layout registers, which load only
-in a dp_clk cycle after `layout_load` was high. Take an edge t at which the
-layout registers load:
+Each item is argued, with its cause, in the record [Open items and weak
+points](runs/open_items.rst), in the section named.
 
-- at t+1 both designs load the derived registers from the new layout, with
-  `region_limit` still using the old `chunk_words`;
-- at t+2 both load them again, now with the new `chunk_words`;
-- from t+3 until the next layout load, the real design holds them, while the
-  mutant reloads them in every cycle from the same layout registers and the
-  same `chunk_words`, so each reload writes the value already held;
-- at the next load edge the mutant's extra load again reads the old layout,
-  which is the value held.
-
-Every reset holds `layout_load` high, so this holds from the third dp_clk edge
-after the first reset, long before the ingest takes a word. With `scan_en`
-high both gates are open and the two designs load on the same edges. The
-mutant differs only from a start with no reset at all, which no port behaviour
-depends on. No own check sees it; only the power figure would rise a little,
-as the 146 flops are clocked in every cycle, as in 1.0. It stays listed as a
-survivor.
-
-What stays open or is known weak:
-
-- The layout keeps SLVT through repair on the rate-model loop's cone, but the
-  setup repair after the hold cells took the packetizer's byte count, the
-  entry-end crossing and the Reed-Solomon cones from 37.1%, 34.2% and 14.0%
-  SLVT to 33.7%, 31.1% and 4.8%. Keeping their Vt as well gave 1,008 hold
-  buffers, over the bar of 1,000, so it was not taken
-  (`runs/grade_1250.rst`, section "Vt through repair"). Every class ends
-  with more than 44 ps in hand at 800 ps.
-- Hold buffers stand at 992 against the bar of 1,000, so little is in hand.
-- The packetizer's byte count got no shared clock parent of its own.
-- Register-file hold buffers are 702 against the target of 300 (485 in 1.1,
-  2,294 in 1.0), most of them one delay cell on each write data pin of 13
-  chunk_ram banks. The lead of a macro clock pin over its launch registers is
-  bounded by the 80 ps skew limit at SS, while hold binds at FF, where a delay
-  buffer gives half its SS delay. Five attempts are recorded in
-  `runs/hold_buffers.rst`.
-- Mutant 97 (`layout_settled` stuck at 1 in `rtl/itchen_ingest_config.sv`)
-  survives, and is argued to change nothing at the ports; see "Mutant 97"
-  above.
-- The two `else` branches of the 1.1 gating logic
-  (`rtl/itchen_rate_model.sv`, `rtl/itchen_slice_reader.sv`) are excluded from
-  coverage as unreachable: each register group's clock gate is enabled by
-  exactly the conditions of its `if`, so with `scan_en` low the `else` never
-  runs. The exclusion matches the source line, so the taken arm on that line
-  is left out with it.
-- The counters' saturation is reached only by the own check `make
-  counter-saturation` (65,535 events take 27 s and 218 s in Verilator, beyond
-  sign-off's 25 s a run), and on the netlist only through equivalence.
-- A clear of `UNDERRUNS` in the cycle of an underrun is checked only as 0 or
-  1 followed by one more count, since an underrun's step waits for a
-  free-running 32-cycle slot that the ports can't place. A fault that loses
-  that event is not caught; the same fault on `DROPPED_LINES` is.
-- Each counter test must lead the existing test it shares a run with: after
-  `rate_model` or `resets` the bench's own record of past underruns or its
-  watchdog is not reset for it. Sign-off takes at most 12 runs, so the counter
-  tests share them.
-- The bench's runs take 89 s at 1.125 GHz and 114 s at 1.25 GHz in all in Verilator, over the 40 s that
-  sign-off advises, which makes gatesim and mutants slow.
-- The check in `long_line` that a slice sends no packet before its decode
-  starts has never been seen to fail on a planted fault, only once on a bench
-  defect during its writing.
-- The own equivalence check of release 1.2's ECO netlist has no answer (see
-  "Release 1.2").
-- Sign-off's mutant 8 survives at 1.25 GHz: the clock into rate model 5's
-  fraction gate inverted, so that model's drain leads by one core cycle. The
-  1.125 GHz configuration catches it (`counters_traffic,rate_model`, two
-  threshold errors of slice 5), and a copy planted by hand fails that run at
-  1.125 GHz and passes it and 11 other runs of the locked bench at 1.25 GHz
-  (`runs/grade_1250.rst`, "Release run on a replaced machine"). The locked
-  bench has no test that sees it at the grade's clocks. Earlier versions of
-  this README said that the grade's configuration runs no coverage or
-  mutants, which was wrong: sign-off runs both in every whole run of either
-  configuration.
-- Slices 8 and 9, unused by the workload, keep their account gates open most
-  of the time, since the gate opens for any slice beyond `slices_per_line`.
-- The own mode-switch fault at 1.25 GHz that only that grade's bound can
-  catch is a bench-configuration fault (the 1.125 GHz phase bound given to
-  the 1.25 GHz run); no design fault fails one grade's bound and passes the
-  other's.
-- The inverted chunk_ram write-clock input is caught only by the own check
-  `make macro-clocks`, since sign-off's bench may not reach inside the design.
-- Gate-level simulation of the seeds run with seed 5 and of the combined
-  four-state run `workload48,rate_model,seeds` was not done.
-- Antenna is not applicable: sign-off reports that the kit has no antenna
-  rules. The DRC deck ran on 51 of the die's 252 windows, as sign-off samples
-  them.
-- 64 of the register next states in sign-off's RTL check (the Reed-Solomon
-  parity) rest on 64 random runs of 20,000 cycles rather than a proof.
-- The false path on scan flop D inputs in shift is justified by the cells'
-  function and the scan shift simulation, not by a formal proof.
-- Power at the 24G workload and in shift was not run.
+- Register-file hold buffers are 702 against the target of 300, because a
+  macro clock pin's lead is bounded by the skew limit at SS while hold binds
+  at FF ("Hold").
+- Hold at FF is +2.8 ps and hold buffers are 992 of 1,000, because the routed
+  repair pads only ends that miss and a wider margin costs buffers ("Hold").
+- The hold trace covers func48 only, not func24 ("Hold").
+- P3 is met for the rate-model loop only, because keeping the other three
+  cones' Vt through repair took 1,008 hold buffers ("Timing and clocks").
+- The packetizer's byte count has no shared clock parent, since it met timing
+  with 45 ps in hand ("Timing and clocks").
+- The false path on scan flop D inputs in shift rests on the cells' function
+  and the scan shift simulation, not a proof ("Timing and clocks").
+- Mutant 97 survives: its extra loads of the derived layout registers write
+  the values they hold, which is argued, not proved, to change nothing at the
+  ports ("Mutant 97").
+- Mutant 8 survives at 1.25 GHz, because the locked bench has no test that
+  sees one model's drain lead by a cycle at that grade's clocks ("Mutants and
+  coverage").
+- The own mode-switch fault that only the 1.25 GHz bound catches is a
+  bench-configuration fault, the 1.125 GHz phase bound given to the 1.25 GHz
+  run ("Mutants and coverage").
+- Two unreachable `else` branches are excluded from coverage, the inverted
+  chunk_ram write clock is caught only by an own check, and one `long_line`
+  check has never failed on a planted fault ("Mutants and coverage").
+- The counters' saturation is checked only by the own check, because 65,535
+  events run past sign-off's 25 s a run ("Testbench").
+- A clear of `UNDERRUNS` in the cycle of an underrun is checked only loosely,
+  because the ports can't place the 32-cycle event slot ("Testbench").
+- The bench takes 89 s and 114 s against the 40 s that sign-off advises, the
+  counter tests must lead the runs they share, and two gate-level runs were
+  not made ("Testbench").
+- Antenna is not applicable, since sign-off reports that the kit has no
+  antenna rules ("Checks that sample or give no answer").
+- The DRC deck ran on 51 of the die's 252 windows, as sign-off samples them
+  ("Checks that sample or give no answer").
+- 64 register next states of the Reed-Solomon parity rest on 64 random runs in
+  sign-off's RTL check, not a proof ("Checks that sample or give no answer").
+- The own equivalence check of release 1.2's ECO netlist gave no answer, most
+  likely because the patched synthesis's hints do not match the 1.1 netlist,
+  which no run has settled ("Checks that sample or give no answer").
+- Power at 24G and in shift was not run, and slices 8 and 9 keep their account
+  gates open ("Power").
 
 How to build and test
 ---------------------
@@ -320,16 +151,20 @@ How to build and test
 | `make design_1250.json` | the grade's design JSON, from `design.json` |
 | `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command with each configuration, one after the other, and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 
+Each release is rebuilt at the commit of its row: 2.0 by `make final`
+(every stage runs on eight threads), 1.0 and 1.1 by `make THREADS=8 final`
+(about 4 minutes), and 1.2 by `make THREADS=8 final` and then `make
+THREADS=8 eco` (about 1.5 minutes more) at `d45de3e`, for the reason given
+in Version 02 event counters, an ECO on the 1.1 database, section "Rebuilt
+from its commit". Every stage is deterministic at a fixed thread count. The
+repository carries no tags.
+
 The two configurations judge the same layout, GDS and netlist. CI leaves out
 the layout past global placement, the grade's coverage and mutants, and
 sign-off's coverage, gate-level, layout and timing checks of either
 configuration. CI runs the 1.125 GHz configuration's function step beside
-the other five, which run in order. On the replaced build machine a CI run
-on a fresh clone of `3589c78` with an empty HOME, alone on the machine,
-passed its 6 steps in 706 s (11 min 46 s): function 525 s beside
-grade-function 131 s, flow 53 s, equivalence 24 s, early 273 s and
-grade-early 225 s. The same steps one after another had taken 1,082 s there
-on `9ce9aa4`.
+the other five, which run in order. On a fresh clone it passed its 6 steps
+in 706 s (Closure at 1.25 GHz, section "Release run on a replaced machine").
 
 The machine's `signoff` command is the project's sign-off and must be
 installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
@@ -339,18 +174,13 @@ listed in [tools/README.rst](tools/README.rst).
 Documents
 ---------
 
-- [doc/specification.rst](doc/specification.rst): the design, its clocking,
-  resets, floorplan and budgets.
-- [doc/interface.rst](doc/interface.rst): ports, formats, register map and the
-  outcome of every request that can meet another.
-- [doc/design_review.rst](doc/design_review.rst): the review findings and what
-  covers each.
-- [doc/integration.rst](doc/integration.rst): what the chip must provide, and
-  the firmware sequences.
-- [runs/index.rst](runs/index.rst): the runs table and the record of each run;
-  [runs/eco_event_counters.rst](runs/eco_event_counters.rst) is the record of
-  the version 02 ECO of release 1.2, and
-  [runs/grade_1250_trial.rst](runs/grade_1250_trial.rst) that of the trial
-  layout at 1.25 GHz, [runs/bench_grade_1250.rst](runs/bench_grade_1250.rst)
-  that of the testbench at the grade's clocks, and
-  [runs/grade_1250.rst](runs/grade_1250.rst) that of the release 2.0 layout.
+- [Itchen-FRL design specification](doc/specification.rst): the design, its
+  clocking, resets, floorplan and budgets.
+- [Itchen-FRL interface](doc/interface.rst): ports, formats, register map and
+  the outcome of every request that can meet another.
+- [Itchen-FRL design review](doc/design_review.rst): the review findings and
+  what covers each.
+- [Itchen-FRL integration notes](doc/integration.rst): what the chip must
+  provide, and the firmware sequences.
+- [Runs](runs/index.rst): the runs table and the record of each run, with
+  [Open items and weak points](runs/open_items.rst).
