@@ -130,7 +130,9 @@ lef-pins:
 	python3 scripts/compare_lef_pins.py $(LEF_PINS_BUILT) --reference $(LEF_PINS_REFERENCE)
 
 # spare-cell clusters: counts, ties, share of the logic cells and reach
+# An ECO's change table names the spares that it took into the logic.
 SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_USED ?=
 
 spare-report:
-	python3 scripts/check_spares.py $(SPARE_DEF) --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+	python3 scripts/check_spares.py $(SPARE_DEF) --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(if $(SPARE_USED),--used $(SPARE_USED))
