@@ -176,8 +176,11 @@ def check_cluster_cells(spares, cells):
                 fail(f"cluster {cluster:02d} lacks {count - have} of {count} {master}")
 
 
-def check_ties(spares, nets, cells):
-    """Spare inputs on the cluster's tie nets, the flops on its low net, outputs free."""
+def check_ties(spares, nets, cells, used):
+    """Spare inputs on the cluster's tie nets, the flops on its low net, outputs free.
+
+    A spare that an ECO has taken into the logic has every input on a logic net and
+    drives a load instead."""
     net_of = {}
     for net, connections in nets.items():
         for inst, pin in connections:
@@ -192,6 +195,16 @@ def check_ties(spares, nets, cells):
         cluster = match.group(1)
         low, high = f"spare_c{cluster}_lo", f"spare_c{cluster}_hi"
         is_flop = match.group(2) == "SDFH"
+        if name in used:
+            for pin in sorted(cell["inputs"]):
+                net = net_of.get((name, pin))
+                if net is None or net.startswith("spare_"):
+                    fail(f"used spare {name} {pin} is on {net or 'no net'}, not on a logic net", "used input")
+            loads = [f"{inst}/{other}" for pin in sorted(cell["outputs"]) if net_of.get((name, pin))
+                     for inst, other in nets[net_of[(name, pin)]] if (inst, other) != (name, pin)]
+            if not loads:
+                fail(f"used spare {name} drives nothing", "used output")
+            continue
         for pin in sorted(cell["inputs"]):
             net = net_of.get((name, pin))
             if is_flop and pin in FLOP_PINS:
@@ -259,6 +272,8 @@ def main():
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--lef", nargs="+", default=[str(path) for path in LEF_FILES])
     parser.add_argument("--flops", metavar="NETLIST", help="count the spare flops of a netlist instead")
+    parser.add_argument("--used", metavar="CHANGES",
+                        help="an ECO's change table, whose 'connect' lines name the spares taken into the logic")
     arguments = parser.parse_args()
 
     if arguments.flops:
@@ -343,7 +358,28 @@ def main():
     else:
         fail("no cluster or no logic cell to measure the reach")
 
-    check_ties(spares, nets, cells)
+    used = set()
+    if arguments.used:
+        if not Path(arguments.used).is_file():
+            fail(f"change table {arguments.used} is missing")
+        else:
+            for line in Path(arguments.used).read_text().splitlines():
+                words = line.split("#")[0].split()
+                if len(words) == 4 and words[0] == "connect" and words[1].startswith("spare_"):
+                    used.add(words[1])
+            if not used:
+                fail(f"change table {arguments.used} names no spare")
+        for name in sorted(used - set(spares)):
+            fail(f"used spare {name} is not in the DEF")
+
+    # used and unused spares of each cluster
+    for cluster in range(CLUSTERS):
+        names = sorted(name for name in spares if name.startswith(f"spare_c{cluster:02d}_"))
+        taken = [name for name in names if name in used]
+        print(f"check_spares: cluster {cluster:02d} {len(taken)} used, {len(names) - len(taken)} unused"
+              + (f" ({', '.join(taken)})" if taken else ""))
+
+    check_ties(spares, nets, cells, used)
 
     if failures:
         print(f"check_spares: FAIL, {len(failures)} failures, at most {SHOWN_PER_KIND} of a kind shown")
