@@ -212,3 +212,6 @@ include ci.mk
 # timing analysis records
 include reports.mk
 
+# the metal-only ECO of version 03 on the 2.0 database
+include eco/version_03/eco.mk
+
