@@ -114,8 +114,9 @@ views: handoff
 	$(foreach grade,$(GRADES),cp $(call grade_models,$(grade)) $(call grade_sdcs,$(grade)) $(VIEWS_DIR)/grade_$(grade)/;)
 
 # port arcs of the committed models of one grade against the final layout's own timing
-MODEL_DIR ?= views/grade_$(SPEED_GRADE)
-VIEWS_CHECK ?= build/views_check/grade_$(SPEED_GRADE)
+MODEL_DIR ?= $(VIEWS_DIR)/grade_$(SPEED_GRADE)
+VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK ?= $(VIEWS_CHECK_DIR)/grade_$(SPEED_GRADE)
 
 check-views:
 	$(call require_file,$(RESULTS)/6_final.odb,check-views)

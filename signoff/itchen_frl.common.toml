@@ -1,9 +1,4 @@
-# The layout, macros, crossings and settings that both speed grades judge alike
-
-[files]
-synth = "build/itchen_frl/1_synth.v"
-def = "build/itchen_frl/6_final.def"
-gds = "build/itchen_frl/6_final.gds"
+# The macros, crossings and settings that every configuration of the layout judges alike
 
 # register files, typical views only
 [[macro]]

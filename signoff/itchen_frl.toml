@@ -1,6 +1,12 @@
 include = ["signoff/itchen_frl.limits.toml", "signoff/itchen_frl.common.toml"]
 design = "design.json"
 
+# the 2.0 layout
+[files]
+synth = "build/itchen_frl/1_synth.v"
+def = "build/itchen_frl/6_final.def"
+gds = "build/itchen_frl/6_final.gds"
+
 # modes, the main one first
 [[mode]]
 name = "func48"

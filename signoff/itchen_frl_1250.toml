@@ -3,6 +3,12 @@ include = ["signoff/itchen_frl_1250.limits.toml", "signoff/itchen_frl.common.tom
 # written from design.json by scripts/grade_design.py (make design_1250.json)
 design = "design_1250.json"
 
+# the 2.0 layout
+[files]
+synth = "build/itchen_frl/1_synth.v"
+def = "build/itchen_frl/6_final.def"
+gds = "build/itchen_frl/6_final.gds"
+
 # modes, the main one first
 [[mode]]
 name = "func48"
