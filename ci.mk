@@ -42,13 +42,16 @@ ci:
 	echo "$$passed passed, $$failed failed, in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/signoff_function -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_function -j 8
 
-# lock, design and bench of the 1.25 GHz grade, whose design JSON must be current
+# lock, design and bench of the 1.25 GHz grade, whose design JSON must be current, as must
+# those of the version 03 ECO
 ci-grade-function:
 	python3 scripts/grade_design.py design.json design_1250.json --check
+	python3 eco/version_03/eco_design.py design.json eco/version_03/design.json --check
+	python3 scripts/grade_design.py eco/version_03/design.json eco/version_03/design_1250.json --check
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(CI_OUT)/signoff_grade_function -j 8
 
 # constraints and taps on the placed DEF, every mode, at each grade
@@ -74,7 +77,7 @@ HANDOFF_LAYOUT_VIEWS := $(HANDOFF)/itchen_frl.lef $(HANDOFF)/itchen_frl.v $(HAND
 grade_models = $(foreach view,$(MODEL_VIEWS),$(HANDOFF)/grade_$(1)/itchen_frl_$(view).lib)
 grade_sdcs = $(foreach mode,$(MODES),$(HANDOFF)/grade_$(1)/itchen_frl_$(mode).sdc)
 HANDOFF_GRADE_VIEWS := $(foreach grade,$(GRADES),$(call grade_models,$(grade)) $(call grade_sdcs,$(grade)))
-.PHONY: handoff views check-views signoff own-checks
+.PHONY: handoff views check-views signoff-2.0 own-checks
 
 handoff: $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_GRADE_VIEWS) $(HANDOFF)/itchen_frl.gds
 
@@ -134,11 +137,12 @@ own-checks: $(RESULTS)/6_final.gds $(HANDOFF)/itchen_frl.lef
 	  spare-report || status=1; \
 	exit $$status
 
-# everything from a clean checkout to GDS, the views, the sign-off command at each grade and
-# the own checks; SIGNOFF_FLAGS=--release gives the release bars
+# release 2.0 from a clean checkout to GDS, its views, the sign-off command at each grade and
+# the own checks; SIGNOFF_FLAGS=--release gives the release bars. make signoff signs off the
+# release that main hands off, in the ECO's make include.
 SIGNOFF_FLAGS ?=
 
-signoff: handoff
+signoff-2.0: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl; status=$$?; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl_1250 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -14,7 +14,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_PATCHES := $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/bench.patch)
 ECO_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*.svh tb/*/*.sv model/*.sv))
 
-.PHONY: eco eco-src eco-synth eco-handoff eco-views eco-own-checks eco-equivalence eco-picture signoff-eco
+.PHONY: eco eco-src eco-synth eco-handoff eco-views eco-own-checks eco-equivalence eco-picture signoff signoff-eco
 
 # patched copy of the RTL, bench and model
 eco-src: $(ECO_SRC)/applied
@@ -139,6 +139,10 @@ doc/layout_eco_v03.png: $(ECO_BUILD)/6_final.def flow/picture.tcl flow/picture_e
 
 ECO_CONFIG := signoff/itchen_frl_eco.toml
 ECO_GRADE_CONFIG := signoff/itchen_frl_1250_eco.toml
+
+# release 2.1: the 2.0 database, the ECO on it, both ECO configurations and the own checks
+# on the ECO layout; SIGNOFF_FLAGS=--release gives the release bars
+signoff: signoff-eco
 
 signoff-eco: eco-handoff
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl_eco; status=$$?; \

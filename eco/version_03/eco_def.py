@@ -589,21 +589,24 @@ def report(args):
                 continue
             layers.add(element[1] if element[0] != "via" else element[1])
         cut = len(old_elements - set(elements)) if old else 0
+        length = sum(abs(element[3][0] - element[2][0]) + abs(element[3][1] - element[2][1])
+                     for element in elements if element[0] == "wire")
         kind = "new" if old is None else ("pins" if old[0] != pins else "wires")
         bad = sorted(layer for layer in layers if layer not in allowed)
         removed_layers = sorted({(element[1]) for element in old_elements - set(elements)})
         bad += [layer for layer in removed_layers if layer not in allowed]
         if bad:
             status = 1
-        rows.append((name, kind, len(pins), sorted(layers), removed_layers, cut, bad))
+        rows.append((name, kind, len(pins), sorted(layers), removed_layers, cut, bad, length))
     for name in sorted(set(before) - set(after)):
-        rows.append((name, "removed", 0, [], [], 0, ["net removed"]))
+        rows.append((name, "removed", 0, [], [], 0, ["net removed"], 0))
         status = 1
     with open(args.output, "w") as table:
-        table.write("net\tchange\tpins\tlayers drawn\tlayers cut\telements cut\toutside\n")
-        for name, kind, count, layers, removed, cut, bad in rows:
-            table.write(f"{name}\t{kind}\t{count}\t{','.join(layers) or '-'}\t{','.join(removed) or '-'}\t{cut}\t{','.join(bad) or '-'}\n")
-    for name, kind, count, layers, removed, cut, bad in rows:
+        table.write("net\tchange\tpins\twire um\tlayers drawn\tlayers cut\telements cut\toutside\n")
+        for name, kind, count, layers, removed, cut, bad, length in rows:
+            table.write(f"{name}\t{kind}\t{count}\t{length / 1000:.2f}\t{','.join(layers) or '-'}\t"
+                        f"{','.join(removed) or '-'}\t{cut}\t{','.join(bad) or '-'}\n")
+    for name, kind, count, layers, removed, cut, bad, length in rows:
         print(f"eco_def: {name} {kind}, {count} pins, drawn on {','.join(layers) or 'nothing'}, "
               f"cut on {','.join(removed) or 'nothing'}{', OUTSIDE ' + ','.join(bad) if bad else ''}")
     print(f"eco_def: {len(rows)} nets changed, {'FAIL' if status else 'PASS'} for layers {args.allowed}")
