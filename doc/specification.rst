@@ -301,6 +301,14 @@ cycle. Version 01 (releases 1.0 and 1.1) has neither counter, and its decode
 refuses ``06`` and ``07``. Release 1.2 carried version 02 as a change on the
 1.1 layout. It is now part of the RTL.
 
+Version 03 refuses a write to ``APPLY`` while an apply is pending, as it
+refuses a write to a configuration register, and its ``ID`` reads version
+03. The refusal is decided with the others, as the address byte passes, from
+the address and ``apply_pending`` at that edge, so a write of 0 is refused
+as well and a write whose apply ends during its data bytes stays refused.
+Release 2.1 carries version 03 as a change of the metal masks on the 2.0
+layout (see Version 03 as a metal-only ECO), and main's RTL stays version 02.
+
 Clocks and modes
 ----------------
 
@@ -733,3 +741,54 @@ and connecting them, and its output, to the fix's nets. It takes a spare flop
 by connecting its CLK pin to the nearest leaf net of its domain's tree and
 its D pin to the fix. The SI and SE pins stay tied, so the fixed flop stays
 out of the chains and is listed with the exception.
+
+Version 03 as a metal-only ECO
+------------------------------
+
+Release 2.1 makes version 03 on the routed 2.0 database with two spare gates
+of cluster c06 (about 10 um north of the ring's decode) and new wires on M1
+to M3 only. No cell is added, moved, removed or resized, fill included, and
+every wire and via from V3 up is that of 2.0, so the respin takes the masks
+of M1, V1, M2, V2 and M3 alone.
+
+The 2.0 netlist already holds both terms that the change needs. The load
+value of ``accepted`` is refused by the NAND2 ``_076535_`` of
+``apply_pending`` and the configuration-address term ``_014372_``, one gate
+ahead of the flop's enable logic, so a term added there acts only in the
+cycle that loads the flop. The APPLY address is decoded as ``_014230_`` for
+APPLY's read value. Bit 0 of ``read_value`` loads the NAND of ``_014224_``
+and ``_014257_`` through the AO21 ``_052494_``, and the inverted ID address
+is decoded as ``_014351_``. ``apply_pending`` itself runs on M4 and M5, so it
+is not tapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output drives
+     - Function
+   * - ``spare_c06_OR2_0``
+     - ``_014372_``, ``_014230_``
+     - ``_076535_`` B, in place of ``_014372_``
+     - refusal of a configuration or APPLY write while an apply is pending
+   * - ``spare_c06_AND2_0``
+     - ``_014257_``, ``_014351_``
+     - ``_052494_`` A2, in place of ``_014257_``
+     - bit 0 of the read value set for address ``00``, so that ``ID`` reads
+       version 03
+
+Six logic nets change their pins: the four tapped nets, which the router draws
+again, and the two new outputs. The cluster's tie net ``spare_c06_lo``
+crosses M4 with VIA34 cuts, so it is never drawn again whole. Only the stub
+to each freed input is cut, element by element, for as long as every input
+still tied stays connected, which removes six M2, V1 and V2 elements and
+leaves its M4 part as it was. The other nets stand in the router's session
+as special nets with their own shapes, so no neighbour moves. The ECO's
+change table names these pins, and its record lists each changed net with
+its layers.
+
+The ring runs at 100 MHz, so the new paths have about 9 ns in hand at SS.
+Both gates lengthen paths that start at ring registers, so hold at FF can
+only gain, and no spare buffer is needed to mend it.
+
