@@ -101,7 +101,7 @@
       "+test=ring,counters_map",
       "+test=counters_traffic,rate_model",
       "+test=limits,counters_clear",
-      "+test=held_slice,overflow,frame_length",
+      "+test=held_slice,overflow,frame_length,drain_carry",
       "+test=apply_running,counters_read",
       "+test=seeds +seed=1",
       "+test=seeds +seed=2"

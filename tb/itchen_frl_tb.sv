@@ -2325,6 +2325,88 @@ module itchen_frl_tb;
     check_status();
   endtask
 
+  // A drain that carries in every draining beat but the first, on every
+  // slice, so that a drain one beat early shows as a flag whatever the clocks.
+  // The fraction accumulator is cleared at the restart and adds DRAIN_s in
+  // each draining beat, D_s(n) being its carry out, so with DRAIN_s =
+  // I + 4095/4096 bits draining beat 1 drains I and beats 2 to 4096 drain
+  // I + 1: after k of them the model has drained floor(k x DRAIN_s / 4096)
+  // = k (I + 1) - 1 bits. A model that drained each beat's amount one
+  // draining beat early (D_2 in beat 1, D_(k+1) in beat k) would have drained
+  // k (I + 1) bits, one more, after every draining beat from the first,
+  // however the beats fall against the core, dp, phy and ring clocks. Each
+  // slice gets one padded packet of 8 x 496 = 3968 bits, which is in whole
+  // within its initial delay of 100 beats, and then decodes one line of 441
+  // draining beats of 8 + 4095/4096 bits: 441 x 9 - 1 = 3968, so every model
+  // ends its line at exactly zero and sets no flag, while a drain one beat
+  // early ends it at -1 and sets the slice's MODEL_LOW bit.
+  task automatic run_drain_carry();
+    int chunk;
+    int active;
+    int drain;
+    int fraction;
+    longint bits;
+    longint lead;
+    longint headers_before [MAX_SLICES];
+    logic [31:0] value;
+    chunk = 496;
+    active = 441;
+    drain = (8 << 12) + 'hFFF;
+
+    // the arithmetic above, from the accumulator rule itself
+    fraction = 0;
+    bits = 0;
+    lead = 0;
+    for (int k = 1; k <= active + 1; k++) begin
+      if (k <= active)
+        bits += (fraction + drain) >> 12;
+      if (k >= 2)
+        lead += (fraction + drain) >> 12;
+      fraction = (fraction + drain) & 'hFFF;
+    end
+    check(bits == 8 * chunk && lead == 8 * chunk + 1,
+          $sformatf("drain_carry set-up: %0d bits drained in %0d beats, %0d a beat early, against a payload of %0d",
+                    bits, active, lead, 8 * chunk));
+
+    staged.ingest_enable = 1;
+    staged.chunk_size = chunk;
+    staged.slices_per_line = num_slices;
+    staged.lines_per_frame = 1;
+    staged.core.rc_size = 'hFFFFF;
+    staged.core.line_period = active + 59;
+    staged.core.line_active = active;
+    for (int s = 0; s < num_slices; s++) begin
+      staged.core.drain[s] = drain;
+      staged.core.delay[s] = 100;
+      staged.core.threshold[s] = 'hFFFFF;
+    end
+    apply();
+    clear_all_flags();
+
+    // one line, one padded packet a slice, each restarting its model
+    headers_before = slice_headers;
+    void'(push_line(1));
+    wait_output(6000.0);
+    wait_models_idle(10000.0);
+
+    // the reference: each model restarted, took its whole packet before its
+    // first draining beat, drained it in its line and ended at exactly zero
+    for (int s = 0; s < num_slices; s++)
+      check(slice_headers[s] == headers_before[s] + 1 && model.drained_bits[s] == 8 * chunk && model.fullness[s] == 0 &&
+            model.low_count[s] == 0 && model.high_count[s] == 0,
+            $sformatf("slice %0d: %0d packets, model drained %0d bits to fullness %0d with %0d MODEL_LOW steps, expected one packet drained to zero",
+                      s, slice_headers[s] - headers_before[s], model.drained_bits[s], model.fullness[s], model.low_count[s]));
+    check_model_flags();
+    reg_read(REG_MODEL_LOW, value);
+    for (int s = 0; s < num_slices; s++)
+      check(!value[s], $sformatf("slice %0d set MODEL_LOW, but DRAIN_%0d of %h ends its line at exactly zero (a drain one draining beat early ends it at -1)",
+                                 s, s, drain));
+    check(value == 0, $sformatf("MODEL_LOW %h after every model drained to exactly zero", value));
+    reg_read(REG_MODEL_HIGH, value);
+    check(value == 0, $sformatf("MODEL_HIGH %h after one packet a slice", value));
+    check_status();
+  endtask
+
   // Lines at the 65,535-beat limit of line_period, two a frame, and an
   // initial delay at the same limit. Slices 0 and 3 sit one bit above the
   // limit of their second packet until the first draining beat of line 2
@@ -2968,6 +3050,7 @@ module itchen_frl_tb;
         "held_slice": run_held_slice();
         "apply_running": run_apply_running();
         "frame_length": run_frame_length();
+        "drain_carry": run_drain_carry();
         "long_line": run_long_line();
         "seeds": run_seeds();
         "reset_sweep": run_reset_sweep();
