@@ -98,10 +98,10 @@
       "+test=capacity,long_line",
       "+test=counters_resets,resets",
       "+test=reset_sweep",
-      "+test=ring,counters_map,apply_while_pending",
+      "+test=ring,counters_map",
       "+test=counters_traffic,rate_model",
       "+test=limits,counters_clear",
-      "+test=held_slice,overflow,frame_length",
+      "+test=held_slice,overflow,frame_length,drain_carry,apply_while_pending",
       "+test=apply_running,counters_read",
       "+test=seeds +seed=1",
       "+test=seeds +seed=2"

@@ -10,8 +10,8 @@ import sys
 
 SOURCE_DIR = "build/eco_version_03/src"
 
-# The APPLY refusal test shares the run of the ring test.
-ECO_TESTS = {"ring": "apply_while_pending"}
+# The APPLY refusal test shares the shortest run of the version 02 list.
+ECO_TESTS = {"held_slice": "apply_while_pending"}
 
 
 def patched(path):
