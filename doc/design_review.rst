@@ -567,9 +567,9 @@ cells of 2.0 are used, no cell is added, moved, removed or resized, fill
 included, and only M1 to M3, V1 and V2 change. The plan was read the same
 way, against the 2.0 netlist and DEF, and four faults were shown with a
 failing case. The last column names the ECO sign-off's checks and the ECO
-bench's test that cover each fault. Their results belong in the record
-"Version 03 as a metal-only ECO", and a result counts only once it is
-recorded there.
+bench's test that cover each fault. Each of them passed in the whole
+sign-off runs of both ECO configurations, recorded in Version 03 as a
+metal-only ECO.
 
 .. list-table::
    :header-rows: 1

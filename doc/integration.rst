@@ -972,8 +972,9 @@ weak points". In the run they stand as follows.
   lead their launch registers on purpose. Both are within the 80 ps limit.
 - Sign-off's mutant 97 (``layout_settled`` held at 1) survives at both
   grades. It is argued to change nothing at the ports, which is not proved.
-  At 1.25 GHz mutant 8 survives as well: the clock into rate model 5's
-  fraction gate inverted. The bench catches it at 1.125 GHz only.
+  Mutant 8 (the clock into rate model 5's fraction gate inverted) survived
+  at 1.25 GHz with release 2.0's bench. The bench of release 2.1 catches it
+  at both grades.
 - The DRC deck ran on 51 of the die's 252 windows.
 - 64 of 31,500 compare points of sign-off's RTL check (the Reed-Solomon
   parity) rest on 20,000 random cycles rather than a proof.

@@ -198,6 +198,24 @@ views are estimates. The record of each run gives its commit.
      - 0
      - the same final DEF (sha256 ``3105a148...``); mutant 8 survives at 1.25 GHz
      - ``grade_1250.rst``, "Release run on a replaced machine"
+   * - 2.0 with the bench of 2.1 (``5e111fc``), bench, coverage and mutants only
+     - RTL, both grades
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 30 of 30 and 19 of 20 at both grades; mutant 8 caught
+     - ``eco_version_03.rst``, "Release 2.0 with the bench of 2.1"
+   * - release 2.1, version 03 as a metal-only ECO on the 2.0 database (``1bb55b7``)
+     - GDS, whole sign-off of both ECO configurations with ``--record``
+     - +48.2 at 800 ps, +134.4 at 888.9 ps (func48 SS), as 2.0
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized; 7 nets rerouted on M1 to M3
+     - ``eco_version_03.rst``
 
 One record gathers what stays open across the runs, with the cause of each:
 ``open_items.rst`` (Open items and weak points). The records of releases 1.1

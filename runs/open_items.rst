@@ -82,16 +82,23 @@ stays listed as a survivor.
 Mutants and coverage
 --------------------
 
-Sign-off's mutant 8 survives at 1.25 GHz. It inverts the clock into rate
-model 5's fraction gate, so that model's drain leads by one core cycle. The
-1.125 GHz configuration catches it (``counters_traffic,rate_model``, two
-threshold errors of slice 5), and a copy planted by hand fails that run at
-1.125 GHz and passes it and 11 other runs of the locked bench at 1.25 GHz
-(Closure at 1.25 GHz, section "Release run on a replaced machine"). The
-locked bench has no test that sees it at the grade's clocks, so it stays
-open. Earlier versions of the README said that the grade's configuration
-runs no coverage or mutants, which was wrong: sign-off runs both in every
-whole run of either configuration.
+Sign-off's mutant 8 survived at 1.25 GHz with the bench of release 2.0. It
+inverts the clock into rate model 5's fraction gate, so that model drains
+each draining beat's amount one draining beat early. The 1.125 GHz
+configuration caught it (``counters_traffic,rate_model``, two threshold
+errors of slice 5), but only because two of slice 5's threshold releases
+there happened to stand one bit over the limit before a carrying beat; at
+1.25 GHz none did (Closure at 1.25 GHz, section "Release run on a replaced
+machine"). The bench of release 2.1 adds the test ``drain_carry``: every
+slice drains one padded packet of 3,968 bits in one line of 441 draining
+beats of 8 + 4095/4096 bits, which ends at exactly zero, while a drain one
+beat early ends at -1 and sets the slice's ``MODEL_LOW`` bit whatever the
+clocks. With it, sign-off's mutants of both 2.0 configurations score 30 of
+30 and 19 of 20, and mutant 8 is caught at both grades (Version 03 as a
+metal-only ECO, section "Release 2.0 with the bench of 2.1"). Earlier versions
+of the README said that the grade's configuration runs no coverage or
+mutants, which was wrong: sign-off runs both in every whole run of either
+configuration.
 
 The own mode-switch fault at 1.25 GHz that only that grade's bound can catch
 is a bench-configuration fault (the 1.125 GHz phase bound given to the
