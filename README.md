@@ -11,23 +11,23 @@ rate buffer. The block is built in ASAP7 at SS with 5% OCV, hold also at FF,
 in three modes (func48, func24, shift) on one layout, with ten slices tracked
 at once.
 
-Main builds release 2.0: register map version 02, with the event counters of
-release 1.2, from its RTL, laid out once with the constraints of the 1.25 GHz
-grade and signed off against the limits of both grades, 1.125 GHz and
-1.25 GHz, in the outline and with the pins of release 1.2, and with 480 spare
-cells. The figures below come from the layout of commit `053fdaf` (record
-commit `4fa53c3`), which a clean checkout rebuilds byte for byte with `make
-final`.
-
-Release 2.1 brings version 03 of the register map, in which a write to
-`APPLY` while an apply is pending is refused, as a change of the metal masks
-alone on the routed 2.0 database (Itchen-FRL interface, section "Map
-versions"; Itchen-FRL design review, section "Release 2.1: version 03 as a
-metal-only ECO"). No figure below is of release 2.1.
+Main hands off release 2.1: register map version 03, in which a write to
+`APPLY` while an apply is pending is refused and `ID` reads version 03, made
+as a change of the metal masks alone on the routed database of release 2.0.
+Two spare gates of cluster c06 are connected by new wires on M1 to M3; no
+cell is added, moved, removed or resized, and every layer from V3 up is that
+of 2.0. Main's RTL, constraints and layout scripts stay those of release 2.0
+(register map version 02, laid out once with the constraints of the 1.25 GHz
+grade, in the outline and with the pins of release 1.2), and `make final`
+rebuilds its database byte for byte; the ECO in `eco/version_03` patches a
+copy of the RTL and bench and edits a copy of that database. Both releases
+are signed off against the limits of both grades, 1.125 GHz and 1.25 GHz.
 
 ![layout](doc/layout.png)
 
-The picture is the release 2.0 layout (`make picture` at `4fa53c3`).
+The picture is the release 2.0 layout (`make picture` at `4fa53c3`), whose
+cells and upper layers release 2.1 keeps. The window of the change is drawn
+in Version 03 as a metal-only ECO (`make eco-picture`).
 
 Releases
 --------
@@ -39,6 +39,15 @@ Releases
 | 1.1, bench of 1.2 | `0e854bf` (same database) | `3cafaa6`: SIGNOFF PASS, 30 checks | on `3cafaa6`: SIGNOFF PASS, 31 checks, 8 faults caught | as 1.1; mutants 30 of 30 and 19 of 20, branches 100% with 2 excluded |
 | 1.2 | `d45de3e` (the ECO flow of `80aaa4f` on the 1.1 database) | `86eb09b`: SIGNOFF PASS, 31 checks | on `f9300d3`, and on `4c31ed4` with `signoff/pending`: SIGNOFF PASS, 32 checks, 5 faults caught; own equivalence check open | setup +53.5 ps, hold +4.6 ps, 47,431 cells (197 added, 0 removed or moved), 58.36 mW (9.55 mW logic), 551 nets rerouted |
 | 2.0 | `4fa53c3` | `4fa53c3`: both configurations, all checks passed but the stale pending rows (below) | on `4fa53c3` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 31 checks each, 15 and 5 faults caught; every own check passed | 1.25 GHz: setup +48.2 ps, hold +2.8 ps, 10.20 mW logic; 1.125 GHz: setup +134.4 ps, 9.87 mW logic; 49,315 cells with 480 spares, 992 hold buffers |
+| 2.0, bench of 2.1 | `4fa53c3` (same database) | `5e111fc`: bench, coverage and mutants of both configurations, `--only` | not run | as 2.0; mutants 30 of 30 and 19 of 20 at both grades, lines and branches 100% |
+| 2.1 | `1bb55b7` (`make final`, then `make eco`) | `1bb55b7`: SIGNOFF PASS at both grades, 31 checks each | not yet run | as 2.0 at both grades; 0 cells added, removed, moved or resized, 7 nets rerouted, V3 and up unchanged |
+
+Release 2.1 is signed off by the whole runs of both ECO configurations with
+`--record` at `1bb55b7` (SIGNOFF PASS, 31 checks each, 11 and 5 faults
+caught, every own check passed on the ECO layout, in 2 h 50 min); its
+release run from a clean clone has not been made yet. The bench of 2.1 adds a
+test that catches sign-off's mutant 8 at both grades, and the 2.0
+configurations were run again with it (row "2.0, bench of 2.1").
 
 Release 2.0 is signed off. The whole runs with `--record` on `053fdaf`
 passed every check but one stale pending row each, which were then removed,
@@ -54,12 +63,18 @@ release before is in Power of release 1.1, section "Release 1.1 against
 Targets and results
 -------------------
 
-Release 2.0 at each grade (sign-off of `053fdaf`'s layout, own checks on the
-same), against release 1.2 (record commit `86eb09b`, with 1.1's figure in
-brackets where it differs).
+Release 2.1 at each grade: the whole sign-off runs of both ECO
+configurations with `--record` at `1bb55b7`, and the own checks on the ECO
+layout in the same run (Version 03 as a metal-only ECO). Every figure of the
+2.0 layout that the table gives came out the same on the ECO layout, so 2.0's
+figures are those of the 2.1 columns (record commit `4fa53c3`). The last
+column is release 1.2 (record commit `86eb09b`, with 1.1's figure in brackets
+where it differs).
 
-| Target (specification) | Limit | 2.0 at 1.25 GHz | 2.0 at 1.125 GHz | Release 1.2 [1.1] | Source |
+| Target (specification) | Limit | 2.1 at 1.25 GHz | 2.1 at 1.125 GHz | Release 1.2 [1.1] | Source |
 |---|---|---|---|---|---|
+| metal-only change | no cell added, removed, moved or resized; V3 and up unchanged; at most 20 nets rerouted | 0, 0, 0, 0; 0 changes from V3 up; 7 nets | the same | not a metal-only change | sign-off frozen and goals |
+| own equivalence, ECO netlist against the patched RTL | an answer: equal | equal (28 s) | the same netlist | no answer | `make eco-equivalence` |
 | core clock, func48 at SS with 5% OCV | 800 ps, or 888.9 ps | setup +48.2 ps | +134.4 ps | +53.5 ps at 888.9 ps | sign-off slack |
 | 24G core clock, func24 at SS | 1600 ps, or 1777.8 ps | +304.1 ps | +316.4 ps | +344.3 ps | sign-off slack |
 | hold, every mode at FF (and SS, TT) | 0 ps | +2.8 ps at FF, +16.9 ps at SS | the same | +4.6 ps at FF, +22.2 ps at SS | sign-off slack |
@@ -72,13 +87,13 @@ brackets where it differs).
 | characters a core cycle, capacity run | at least 4.0 | 4.000 (payload 3.781) at 0.7993 ns | 4.000 (payload 3.778) | 4.004, bench clock at 888 ps | sign-off bench and goal |
 | logic power at the 48G workload | 15.0 mW | 10.20 mW (59.01 mW in all, estimate) | 9.87 mW (58.69 mW) | 9.55 mW [9.54] | sign-off power, `make power-table` |
 | hold buffers, on register-file inputs | 1,000 in all; 300 on register-file inputs, reported | 992, 702 | the same layout | 764, 485 | `make hold-buffers` |
-| spare cells | 0.8% to 1.5% of logic cells, 30 um reach | 480 (0.98% of 48,835), 28.1 um | the same | none | own spare report |
+| spare cells | 0.8% to 1.5% of logic cells, 30 um reach | 480 (0.98% of 48,835), 28.1 um; 2 used by the ECO, unused inputs tied | the same | none | own spare report |
 | core clock switch, RTL and final netlist | 8 core_slow cycles; no phase under 400 ps (1.25 GHz) or 444 ps | 4.25 cycles, 6.80 ns, 400.0 ps | 4.25 cycles, 7.55 ns, 444.4 ps | 4.25 cycles, 444.4 ps | own mode-switch test at each grade |
 | outline and pins | die 22,484 um^2, release 1.2's pins | 22,483.5 um^2, 257 pins as in 1.2's LEF | the same | the same | sign-off goal, `make lef-pins` |
 | control outputs known after reset | 0 unknown | 0 (RTL and final netlist) | the same | 0 | own four-state simulation |
 | scan shift through every chain | all 8 chains | 9,454 flops, 40 spare flops outside the chains | the same | 9,454 [9,422] | own scan shift simulation |
 | cells | 100,000 ceiling | 49,315 placed logic cells with the 480 spares, 42,542 synthesized | the same | 47,431, 42,325 | flow log, sign-off size |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30 (mutant 8 survives), 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | the same | sign-off coverage, mutants (release run on `9ce9aa4`) |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | the same | sign-off coverage, mutants (with 2.0's bench, 29 of 30 at 1.25 GHz: mutant 8) |
 | hand-off views | equal to a rebuild | LEF and grade views equal; 48 arcs within 2 ps or 1% | the same | 10 of 10; 48 arcs | sign-off rebuilt, `make check-views` |
 | DRC, LVS, routing | no violation | 0 markers, LVS clean, 0 router violations | the same | the same | sign-off drc, lvs, routing |
 
@@ -110,9 +125,6 @@ points](runs/open_items.rst), in the section named.
 - Mutant 97 survives: its extra loads of the derived layout registers write
   the values they hold, which is argued, not proved, to change nothing at the
   ports ("Mutant 97").
-- Mutant 8 survives at 1.25 GHz, because the locked bench has no test that
-  sees one model's drain lead by a cycle at that grade's clocks ("Mutants and
-  coverage").
 - The own mode-switch fault that only the 1.25 GHz bound catches is a
   bench-configuration fault, the 1.125 GHz phase bound given to the 1.25 GHz
   run ("Mutants and coverage").
@@ -135,6 +147,13 @@ points](runs/open_items.rst), in the section named.
 - The own equivalence check of release 1.2's ECO netlist gave no answer, most
   likely because the patched synthesis's hints do not match the 1.1 netlist,
   which no run has settled ("Checks that sample or give no answer").
+- Release 2.1 has had no release run (`make signoff SIGNOFF_FLAGS=--release`
+  from a clean clone) yet; its record is the whole `--record` run of each ECO
+  configuration (Version 03 as a metal-only ECO, "What failed or went
+  unchecked").
+- The ECO's LEF lists the supply pins first, where 2.0's lists them last,
+  since its database is read from the DEF; pins and shapes are the same
+  (Version 03 as a metal-only ECO, "What failed or went unchecked").
 - Power at 24G and in shift was not run, and slices 8 and 9 keep their account
   gates open ("Power").
 
@@ -149,9 +168,12 @@ How to build and test
 | `make own-checks` | the project's own checks on the final layout: mode switch, clock report and model arcs at both grades, then four-state reset, scan shift, macro clocks, the counters' saturation, the pins against release 1.2 (`make lef-pins`) and the spare cells (`make spare-report`) |
 | `make analysis` | the exception, worst-path and hold-buffer tables of the final layout (`make class-cones` and `make hold-trace` apart); `ANALYSIS_DB` names another database, and `ANALYSIS_PLACED=1` (with `ANALYSIS_TREE=1` once the tree is built) times one from before routing on estimated wires |
 | `make design_1250.json` | the grade's design JSON, from `design.json` |
-| `make signoff` | everything from a clean checkout to GDS and the views, the sign-off command with each configuration, one after the other, and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make eco` | release 2.1: the version 03 patches applied to a copy, the patched synthesis, and the metal-only ECO on a copy of the 2.0 database, with its DEF, database, netlist and GDS in `build/eco_version_03`; `make eco-handoff`, `eco-views`, `eco-own-checks` and `eco-picture` as for 2.0 |
+| `make signoff` | release 2.1 from a clean checkout: the 2.0 database, the ECO, its views, the sign-off command with each ECO configuration, one after the other, and the own checks on the ECO layout, with the own equivalence check of the ECO netlist (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff-2.0` | the same for release 2.0, with its two configurations on the 2.0 database |
 
-Each release is rebuilt at the commit of its row: 2.0 by `make final`
+Each release is rebuilt at the commit of its row: 2.1 by `make final` and
+then `make eco` (about 1.5 minutes more), 2.0 by `make final`
 (every stage runs on eight threads), 1.0 and 1.1 by `make THREADS=8 final`
 (about 4 minutes), and 1.2 by `make THREADS=8 final` and then `make
 THREADS=8 eco` (about 1.5 minutes more) at `d45de3e`, for the reason given
@@ -159,12 +181,14 @@ in Version 02 event counters, an ECO on the 1.1 database, section "Rebuilt
 from its commit". Every stage is deterministic at a fixed thread count. The
 repository carries no tags.
 
-The two configurations judge the same layout, GDS and netlist. CI leaves out
-the layout past global placement, the grade's coverage and mutants, and
-sign-off's coverage, gate-level, layout and timing checks of either
-configuration. CI runs the 1.125 GHz configuration's function step beside
-the other five, which run in order. On a fresh clone it passed its 6 steps
-in 706 s (Closure at 1.25 GHz, section "Release run on a replaced machine").
+Each release has two configurations, one for each grade, which judge the
+same layout, GDS and netlist. CI runs sign-off's lock, design, bench, coverage
+and mutant checks of the 1.125 GHz configuration beside the other five steps
+(the grade's lock, design and bench, with the check that every design JSON is
+current, the flow through global placement, its equivalence to the RTL, and
+the early sign-off of both grades), which run in order. It leaves out the
+layout past global placement, the grade's coverage and mutants, the ECO, and
+sign-off's gate-level, layout and timing checks. CI_TIME_NOTE
 
 The machine's `signoff` command is the project's sign-off and must be
 installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
