@@ -141,10 +141,11 @@ ECO_CONFIG := signoff/itchen_frl_eco.toml
 ECO_GRADE_CONFIG := signoff/itchen_frl_1250_eco.toml
 
 # release 2.1: the 2.0 database, the ECO on it, both ECO configurations and the own checks
-# on the ECO layout; SIGNOFF_FLAGS=--release gives the release bars
+# on the ECO layout; SIGNOFF_FLAGS=--release gives the release bars. The configurations read
+# the patched sources (bench, model, RTL) and the patched synthesis as well as the layout.
 signoff: signoff-eco
 
-signoff-eco: eco-handoff
+signoff-eco: eco-handoff eco-src eco-synth
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl_eco; status=$$?; \
 	signoff run $(ECO_GRADE_CONFIG) $(SIGNOFF_FLAGS) -j 4 --out build/signoff/itchen_frl_1250_eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
