@@ -8,7 +8,8 @@ cluster c06 and new wires on M1 to M3, so that only the masks of M1, V1, M2,
 V2 and M3 change. Main's RTL, constraints, scripts and ``make final`` stay
 those of 2.0 and rebuild its database byte for byte. The figures below come
 from the whole sign-off runs with ``--record`` of commit ``1bb55b7``
-(``make signoff-eco SIGNOFF_FLAGS=--record``) unless another run is named.
+(``make signoff-eco SIGNOFF_FLAGS=--record``) unless another run is named;
+the release run of ``40d426d`` gave the same figures (section "Release run").
 
 .. image:: ../doc/layout_eco_v03.png
 
@@ -294,6 +295,69 @@ were run again with it, at commit ``5e111fc`` (the same tree as main's
 
 Mutant 97 is argued in Open items and weak points, section "Mutant 97".
 
+Release run
+-----------
+
+The first release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of ``a12ee00`` placed where the lock is found, stopped in its first
+configuration: equiv, size, design, rtl, bench, gatesim, coverage and mutants
+could not run, since ``build/eco_version_03/1_synth.v`` and the patched copy
+of the RTL, bench and model did not exist yet. ``signoff-eco`` asked only for
+the ECO's hand-off views, and the own checks built the rest after the two
+configurations, so the ``--record`` runs in the working tree had found them
+left from earlier steps. That run was stopped after 13 minutes, and
+``40d426d`` makes ``signoff-eco`` depend on ``eco-src`` and ``eco-synth`` as
+well.
+
+The release run from a clean clone of ``40d426d``, in the same place, took
+187 minutes (11,245 s) with nothing else running. It rebuilt the 2.0 final
+DEF with the same sha256 as the working tree's (``3105a148...``, as in 2.0's
+release runs) and the ECO's final DEF likewise (``7898291c...``), and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``signoff/itchen_frl_eco.toml``
+     - SIGNOFF PASS, 32 passed (antenna and levels not applicable)
+     - lock 1 of 1, record 17 of 17, frozen 20 of 20, goals 7 of 7, faults
+       11 of 11; setup +134.4 ps, hold +2.8 ps, 58.685 mW, IR 1.29%; lines
+       and branches 100%, mutants 30 of 30 and 19 of 20 (survivor 97)
+   * - ``signoff/itchen_frl_1250_eco.toml``
+     - SIGNOFF PASS, 32 passed (antenna and levels not applicable)
+     - lock 1 of 1, record 17 of 17, frozen 20 of 20, goals 7 of 7, faults
+       5 of 5; setup +48.2 ps, hold +2.8 ps, 59.012 mW, IR 1.29%; lines and
+       branches 100%, mutants 30 of 30 and 19 of 20 (survivor 97)
+
+The verdict lines of that run's log, shortened to the checks named above::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       20 of 20 items passed, 224 s
+  PASS  faults       11 of 11 items passed, 347 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS itchen_frl_eco: 32 passed; not applicable: antenna, levels
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       20 of 20 items passed, 222 s
+  PASS  faults       5 of 5 items passed, 413 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS itchen_frl_1250_eco: 32 passed; not applicable: antenna, levels
+  equivalence: netlist equals the RTL
+
+Each report's figures equal those of the ``--record`` run but the bench's
+simulation time (143 s against 153 s at 1.125 GHz, 192 s against 179 s at
+1.25 GHz); its one more check is record, which the ``--record`` run does not
+judge. Every own check passed on the same build with the figures of the
+record: the mode switch on the RTL and the ECO netlist at both grades (4.25
+cycles), the clock report at both grades (insertion 264.0, 277.3 and 176.2
+ps, skew as above), 48 of 48 model arcs at each grade, the four-state reset
+on the RTL and the ECO netlist (0 unknown bits in 797 samples), the scan
+shift (9,454 flops in 8 chains), the macro clocks, the counters' saturation,
+257 pins against release 1.2's LEF, the spare report (c06: 2 used, 22
+unused) and the own equivalence check of the ECO netlist against the patched
+RTL (equal).
+
 What failed or went unchecked
 -----------------------------
 
@@ -308,6 +372,5 @@ What failed or went unchecked
   machine is loaded: ``capacity,long_line`` took 24.9 s and
   ``apply_running,counters_read`` 25.4 s of wall time in one ``--only bench``
   run beside other work, and passed.
-- No release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  clone placed where the lock is found) has been made of release 2.1 yet, so
-  the whole runs with ``--record`` above are its record.
+- The first release run stopped on inputs that ``make signoff`` had not
+  built (section "Release run"); the second, at ``40d426d``, passed.

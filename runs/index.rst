@@ -216,6 +216,15 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 0 cells added, removed, moved or resized; 7 nets rerouted on M1 to M3
      - ``eco_version_03.rst``
+   * - release run of 2.1 (clean clone of ``40d426d`` placed where the lock is found)
+     - GDS, ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS at both grades with lock judged, every own check
+     - +48.2 at 800 ps, +134.4 at 888.9 ps (func48 SS)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - the same 2.0 and ECO DEFs (sha256 ``3105a148...``, ``7898291c...``); 187 minutes
+     - ``eco_version_03.rst``, "Release run"
 
 One record gathers what stays open across the runs, with the cause of each:
 ``open_items.rst`` (Open items and weak points). The records of releases 1.1

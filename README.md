@@ -40,12 +40,17 @@ Releases
 | 1.2 | `d45de3e` (the ECO flow of `80aaa4f` on the 1.1 database) | `86eb09b`: SIGNOFF PASS, 31 checks | on `f9300d3`, and on `4c31ed4` with `signoff/pending`: SIGNOFF PASS, 32 checks, 5 faults caught; own equivalence check open | setup +53.5 ps, hold +4.6 ps, 47,431 cells (197 added, 0 removed or moved), 58.36 mW (9.55 mW logic), 551 nets rerouted |
 | 2.0 | `4fa53c3` | `4fa53c3`: both configurations, all checks passed but the stale pending rows (below) | on `4fa53c3` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 31 checks each, 15 and 5 faults caught; every own check passed | 1.25 GHz: setup +48.2 ps, hold +2.8 ps, 10.20 mW logic; 1.125 GHz: setup +134.4 ps, 9.87 mW logic; 49,315 cells with 480 spares, 992 hold buffers |
 | 2.0, bench of 2.1 | `4fa53c3` (same database) | `5e111fc`: bench, coverage and mutants of both configurations, `--only` | not run | as 2.0; mutants 30 of 30 and 19 of 20 at both grades, lines and branches 100% |
-| 2.1 | `1bb55b7` (`make final`, then `make eco`) | `1bb55b7`: SIGNOFF PASS at both grades, 31 checks each | not yet run | as 2.0 at both grades; 0 cells added, removed, moved or resized, 7 nets rerouted, V3 and up unchanged |
+| 2.1 | `40d426d` (`make final`, then `make eco`) | `1bb55b7`: SIGNOFF PASS at both grades, 31 checks each | on `40d426d` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 32 checks each (lock and record judged), 11 and 5 faults caught; every own check passed | as 2.0 at both grades; 0 cells added, removed, moved or resized, 7 nets rerouted, V3 and up unchanged |
 
-Release 2.1 is signed off by the whole runs of both ECO configurations with
-`--record` at `1bb55b7` (SIGNOFF PASS, 31 checks each, 11 and 5 faults
-caught, every own check passed on the ECO layout, in 2 h 50 min); its
-release run from a clean clone has not been made yet. The bench of 2.1 adds a
+Release 2.1 is signed off. The whole runs of both ECO configurations with
+`--record` at `1bb55b7` gave SIGNOFF PASS (31 checks each, 11 and 5 faults
+caught, every own check passed on the ECO layout, in 2 h 50 min). The
+release run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+`40d426d` placed where the lock is found, rebuilt the 2.0 DEF and the ECO
+DEF with the same sha256 (`3105a148...`, `7898291c...`) and gave SIGNOFF PASS
+for both configurations, 32 checks each with lock and record judged, every
+figure equal to the record's, and every own check passed, in 187 minutes
+(Version 03 as a metal-only ECO, "Release run"). The bench of 2.1 adds a
 test that catches sign-off's mutant 8 at both grades, and the 2.0
 configurations were run again with it (row "2.0, bench of 2.1").
 
@@ -65,7 +70,8 @@ Targets and results
 
 Release 2.1 at each grade: the whole sign-off runs of both ECO
 configurations with `--record` at `1bb55b7`, and the own checks on the ECO
-layout in the same run (Version 03 as a metal-only ECO). Every figure of the
+layout in the same run (Version 03 as a metal-only ECO); the release run at
+`40d426d` gave the same figures. Every figure of the
 2.0 layout that the table gives came out the same on the ECO layout, so 2.0's
 figures are those of the 2.1 columns (record commit `4fa53c3`). The last
 column is release 1.2 (record commit `86eb09b`, with 1.1's figure in brackets
@@ -147,10 +153,6 @@ points](runs/open_items.rst), in the section named.
 - The own equivalence check of release 1.2's ECO netlist gave no answer, most
   likely because the patched synthesis's hints do not match the 1.1 netlist,
   which no run has settled ("Checks that sample or give no answer").
-- Release 2.1 has had no release run (`make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone) yet; its record is the whole `--record` run of each ECO
-  configuration (Version 03 as a metal-only ECO, "What failed or went
-  unchecked").
 - The ECO's LEF lists the supply pins first, where 2.0's lists them last,
   since its database is read from the DEF; pins and shapes are the same
   (Version 03 as a metal-only ECO, "What failed or went unchecked").
