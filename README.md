@@ -190,10 +190,10 @@ and mutant checks of the 1.125 GHz configuration beside the other five steps
 current, the flow through global placement, its equivalence to the RTL, and
 the early sign-off of both grades), which run in order. It leaves out the
 layout past global placement, the grade's coverage and mutants, the ECO, and
-sign-off's gate-level, layout and timing checks. A fresh clone of `1bb55b7`
-with an empty HOME passed its 6 steps in 690 s, coverage included, the
-function step taking 580 s; the own checks of the ECO's record run were
-ending beside its first minutes.
+sign-off's gate-level, layout and timing checks. A fresh clone of `4158394`
+with an empty HOME, alone on the machine, passed its 6 steps in 774 s,
+coverage included, the function step taking 609 s (an earlier run, on
+`1bb55b7` beside the end of other work, took 690 s).
 
 The machine's `signoff` command is the project's sign-off and must be
 installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
