@@ -48,8 +48,15 @@ SCAN_EXCLUDE ?=
 
 EQUIVALENCE_WALL_S := 3600
 
+# layout: the block's own outline, or LAYOUT_NAME=compact for the compact derivative, each
+# with its settings file and the pin commands that it names
+LAYOUT_NAME ?= block
+LAYOUT_SETTINGS := flow/layouts/$(LAYOUT_NAME).tcl
+LAYOUT_PINS := flow/$(shell sed -n 's/^set pins_script //p' $(LAYOUT_SETTINGS))
+
 export DESIGN_TOP NUM_SLICES THREADS PLATFORM_DIR TECH_LEF SC_LEF_FILES MACRO_LEF_FILES MACRO_LIB_FILES FAST_LIB_FILES MODES
 export SPEED_GRADE DONT_USE_CELLS TAP_CELL RTL_FILES SYNTH_SDC FLOW_SDC SCAN_CHAINS SCAN_EXCLUDE EQUIVALENCE_WALL_S
+export LAYOUT_SETTINGS
 export LIB_FILES := $(SLOW_LIB_FILES)
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export SDC_HELPER_DIR := /opt/signoff
@@ -80,7 +87,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: FORCE | $(RESULTS)/1_synth.v
-	$(call stamp,$(RESULTS)/1_synth.v $(CONSTRAINT_FILES) flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl,$(SCAN_EXCLUDE) $(SPEED_GRADE) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/1_synth.v $(CONSTRAINT_FILES) flow/setup.tcl flow/floorplan.tcl $(LAYOUT_SETTINGS) $(LAYOUT_PINS) flow/scan.tcl flow/pdn.tcl,$(SCAN_EXCLUDE) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	NETLIST=$(RESULTS)/1_synth.v SCAN_EN_FREE=1 $(LAYOUT) flow/floorplan.tcl > $(RESULTS)/2_floorplan.log 2>&1 || { tail -20 $(RESULTS)/2_floorplan.log; exit 1; }
@@ -90,7 +97,7 @@ global_place: $(RESULTS)/3_1_global.odb
 place: $(RESULTS)/3_2_detail.odb
 
 $(STAMPS)/global_place: FORCE | $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.def $(CONSTRAINT_FILES) flow/setup.tcl flow/global_place.tcl flow/scan.tcl flow/spares.tcl,$(SCAN_CHAINS) $(SPEED_GRADE) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/2_floorplan.def $(CONSTRAINT_FILES) flow/setup.tcl flow/global_place.tcl $(LAYOUT_SETTINGS) flow/scan.tcl flow/spares.tcl,$(SCAN_CHAINS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/3_1_global.odb: $(STAMPS)/global_place
 	SCAN_EN_FREE=1 $(LAYOUT) flow/global_place.tcl > $(RESULTS)/3_1_global.log 2>&1 || { tail -20 $(RESULTS)/3_1_global.log; exit 1; }

@@ -22,12 +22,9 @@ proc snap {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
 
-# Outline
-# The outline was sized at RTL freeze for 53% starting utilization at an aspect
-# of 1.3, and stays fixed from then on, so that a netlist change cannot move it.
-set core_width 168.48
-set core_height 129.60
-set margin 1.08
+# Outline and regions of this layout: flow/layouts/block.tcl for the block's own outline,
+# flow/layouts/compact.tcl for the compact derivative
+source $::env(LAYOUT_SETTINGS)
 
 set cell_area 0.0
 set macro_area 0.0
@@ -74,8 +71,6 @@ if {[llength $chunk_rams] != 16 || [llength $lane_rams] != 4} {
 # so its pins look east.
 set chunk_width 8.36
 set chunk_height 33.6
-set channel 8.0
-set dp_strip 12.0
 set site_width 0.054
 set track_y 0.048
 set row_bottom [snap [expr {$margin + $core_height / 2 - $chunk_height}] $track_y]
@@ -99,8 +94,6 @@ set chunk_right $x
 
 # Lane FIFO column with pins facing the PHY strip
 set lane_height 28.0
-set lane_gap 3.0
-set phy_strip 11.2
 set column_height [expr {4 * $lane_height + 3 * $lane_gap}]
 set lane_x [snap [expr {$margin + $core_width - $phy_strip - $chunk_width}] $site_width]
 set y [snap [expr {$margin + ($core_height - $column_height) / 2}] $track_y]
@@ -118,8 +111,6 @@ foreach inst [$block getInsts] {
 # Keep-outs round the macros
 # Rows stop 1 um short of each macro side, and the 1.6 um above and below closes the 3 um gaps
 # of the lane column, whose short rows could get no tap.
-set halo_x 1.0
-set halo_y 1.6
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \
@@ -136,10 +127,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pins at the places of release 1.2
-# The pin placer would follow the netlist, so every later netlist would move them. The pins
-# are instead placed where release 1.2's LEF has them, and the file is made from that LEF.
-source $::env(FLOW_DIR)/pins.tcl
+# Pins from a generated file of place_pin commands
+# The pin placer would follow the netlist, so every later netlist would move them. The block
+# places them where release 1.2's LEF has them (pins.tcl), and the derivative keeps 2.1's
+# names, layers, sides and order on its own edges (layouts/compact_pins.tcl).
+source [file join $::env(FLOW_DIR) $pins_script]
 
 # Root clock muxes beside their clock pins
 # The placer pulls each root mux towards the scan clock, which all four share, and so to the
@@ -242,8 +234,6 @@ foreach name $chunk_rams {
 set read_register [first_flops_after $read_nets 8]
 puts "floorplan: [llength $read_register] flops in the read mux region"
 
-set read_mux_width 10.0
-set read_mux_height 30.0
 set region [odb::dbRegion_create $block read_mux]
 $region setRegionType INCLUSIVE
 set centre_y [expr {$margin + $core_height / 2}]

@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/setup.tcl
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-set density 0.62
+source $::env(LAYOUT_SETTINGS)
+set density $placement_density
 global_placement -density $density -timing_driven -pad_left 1 -pad_right 1
 
 source $::env(FLOW_DIR)/scan.tcl

@@ -1,8 +1,8 @@
 # Spare cells for metal-only fixes, in clusters on a grid over the standard-cell area
 
-# cluster grid, from the core's lower left corner, in um
-set spare_columns {24.4 74.0 124.0 163.4}
-set spare_rows {13.0 38.9 64.8 90.7 116.6}
+# cluster grid, from the core's lower left corner, in um: spare_columns and spare_rows of
+# the layout's settings
+source $::env(LAYOUT_SETTINGS)
 
 # cells of one cluster
 set spare_cells {
@@ -35,7 +35,7 @@ proc place_spare_clusters {} {
   foreach x_um $::spare_columns {
     set row 0
     foreach y_um $::spare_rows {
-      set cluster [format c%02d [expr {$column * 5 + $row}]]
+      set cluster [format c%02d [expr {$column * [llength $::spare_rows] + $row}]]
       set x0 [expr {[$core xMin] + round($x_um * $dbu)}]
       set y0 [expr {[$core yMin] + round($y_um * $dbu)}]
 

@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import layout_settings  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LEF_FILES = [
@@ -18,12 +21,57 @@ LEF_FILES = [
 
 CHUNK_MASTER = "fakeregfile_128x64"
 LANE_MASTER = "fakeregfile_64x64"
-START_UTILIZATION = 0.53
 ASPECT = 1.3
-CORE_SIZE = (168.48, 129.60)
-DIE_SIZE = (170.64, 131.76)
-MAX_PLACED_UTILIZATION = 0.70
+ASPECT_TOLERANCE = 0.02
 CHANNEL = 8.0
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
+MARGIN = 1.08
+
+# Each layout's targets, from the specification, independent of the flow's settings, which are
+# held to them: the block's outline fixed at RTL freeze with its 70% ceiling, and the compact
+# derivative's slot, from which its outline follows, with the ceiling that its section derives.
+TARGETS = {
+    "block": {"core": (168.48, 129.60), "start": 0.53, "ceiling": 0.70, "core_clock": "middle"},
+    "compact": {"slot": 19150.0, "start": 0.62, "ceiling": 0.74, "core_clock": "core domain"},
+}
+
+
+def slot_outline(slot):
+    """The largest core on whole rows and sites at an aspect of 1.3 (within the tolerance)
+    whose die, with the margin all round, is at most the slot's area."""
+    best = None
+    for rows in range(1, int(slot ** 0.5 / ROW_HEIGHT) + 1):
+        height = round(rows * ROW_HEIGHT, 6)
+        sites = int(((slot / (height + 2 * MARGIN)) - 2 * MARGIN) / SITE_WIDTH + 1e-9)
+        while sites > 0:
+            width = round(sites * SITE_WIDTH, 6)
+            if (width + 2 * MARGIN) * (height + 2 * MARGIN) <= slot + 1e-9:
+                break
+            sites -= 1
+        if sites <= 0:
+            continue
+        # the widest core in the slot may be too wide for the aspect: take the widest that fits
+        while sites > 0 and round(sites * SITE_WIDTH, 6) / height > ASPECT + ASPECT_TOLERANCE:
+            sites -= 1
+        width = round(sites * SITE_WIDTH, 6)
+        if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
+            continue
+        if best is None or width * height > best[0] * best[1] + 1e-9:
+            best = (width, height)
+    return best
+
+
+def layout_targets(settings):
+    name = Path(settings["_path"]).stem
+    if name not in TARGETS:
+        fail(f"no targets for layout {name}")
+        return name, TARGETS["block"] | {"die": (0.0, 0.0)}
+    targets = dict(TARGETS[name])
+    if "slot" in targets:
+        targets["core"] = slot_outline(targets["slot"])
+    targets["die"] = tuple(round(v + 2 * MARGIN, 6) for v in targets["core"])
+    return name, targets
 SCAN_CHAINS = int(os.environ.get("SCAN_CHAINS", 8))
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 KEPT_ORIENTATIONS = {"N", "FN", "S", "FS"}
@@ -49,21 +97,22 @@ def fail(text, kind=None):
         print(f"check_floorplan: FAIL {text}")
 
 
-def read_settings():
-    """Keep-outs, utilization and aspect as the floorplan script sets them."""
-    text = (ROOT / "flow" / "floorplan.tcl").read_text()
+def read_settings(path, targets):
+    """Keep-outs, outline and channels as the layout's settings give them to the floorplan."""
+    raw = layout_settings.read(path)
+    shown = Path(raw["_path"]).name
     settings = {}
     for name in ("halo_x", "halo_y", "core_width", "core_height", "channel"):
-        match = re.search(rf"^set {name} (\S+)$", text, re.M)
-        if not match:
-            fail(f"floorplan.tcl sets no {name}")
+        if not isinstance(raw.get(name), float):
+            fail(f"{shown} sets no {name}")
             continue
-        settings[name] = float(match.group(1))
-    if (settings.get("core_width"), settings.get("core_height")) != CORE_SIZE:
-        fail(f"floorplan.tcl sets a core of {settings.get('core_width')} x {settings.get('core_height')} um, "
-             f"fixed at {CORE_SIZE[0]} x {CORE_SIZE[1]}")
+        settings[name] = raw[name]
+    core = targets["core"]
+    if (settings.get("core_width"), settings.get("core_height")) != core:
+        fail(f"{shown} sets a core of {settings.get('core_width')} x {settings.get('core_height')} um, "
+             f"fixed at {core[0]} x {core[1]}")
     if settings.get("channel") != CHANNEL:
-        fail(f"floorplan.tcl sets {settings.get('channel')} um channels, target {CHANNEL}")
+        fail(f"{shown} sets {settings.get('channel')} um channels, target {CHANNEL}")
     return settings
 
 
@@ -139,7 +188,7 @@ def read_def(path):
     return design
 
 
-def check_outline(floorplan_log, design, sizes):
+def check_outline(floorplan_log, design, sizes, targets):
     match = re.search(r"floorplan: cells (\S+) um2, macros (\S+) um2, core (\S+) x (\S+) um",
                       Path(floorplan_log).read_text())
     if not match:
@@ -152,19 +201,22 @@ def check_outline(floorplan_log, design, sizes):
     core_height = design["core"][3] - design["core"][1]
     print(f"check_floorplan: die {die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.1f} um2), "
           f"core {core_width:.2f} x {core_height:.2f} um")
-    if abs(die_width - DIE_SIZE[0]) > 0.005 or abs(die_height - DIE_SIZE[1]) > 0.005:
-        fail(f"die {die_width:.3f} x {die_height:.3f} um, fixed at {DIE_SIZE[0]} x {DIE_SIZE[1]}")
-    if abs(core_width - CORE_SIZE[0]) > 0.06 or abs(core_height - CORE_SIZE[1]) > 0.005:
-        fail(f"core {core_width:.3f} x {core_height:.3f} um, fixed at {CORE_SIZE[0]} x {CORE_SIZE[1]}")
-    if abs(width - CORE_SIZE[0]) > 0.005 or abs(height - CORE_SIZE[1]) > 0.005:
-        fail(f"floorplan log gives a core of {width} x {height} um, fixed at {CORE_SIZE[0]} x {CORE_SIZE[1]}")
+    die_size, core_size = targets["die"], targets["core"]
+    if abs(die_width - die_size[0]) > 0.005 or abs(die_height - die_size[1]) > 0.005:
+        fail(f"die {die_width:.3f} x {die_height:.3f} um, fixed at {die_size[0]} x {die_size[1]}")
+    if "slot" in targets and die_width * die_height > targets["slot"] + 1e-6:
+        fail(f"die {die_width * die_height:.1f} um2 over the slot of {targets['slot']:.1f} um2")
+    if abs(core_width - core_size[0]) > 0.06 or abs(core_height - core_size[1]) > 0.005:
+        fail(f"core {core_width:.3f} x {core_height:.3f} um, fixed at {core_size[0]} x {core_size[1]}")
+    if abs(width - core_size[0]) > 0.005 or abs(height - core_size[1]) > 0.005:
+        fail(f"floorplan log gives a core of {width} x {height} um, fixed at {core_size[0]} x {core_size[1]}")
 
     # A netlist that has grown or shrunk by more than a few points no longer suits
     # the fixed outline, so the starting utilization is held near its target.
     start = (cells + macros) / (width * height)
-    if abs(start - START_UTILIZATION) > 0.03:
-        fail(f"starting utilization {start:.3f}, target {START_UTILIZATION}")
-    if abs(width / height - ASPECT) > 0.02:
+    if abs(start - targets["start"]) > 0.03:
+        fail(f"starting utilization {start:.3f}, target {targets['start']}")
+    if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         fail(f"aspect {width / height:.3f}, target {ASPECT}")
 
     x0, y0, x1, y1 = design["core"]
@@ -175,10 +227,11 @@ def check_outline(floorplan_log, design, sizes):
         if width_height and not component["master"].startswith(("FILLER", "DECAP")):
             placed += width_height[0] * width_height[1]
     utilization = placed / core_area
-    print(f"check_floorplan: starting utilization {start:.3f} (target {START_UTILIZATION}), "
-          f"aspect {width / height:.3f} (target {ASPECT}), placed utilization {utilization:.3f}")
-    if utilization > MAX_PLACED_UTILIZATION:
-        fail(f"placed utilization {utilization:.3f} over {MAX_PLACED_UTILIZATION}")
+    print(f"check_floorplan: starting utilization {start:.3f} (target {targets['start']}), "
+          f"aspect {width / height:.3f} (target {ASPECT}), placed utilization {utilization:.3f} "
+          f"(ceiling {targets['ceiling']})")
+    if utilization > targets["ceiling"]:
+        fail(f"placed utilization {utilization:.3f} over {targets['ceiling']}")
 
 
 def macro_box(component, sizes):
@@ -208,7 +261,8 @@ def check_macros(design, sizes):
         if box[0] < x0 - 1e-6 or box[1] < y0 - 1e-6 or box[2] > x1 + 1e-6 or box[3] > y1 + 1e-6:
             fail(f"macro {name} lies outside the core")
         for other, other_box in boxes.items():
-            if box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
+            if (box[0] < other_box[2] - 1e-6 and other_box[0] < box[2] - 1e-6
+                    and box[1] < other_box[3] - 1e-6 and other_box[1] < box[3] - 1e-6):
                 fail(f"macro {name} overlaps {other}")
         boxes[name] = box
 
@@ -263,7 +317,49 @@ def check_keepouts(design, sizes, boxes, settings, legalized):
             fail(f"cell {name} lies inside the keep-out of {macro}", "keep-out")
 
 
-def check_pins(design):
+CORE_MUX = "u_clocks.u_core_mux.u_root"
+CLOCK_PIN_REACH = 5.0
+
+
+def core_domain_centre(design):
+    """Mean x of the flops and macros that the core clock mux clocks, seen back from each
+    clock pin through buffers, inverters and clock gates."""
+    masters = {name: c["master"] for name, c in design["components"].items()}
+    net_of = {}
+    drivers = {}
+    for name, net in design["nets"].items():
+        for inst, pin in net["connections"]:
+            net_of[(inst, pin)] = name
+            if inst != "PIN" and pin in ("Y", "GCLK"):
+                drivers[name] = inst
+
+    def root(net_name):
+        for _ in range(64):
+            driver = drivers.get(net_name)
+            if driver is None:
+                return None
+            master = masters.get(driver, "")
+            if re.match(r"(BUF|INV|HB|CKINV)", master):
+                net_name = net_of.get((driver, "A"))
+            elif master.startswith("ICG"):
+                net_name = net_of.get((driver, "CLK"))
+            else:
+                return driver
+        return None
+
+    xs = []
+    for (inst, pin), net_name in net_of.items():
+        component = design["components"].get(inst)
+        if component is None or component["x"] is None:
+            continue
+        clocked = (pin == "CLK" and re.match(r"(SDF|DFF)", component["master"])) or \
+            (component["master"] in (CHUNK_MASTER, LANE_MASTER) and pin.startswith("clk"))
+        if clocked and root(net_name) == CORE_MUX:
+            xs.append(component["x"])
+    return (sum(xs) / len(xs), len(xs)) if xs else (None, 0)
+
+
+def check_pins(design, targets):
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     for name, pin in design["pins"].items():
         if pin["x"] is None:
@@ -281,11 +377,21 @@ def check_pins(design):
         }
         if edge and not at[edge]:
             fail(f"pin {name} is not on the {edge} edge")
-    middle = (die_x0 + die_x1) / 2
+    # The block's core clock pins stand mid-way along the south edge; the derivative's at the
+    # core domain's centre of gravity in x.
+    if targets["core_clock"] == "middle":
+        aim, what = (die_x0 + die_x1) / 2, "the middle of the south edge"
+    else:
+        aim, count = core_domain_centre(design)
+        if aim is None:
+            fail("no flop or macro is clocked from the core clock mux")
+            return
+        what = f"the core domain's centre of gravity ({count} flops and macros at x {aim:.1f} um)"
+        print(f"check_floorplan: core domain centre of gravity x {aim:.1f} um, {count} flops and macros")
     for name in ("core_fast_clk", "core_slow_clk"):
         pin = design["pins"].get(name)
-        if pin and pin["x"] is not None and abs(pin["x"] - middle) > 5.0:
-            fail(f"{name} lies {pin['x'] - middle:+.1f} um from the middle of the south edge")
+        if pin and pin["x"] is not None and abs(pin["x"] - aim) > CLOCK_PIN_REACH:
+            fail(f"{name} lies {pin['x'] - aim:+.1f} um from {what}")
 
 
 def check_routing_layers(design):
@@ -414,17 +520,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("floorplan_log")
+    parser.add_argument("--layout", help="the layout's settings (default: LAYOUT_SETTINGS, else the block's)")
     parser.add_argument("--global", dest="global_placement", action="store_true",
                         help="cells are not legalized yet, so keep-outs are judged by the rows")
     arguments = parser.parse_args()
 
-    settings = read_settings()
+    name, targets = layout_targets(layout_settings.read(arguments.layout))
+    print(f"check_floorplan: layout {name}, core {targets['core'][0]} x {targets['core'][1]} um, "
+          f"placed ceiling {targets['ceiling']}")
+    settings = read_settings(arguments.layout, targets)
     sizes = read_lef_sizes(LEF_FILES)
     design = read_def(arguments.def_file)
-    check_outline(arguments.floorplan_log, design, sizes)
+    check_outline(arguments.floorplan_log, design, sizes, targets)
     boxes = check_macros(design, sizes)
     check_keepouts(design, sizes, boxes, settings, not arguments.global_placement)
-    check_pins(design)
+    check_pins(design, targets)
     check_routing_layers(design)
     check_scan(design)
 

@@ -16,9 +16,14 @@ LEF_FILES = [
     PLATFORM / "lef" / "fakeregfile_64x64.lef",
 ]
 
-# cluster grid, index = column * 5 + row
-COLUMNS_X = (24.4, 74.0, 124.0, 163.4)
-ROWS_Y = (13.0, 38.9, 64.8, 90.7, 116.6)
+# cluster grid of the layout's settings (LAYOUT_SETTINGS, else the block's), index =
+# column * rows + row; the reach is measured from the clusters' real centres
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import layout_settings  # noqa: E402
+
+_GRID = layout_settings.read()
+COLUMNS_X = tuple(_GRID["spare_columns"])
+ROWS_Y = tuple(_GRID["spare_rows"])
 CLUSTERS = len(COLUMNS_X) * len(ROWS_Y)
 
 # cells of one cluster, by the kind in the instance name

@@ -53,10 +53,18 @@ if {$mode eq "layout"} {
   figure utilization_percent [format %.2f $utilization_percent]
   figure aspect [format %.3f $aspect]
 
-  # Taps count as placed area, fill and decap do not. The specification gives only the
-  # starting utilization, so the placed ceiling is that of the floorplan check.
+  # Taps count as placed area, fill and decap do not. Each layout has the placed ceiling of
+  # its own floorplan check: 70% for the block's outline, 74% for the compact derivative, as
+  # their sections of the specification derive them.
+  set layout [file rootname [file tail $::env(LAYOUT_SETTINGS)]]
+  set ceilings {block 70.0 compact 74.0}
+  if {![dict exists $ceilings $layout]} {
+    puts "clock_report: FAIL no placed ceiling for layout $layout"
+    exit 1
+  }
+  puts "clock_report: layout $layout"
   judge "SLVT share (%)" $slvt_percent 25.0
-  judge "utilization (%)" $utilization_percent 70.0
+  judge "utilization (%)" $utilization_percent [dict get $ceilings $layout]
   if {abs($aspect - 1.3) > 0.02} {
     puts "clock_report: FAIL aspect [format %.3f $aspect], target 1.3"
     incr misses
