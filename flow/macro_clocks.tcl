@@ -105,6 +105,19 @@ proc macro_port_hold {pins} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# Worst hold slack into the data inputs of a set of flops at FF in func48
+proc flop_input_hold {flops} {
+  set names {}
+  foreach flop $flops {
+    lappend names "[$flop getName]/D"
+  }
+  set paths [find_timing_paths -path_delay min -to [get_pins $names] -scene fast_func48 -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 # late arrival of a clock pin at the slow corner of func48, or nothing
 proc macro_clock_arrival {pin_name} {
   return [lindex [clock_pin_arrival $pin_name] 1]
@@ -454,10 +467,16 @@ proc hang_macro_gates {gates} {
         lassign [dict get $step $launch_gate] first -
         dict set step $launch_gate [list $first [expr {($arrival - $first) / [dict get $buffers $launch_gate]}]]
       }
-      puts [format "cts: round %d %s, %d delay buffers, flops at %.1f ps at SS, hold %.1f ps at FF" $round \
-        $launch_gate [dict get $buffers $launch_gate] $arrival $slack]
+      set input_hold [flop_input_hold $flops]
+      puts [format "cts: round %d %s, %d delay buffers, flops at %.1f ps at SS, hold %.1f ps at FF, %s ps into the flops" \
+        $round $launch_gate [dict get $buffers $launch_gate] $arrival $slack \
+        [expr {$input_hold eq "" ? "none" : [format %.1f $input_hold]}]]
+      # A delay before the launch gate is taken from the hold of the launch flops' own inputs
+      # too, so it stops where those would need hold buffers of their own: on the lane write
+      # data, one step cost 99 of them and saved none on the macro pins.
       set ceiling [lindex [dict get $windows $clock] 1]
-      if {$slack < $low && $arrival + [lindex [dict get $step $launch_gate] 1] <= $ceiling} {
+      set delay [lindex [dict get $step $launch_gate] 1]
+      if {$slack < $low && $arrival + $delay <= $ceiling && ($input_hold eq "" || $input_hold >= $delay)} {
         set inst [[ord::get_db_block] findInst $launch_gate]
         lassign [$inst getLocation] x y
         set dbu [[ord::get_db_block] getDefUnits]
