@@ -222,3 +222,6 @@ include reports.mk
 # the metal-only ECO of version 03 on the 2.0 database
 include eco/version_03/eco.mk
 
+
+# the compact derivative of release 3.0, which reads the ECO's patched sources
+include compact.mk
