@@ -109,3 +109,12 @@ ir-compare:
 	python3 scripts/ir_compare.py --before $(IR_BEFORE) --after $(IR_AFTER) --png $(POWER_DIR) \
 	  > $(POWER_DIR)/ir_compare.txt || { cat $(POWER_DIR)/ir_compare.txt; exit 1; }
 	@cat $(POWER_DIR)/ir_compare.txt
+
+# Cell count and area of each unit of the synthesized netlist, unnamed cells placed by their fan-out
+UNIT_NETLIST ?= $(RESULTS)/1_synth.v
+UNIT_AREAS_FLAGS ?=
+
+.PHONY: unit-areas
+
+unit-areas:
+	python3 scripts/unit_areas.py $(UNIT_NETLIST) --lef $(SC_LEF_FILES) $(MACRO_LEF_FILES) $(UNIT_AREAS_FLAGS)
