@@ -198,9 +198,11 @@ proc tree_windows {launch_gates} {
     # 14 ps of its 80 ps for the routed wires, since its read clocks and read address
     # branches set its skew. The dp tree has room, so its write clocks may lead by 24 ps,
     # which saves a hold cell on each write data pin of a bank that would hang lower.
+    # The span counts from the earliest pin that stands in the tree, register or macro, since
+    # the macro pins need not reach down to the window's floor.
     lassign [dict get {core_fast {12.0 66.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}} $clock] lead span
     set low [expr {max($latest - $span, $earliest - $lead)}]
-    set high [expr {min($low + $span, $earliest_macro + $span, 372.0)}]
+    set high [expr {min(max($low, min($earliest, $earliest_macro)) + $span, $earliest_macro + $span, 372.0)}]
     dict set windows $clock [list $low $high]
     puts [format "cts: %s registers %.1f ps (%s) to %.1f ps (%s), macro pins from %.1f ps at SS, macro pins and launch branches within %.1f to %.1f ps" \
       $clock $earliest $earliest_pin $latest $latest_pin $earliest_macro $low $high]
