@@ -112,7 +112,7 @@ $(RESULTS)/3_2_detail.odb: $(STAMPS)/place
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/tree: FORCE | $(RESULTS)/3_2_detail.odb
-	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl flow/scan_clock.tcl,$(CTS_ARGS) $(SPEED_GRADE) $(LAYOUT_VERSION))
+	$(call stamp,$(RESULTS)/3_2_detail.def $(CONSTRAINT_FILES) flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/macro_clocks.tcl flow/scan_clock.tcl $(LAYOUT_SETTINGS),$(CTS_ARGS) $(SPEED_GRADE) $(LAYOUT_VERSION))
 
 $(RESULTS)/4_1_tree.odb: $(STAMPS)/tree
 	SCAN_EN_FREE=1 $(LAYOUT) flow/cts.tcl > $(RESULTS)/4_1_tree.log 2>&1 || { tail -20 $(RESULTS)/4_1_tree.log; exit 1; }

@@ -117,6 +117,7 @@ clock_tree_synthesis \
   -apply_ndr none \
   {*}$::env(CTS_ARGS)
 
+source $::env(LAYOUT_SETTINGS)
 source $::env(FLOW_DIR)/macro_clocks.tcl
 hang_macro_gates $gates
 

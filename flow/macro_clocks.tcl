@@ -194,13 +194,14 @@ proc tree_windows {launch_gates} {
 
     # Macro pins may come a little ahead of the earliest register, about what the taps add
     # to the tree above them, and launch branches may take the rest of the span after the
-    # earliest pin, within the core's insertion limit of 380 ps less 8. The core tree keeps
-    # 14 ps of its 80 ps for the routed wires, since its read clocks and read address
-    # branches set its skew. The dp tree has room, so its write clocks may lead by 24 ps,
-    # which saves a hold cell on each write data pin of a bank that would hang lower.
+    # earliest pin, within the core's insertion limit of 380 ps less 8. The lead and span of
+    # each tree are the layout's launch_windows: the block's core tree keeps 14 ps of its 80 ps
+    # for the routed wires, since its read clocks and read address branches set its skew. The
+    # dp tree has room, so its write clocks may lead by 24 ps, which saves a hold cell on each
+    # write data pin of a bank that would hang lower.
     # The span counts from the earliest pin that stands in the tree, register or macro, since
     # the macro pins need not reach down to the window's floor.
-    lassign [dict get {core_fast {12.0 66.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}} $clock] lead span
+    lassign [dict get $::launch_windows $clock] lead span
     set low [expr {max($latest - $span, $earliest - $lead)}]
     set high [expr {min(max($low, min($earliest, $earliest_macro)) + $span, $earliest_macro + $span, 372.0)}]
     dict set windows $clock [list $low $high]

@@ -29,7 +29,10 @@ def read(argument=None):
             raise ValueError(f"{path}:{number}: not a 'set name value' line: {line}")
         name, value = match.groups()
         if value.startswith("{") and value.endswith("}"):
-            settings[name] = [float(word) for word in value[1:-1].split()]
+            try:
+                settings[name] = [float(word) for word in value[1:-1].split()]
+            except ValueError:
+                settings[name] = value
         else:
             try:
                 settings[name] = float(value)

@@ -30,6 +30,10 @@ set core_clock_pin_x 85.32
 # Global placement density
 set placement_density 0.62
 
+# Clock tree: lead of the macro clock pins over the earliest register and span of each tree's
+# window at SS, in ps, within the 80 ps skew. The core tree keeps 14 ps for the routed wires.
+set launch_windows {core_fast {12.0 66.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}}
+
 # Spare-cell cluster grid, from the core's lower left corner, in um
 set spare_columns {24.4 74.0 124.0 163.4}
 set spare_rows {13.0 38.9 64.8 90.7 116.6}

@@ -2,7 +2,7 @@
 # spare-cell scripts and by the own floorplan, spare and clock checks. Each line is
 # 'set name value', so that the checks can read the file too. The figures are derived in the
 # specification, section "Compact derivative". The targets that the checks hold the layout to
-# (the slot, starting utilization, placed ceiling of 74%) stand in the checks, not here.
+# (the slot, starting utilization, placed ceiling of 71%) stand in the checks, not here.
 
 # Outline: the slot of at most 19,150 um2 of die at an aspect of 1.3:1. The core is the
 # largest on whole rows (0.27 um) and sites (0.054 um) at an aspect of 1.3, within 0.02, whose
@@ -41,6 +41,11 @@ set core_clock_pin_x 85.32
 
 # Global placement density
 set placement_density 0.72
+
+# Clock tree: lead of the macro clock pins over the earliest register and span of each tree's
+# window at SS, in ps, within the 80 ps skew. Every tree keeps 4 ps for the routed wires: the
+# core tree's routed skew came out 66.3 ps in a 66 ps window on the second trial.
+set launch_windows {core_fast {12.0 76.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}}
 
 # Spare-cell cluster grid, from the core's lower left corner, in um
 set spare_columns {24.4 74.0 126.0 150.0}
