@@ -1,16 +1,18 @@
 # Landing checks; make ci runs them all and ends on a count of passed and failed steps.
-# Two lanes run side by side: the RTL checks of the 1.125 GHz configuration, and the rest in
-# order, since early and grade-early need the placed layout that flow builds. Each lane runs
-# its steps one after the other; a step that leaves no verdict counts as failed.
+# Three lanes run side by side: the RTL checks of the 1.125 GHz configuration, the block's
+# layout in order, since early and grade-early need the placed layout that flow builds, and the
+# compact derivative's the same way. Each lane runs its steps one after the other; a step that
+# leaves no verdict counts as failed.
 
 CI_OUT ?= build/ci
 CI_LANE_RTL := function
 CI_LANE_LAYOUT := grade-function flow equivalence early grade-early
-CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT)
+CI_LANE_COMPACT := locks compact-flow compact-equivalence compact-early
+CI_STEPS := $(CI_LANE_RTL) $(CI_LANE_LAYOUT) $(CI_LANE_COMPACT)
 SIGNOFF_CONFIG := signoff/itchen_frl.toml
 GRADE_CONFIG := signoff/itchen_frl_1250.toml
 
-.PHONY: ci $(addprefix ci-,function grade-function early grade-early)
+.PHONY: ci $(addprefix ci-,function grade-function early grade-early locks compact-flow compact-equivalence compact-early)
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -28,7 +30,8 @@ ci:
 	start=$$(date +%s); \
 	ci_lane "$(CI_LANE_RTL)" & rtl_lane=$$!; \
 	ci_lane "$(CI_LANE_LAYOUT)" & layout_lane=$$!; \
-	wait $$rtl_lane; wait $$layout_lane; \
+	ci_lane "$(CI_LANE_COMPACT)" & compact_lane=$$!; \
+	wait $$rtl_lane; wait $$layout_lane; wait $$compact_lane; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ ! -f $(CI_OUT)/$$step.verdict ]; then \
@@ -66,6 +69,17 @@ design_1250.json: design.json scripts/grade_design.py
 	python3 scripts/grade_design.py design.json $@
 
 ci-equivalence: equivalence
+
+# the lock of every configuration, the 2.x ones and the derivative's
+ALL_CONFIGS := $(SIGNOFF_CONFIG) $(GRADE_CONFIG) signoff/itchen_frl_eco.toml signoff/itchen_frl_1250_eco.toml \
+  signoff/itchen_frl_compact.toml signoff/itchen_frl_compact_1250.toml
+
+ci-locks:
+	@status=0; for config in $(ALL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --only lock --out $(CI_OUT)/signoff_lock_$$name || status=1; \
+	done; exit $$status
+
 
 # hand-off views: LEF, SPEF, netlist and GDS of the layout, and for each speed grade the
 # Liberty models by mode and corner and the SDC by mode

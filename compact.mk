@@ -98,4 +98,17 @@ signoff-compact: compact-handoff eco-src eco-synth
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	exit $$status
 
+# the compact derivative through global placement with its floorplan and spare checks, its
+# generated pins, its placed netlist against the version 03 RTL, and the early sign-off of its
+# 1.25 GHz configuration, the grade it is laid out for
+ci-compact-flow: compact-pins-check compact-ci-flow
+
+ci-compact-equivalence: $(ECO_SRC)/applied
+	$(COMPACT_MAKE) EQUIVALENCE_NETLIST=$(COMPACT_BUILD)/3_1_global.v RTL_FILES='$(ECO_RTL_FILES)' equivalence
+
+ci-compact-early: $(ECO_SRC)/applied
+	$(COMPACT_MAKE) global_place
+	signoff run signoff/itchen_frl_compact_1250.toml --early $(COMPACT_BUILD)/3_1_global.def \
+	  --out $(CI_OUT)/signoff_compact_early -j 8
+
 endif

@@ -33,7 +33,7 @@ MARGIN = 1.08
 # derivative's slot, from which its outline follows, with the ceiling that its section derives.
 TARGETS = {
     "block": {"core": (168.48, 129.60), "start": 0.53, "ceiling": 0.70, "core_clock": "middle"},
-    "compact": {"slot": 19150.0, "start": 0.62, "ceiling": 0.74, "core_clock": "core domain"},
+    "compact": {"slot": 19150.0, "start": 0.62, "ceiling": 0.71, "core_clock": "core domain"},
 }
 
 

@@ -54,10 +54,10 @@ if {$mode eq "layout"} {
   figure aspect [format %.3f $aspect]
 
   # Taps count as placed area, fill and decap do not. Each layout has the placed ceiling of
-  # its own floorplan check: 70% for the block's outline, 74% for the compact derivative, as
+  # its own floorplan check: 70% for the block's outline, 71% for the compact derivative, as
   # their sections of the specification derive them.
   set layout [file rootname [file tail $::env(LAYOUT_SETTINGS)]]
-  set ceilings {block 70.0 compact 74.0}
+  set ceilings {block 70.0 compact 71.0}
   if {![dict exists $ceilings $layout]} {
     puts "clock_report: FAIL no placed ceiling for layout $layout"
     exit 1
