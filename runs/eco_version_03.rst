@@ -214,8 +214,13 @@ changes, and the search without hints found no relation between the
 registers. That is expected, since 2.0's stages start from 2.0's RTL. The
 second attempt gave the stages of the patched synthesis, whose register
 names match the 2.0 netlist's because the patch touches only the ring:
-equal in 24 s on a netlist with the two gates connected by hand, and equal in
-28 s on the netlist written from the routed ECO DEF. As a control, the 2.0
+equal in 24 s on a trial netlist, and equal in 28 s on the netlist written
+from the routed ECO DEF. The trial netlist was the 2.0 final netlist edited as
+text by a scratch Python script, not kept in the project, before the ECO's
+layout steps existed: it connected ``spare_c06_OR2_0`` to ``_014372_`` and
+``_014230_`` and ``spare_c06_AND2_0`` to ``_014257_`` and ``_014351_``, gave
+them new output nets, and moved ``_076535_`` B and ``_052494_`` A2 onto those,
+the same pin moves as the change table's. As a control, the 2.0
 final netlist against the 2.0 RTL with 2.0's stages was equal in 24 s.
 ``make eco-equivalence`` uses the second set of hints.
 

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""DEF edits of the metal-only ECO: connect, hold, splice and report.
-
-connect  moves the pins listed in the change table onto their new nets, cuts each
-         freed spare input's stub out of its tie net and leaves the wires of every
-         net whose pins changed off, for the router.
-hold     writes a scratch DEF in which every net but the changed ones is a special
-         net, with its wires as special wires of the same shapes, so that the router
-         sees them as fixed and moves none of them.
-splice   copies the changed nets' new wires from the routed scratch DEF into the
-         connected DEF.
-report   lists the changed nets with the layers of their wires, and fails on a
-         layer outside the allowed set.
-picture  keeps the wires of the listed nets alone, for a picture of the change.
-"""
+"""DEF edits of the metal-only ECO, one subcommand a step (see --help)."""
 import argparse
 import re
 import sys
@@ -634,9 +621,9 @@ def picture(args):
         target.writelines(output)
 
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description=__doc__)
 steps = parser.add_subparsers(dest="step", required=True)
-step = steps.add_parser("connect")
+step = steps.add_parser("connect", help="move the change table's pins onto their new nets, cut each freed spare input's stub out of its tie net, and leave the changed nets unrouted for the router")
 step.add_argument("input")
 step.add_argument("output")
 step.add_argument("--changes", required=True)
@@ -644,26 +631,26 @@ step.add_argument("--tie", nargs="*", default=[])
 step.add_argument("--routed-list", required=True)
 step.add_argument("--lef", nargs="+", required=True)
 step.set_defaults(run=connect)
-step = steps.add_parser("hold")
+step = steps.add_parser("hold", help="write a scratch DEF in which every other net is special, with its wires as special wires of the same shapes, so the router moves none of them")
 step.add_argument("input")
 step.add_argument("output")
 step.add_argument("--routed-list", required=True)
 step.add_argument("--lef", nargs="+", required=True)
 step.set_defaults(run=hold)
-step = steps.add_parser("splice")
+step = steps.add_parser("splice", help="copy the changed nets' new wires from the routed scratch DEF into the connected DEF")
 step.add_argument("input")
 step.add_argument("routed")
 step.add_argument("output")
 step.add_argument("--routed-list", required=True)
 step.set_defaults(run=splice)
-step = steps.add_parser("report")
+step = steps.add_parser("report", help="list the changed nets with their wire layers, and fail on a layer outside the allowed set")
 step.add_argument("before")
 step.add_argument("after")
 step.add_argument("--output", required=True)
 step.add_argument("--allowed", required=True)
 step.add_argument("--lef", nargs="+", required=True)
 step.set_defaults(run=report)
-step = steps.add_parser("picture")
+step = steps.add_parser("picture", help="keep the wires of the listed nets alone, for a picture of the change")
 step.add_argument("input")
 step.add_argument("output")
 step.add_argument("--routed-list", required=True)
