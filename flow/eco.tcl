@@ -172,10 +172,13 @@ while {$violations > 0 && $round < 3} {
       }
     }
     set net_name [$net getName]
-    if {!$touched && [info exists routed_pins($net_name)] && $routed_pins($net_name) eq [lsort $pins]} {
+    set wire [$net getWire]
+    # A repair step that is taken back can still leave a net it tried without its wires, so
+    # such a net is routed again though its pins did not change.
+    if {!$touched && [info exists routed_pins($net_name)] && $routed_pins($net_name) eq [lsort $pins]
+        && ($wire ne "NULL" || [llength $pins] + [llength [$net getBTerms]] < 2)} {
       continue
     }
-    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -210,6 +213,18 @@ while {$violations > 0 && $round < 3} {
 if {$round > 0} {
   report_violations after
   puts "eco: rounds $round, [dict get $totals added] cells added, [dict get $totals resized] resized, [dict get $totals moved] moved, [dict get $totals removed] removed, [dict get $totals rerouted] nets rerouted"
+}
+
+# every signal net with two pins or more must have its wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets have no wires, such as [lrange $unrouted 0 4]"
 }
 
 # Filler of both thresholds only, since decap cells placed after routing can break
