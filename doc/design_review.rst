@@ -632,3 +632,68 @@ metal-only ECO.
      - The ECO's bench patch expects ``C1`` there, and adds a write of 0 to
        ``APPLY`` while an apply is pending, which must be refused as well.
      - ECO bench on the patched RTL and on the ECO netlist, at both grades
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 lays version 03 out a second time in a slot of at most 19,150
+um^2 of die, beside release 2.1 (Itchen-FRL design specification, section
+"Compact derivative"). The plan was read against the 2.0 netlist, its placed
+area and the own checks, and four faults were shown with a failing case.
+The last column names the checks that cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The statement of work fixes the block's outline at 53% starting
+       utilization, which the slot cannot take, so a main that moved to the
+       compact outline would no longer meet it. An outline derived from
+       62% would overrun the slot after about 21 um^2 of netlist growth.
+     - high
+     - Release 2.1 stays main's design in its own outline. The derivative's
+       die comes from the slot: the largest core on whole rows and sites at
+       an aspect of 1.3, within 0.02, whose die is at most 19,150 um^2
+       (155.088 x 119.61 um, die 19,148.1 um^2), with its starting
+       utilization reported (61.9%).
+     - own floorplan check, which derives the outline from the slot by
+       itself; sign-off goal ``die_area_um2`` of both compact
+       configurations; fault ``compact_core_one_row_taller``
+   * - D2
+     - The clock report fails a layout whose cells, taps and macros exceed
+       70% of the core, and 2.0's placed cells on the compact core come to
+       69.8%. CI's floorplan check runs at global placement, so the miss
+       would first show at the end of sign-off.
+     - high
+     - The derivative's ceiling is derived from its rows: the block's 70%
+       leaves its logic cells 65.1% of the row area beside macros,
+       keep-outs and taps, and that fill on the compact rows gives 71%. The
+       floorplan check and the clock report hold each layout to its own
+       ceiling.
+     - own floorplan check in CI and clock report on the final layout;
+       faults ``compact_floorplan_ceiling_too_low`` and
+       ``compact_ceiling_too_low``
+   * - D3
+     - With the die goal of the block's configurations changed to the slot,
+       a later 2.x change signed off from its own commit fails the lock
+       check, or the die goal.
+     - medium
+     - The derivative has its own configurations, ``itchen_frl_compact`` and
+       ``itchen_frl_compact_1250``, with their own locked limits, and the
+       2.x limits stay as they are.
+     - lock check of all six configurations in CI
+   * - D4
+     - Three faults of the 1.125 GHz configuration are tied to 2.0's
+       geometry (the core size, a pin position, a cluster on the 2.0 grid),
+       so copied to the derivative they no longer apply.
+     - low
+     - The compact configurations carry their own faults for the outline,
+       the pins (out of order, on the other edge), the spares and the
+       ceiling, made against the compact floorplan.
+     - sign-off faults of both compact configurations

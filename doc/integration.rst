@@ -980,3 +980,53 @@ weak points". In the run they stand as follows.
   parity) rest on 20,000 random cycles rather than a proof.
 - The false path on scan flop D inputs in shift is justified by the cells'
   function and the scan shift simulation, not by a formal proof.
+
+Compact derivative
+------------------
+
+Release 3.0 is the same function in a smaller outline, for the
+cost-reduced bridge's slot: a block of 157.248 x 121.77 um (19,148.1 um^2)
+with the DP link layer on the west, the HDMI TX PHY on the east, the ring on
+the north and the clock unit on the south, as for the block. Its views stand
+in ``views/compact``: the LEF, and for each grade the Liberty of each mode at
+the slow and fast corners and the SDC of each mode, with the GDS, netlist and
+SPEF from ``make compact-handoff``. It carries register map version 03, and
+everything in the sections above on ports, clocks, resets, the ring and the
+firmware holds for it unchanged.
+
+Every pin keeps its name, layer, size and side, and the order along its edge,
+of release 2.1's LEF, so a floorplan that connects to 2.1 connects to the
+derivative with the same routing topology. The pins move along their edges
+in groups, by whole tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Moved by (um)
+   * - ``dp_*``
+     - west
+     - -4.992 in y
+   * - ``phy_lane0_data`` to ``phy_lane3_data``
+     - east
+     - -3.504, -4.512, -5.520 and -6.528 in y
+   * - ``phy_clk``, ``phy_rst_n``
+     - east
+     - -4.512 in y
+   * - ``ring_*``
+     - north
+     - -10.560 in x
+   * - ``core_*``, ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_out*``
+     - south
+     - +8.784 in x
+   * - ``scan_in[0]`` to ``scan_in[5]``
+     - south
+     - 0
+   * - ``scan_in[6]``, ``scan_in[7]``
+     - south
+     - -13.392 in x
+
+East and north pins also follow their edge, which lies 13.392 um and 9.99 um
+nearer the origin than the block's. The supply pins are the M9 straps, seven
+of each rail at the block's pitch of 21.6 um, over an M8 mesh at 10.8 um.

@@ -792,3 +792,168 @@ The ring runs at 100 MHz, so the new paths have about 9 ns in hand at SS.
 Both gates lengthen paths that start at ring registers, so hold at FF can
 only gain, and no spare buffer is needed to mend it.
 
+
+Compact derivative
+------------------
+
+Release 3.0 lays the function of release 2.1 (register map version 03) out a
+second time, in the smaller slot of a cost-reduced bridge: at most 19,150
+um^2 of die at an aspect of 1.3:1, with the DP link layer on the west, the
+HDMI TX PHY on the east, the ring on the north and the clock unit on the
+south. The netlist is the version 03 RTL synthesized with the block's own
+script, the same netlist that is the reference of the version 03 ECO. The
+layout is built with the constraints of the 1.25 GHz grade and signed off at
+both grades. Release 2.1 stays in the block's own outline, and the settings of
+each layout stand in a file of their own (``flow/layouts``), read by the same
+flow scripts.
+
+Outline
+~~~~~~~
+
+The slot sets the die. The core is the largest rectangle on whole rows
+(0.27 um) and sites (0.054 um) at an aspect of 1.3, within 0.02, whose die
+with the 1.08 um margin of 2.0 is at most 19,150 um^2. Among those, 443 rows
+of 2,872 sites give the largest core, 155.088 x 119.61 um (18,550.1 um^2,
+aspect 1.297), in a die of 157.248 x 121.77 um (19,148.1 um^2). The nearest
+core at an aspect closer to 1.3, 442 rows of 2,878 sites (155.412 x 119.34
+um), is 3.2 um^2 smaller. The version 03 netlist has 6,048.9 um^2 of cells
+and 5,430.7 um^2 of macros, so it starts at 61.9%, against 52.6% in the
+block's outline.
+
+Regions
+~~~~~~~
+
+The topology is that of the block, since it follows the data flow. The
+chunk buffer keeps its two rows of four facing pairs and its 8 um channels
+(99.1 x 67.2 um), so the strips round it become narrower. Each region below
+is sized for its units' synthesized area (``make unit-areas`` on the version
+03 netlist) grown by the 22% that scan, the tree and repair added in 2.0, at
+about 65% of the row area beside the macros and keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Units, synthesized area (um^2)
+   * - DP strip
+     - 0 to 12
+     - all
+     - ingest (1,078.5), with its write registers in the channels
+   * - chunk buffer
+     - 12.0 to 111.1
+     - 26.2 to 93.4
+     - 16 chunk_ram, the macro input registers and the first read mux
+       level in the channels (549.0)
+   * - read mux
+     - 112.2 to 122.2
+     - 44.8 to 74.8
+     - last level of the bank mux and the read data register
+   * - core datapath
+     - 122.2 to 134.5
+     - all
+     - packetizer (1,235.0), also above and below the read mux
+   * - south strip
+     - 12 to 134.5
+     - 0 to 24.6
+     - scheduler and rate models (1,725.0), clock control (10.9)
+   * - north strip
+     - 12 to 134.5
+     - 95.0 to 119.6
+     - register ring (669.9) and configuration (420.5)
+   * - lane FIFOs
+     - 135.5 to 143.9
+     - 0.8 to 118.8
+     - four lane_ram at a pitch of 30 um, pins facing east
+   * - PHY strip
+     - 144.9 to 155.1
+     - all
+     - lane read side and output registers (170.9), RS encoder (182.3)
+
+The coordinates are from the core's lower left corner. The south strip has
+3,000 um^2 of rows, a little less than the scheduler's 3,240 um^2 at that
+fill, so its ends spill into the DP strip and the core datapath. The lane
+column of 2.0, four lane_ram of 28 um with 3 um gaps, is 121 um high and does
+not fit a core of 119.61 um. The gaps become 2 um, which the 1.6 um keep-outs
+close as before, so the column is 118 um high and each lane_ram still faces
+its own group of PHY pins. The lane write data fans out to all four macros
+from the core datapath, and the read side of each lane sits beside its
+macro, so a column remains the shortest arrangement for both.
+
+Pins
+~~~~
+
+Every pin keeps the name, layer, size, side and order along its edge of
+2.1's LEF. Pins move along their edge in groups, by whole 0.048 um tracks of
+M4 and M5, so the spacing inside a group stays too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Shift (um)
+     - Reason
+   * - DP pins, west
+     - -4.992
+     - with the chunk buffer's centre, which the ingest faces
+   * - PHY pins of lane 0 to 3, east
+     - -3.504, -4.512, -5.520, -6.528
+     - with each lane_ram's lower edge; ``phy_clk`` and ``phy_rst_n`` move
+       with lane 1
+   * - ring pins, north
+     - -10.560
+     - over the ring's node (its command, address and read registers, about
+       x = 85 um in the first trial)
+   * - core clock, reset and scan control pins, south
+     - +8.784
+     - ``core_fast_clk`` at the core domain's centre of gravity in x (93.2
+       um at the first trial's placement)
+   * - ``scan_in`` at the corners
+     - 0 and -13.392
+     - the same distance from the corners as in 2.1
+
+``scripts/compact_pins.py`` writes the pin commands from 2.1's LEF and these
+shifts, and ``scripts/compare_lef_order.py`` holds the built LEF to the
+names, layers, sides and order of 2.1's.
+
+Power grid and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the block's pitches: M1 and M2 rails, M5 and M6 straps at 5.4
+um, M8 straps at 10.8 um and M9 straps, the supply pins, at 21.6 um, with the
+denser M5 straps over the macros. The compact layout draws about 18% more
+power per um^2 than 2.0, and 2.0's drop was 1.29% of the 3% allowed, so the
+mesh needs no change. The 2.0 grid spans the smaller core with seven M9
+straps a rail instead of eight.
+
+The spare clusters stand on a grid of four columns by five rows, the same 24
+cells each (480 spares, 1.0% of the logic cells). The columns are the
+channels of chunk_ram pairs 0 and 2 (x = 24.4 and 74.0 um, where the chunk
+buffer has not moved), the core datapath east of the read mux (x = 126.0 um)
+and the PHY strip (x = 150.0 um). The rows lie 23.92 um apart (y = 12.0,
+35.9, 59.8, 83.7 and 107.6 um). The widest gap, 52 um between the second and
+third columns, leaves any point at most sqrt(26^2 + 12^2) = 28.6 um from a
+cluster, within the 30 um reach.
+
+Placed utilization
+~~~~~~~~~~~~~~~~~~
+
+The block's ceiling of 70% of its core leaves the placed logic cells at most
+65.1% of the row area beside the macros, keep-outs and taps (15,063.8 um^2
+of rows, 151.8 um^2 of taps). The compact core has 11,850.4 um^2 of rows and
+141.3 um^2 of taps, so the same fill gives a ceiling of 71.1% of its core,
+taken as 71%. The 2.0 cells alone (7,368.2 um^2) fill 69.8% of the compact
+core, so about 240 um^2 remain for repair and detours. The floorplan check
+and the clock report hold each layout to its own ceiling.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree step hangs each register file's clock gate as early as the tree's
+window allows and delays the launch branches behind it, as in the block.
+The compact trees are one level shallower, so the write clock pins lead
+their launch registers by less, and the launch branches take up to three
+delay buffers. A launch branch takes a delay only while its flops' own data
+inputs keep their hold, and each tree's window keeps 4 ps of the 80 ps skew
+for the routed wires, where the block's core tree keeps 14 ps.
