@@ -70,14 +70,22 @@ design_1250.json: design.json scripts/grade_design.py
 
 ci-equivalence: equivalence
 
-# the lock of every configuration, the 2.x ones and the derivative's
+# the lock of every configuration, the 2.x ones and the derivative's. A clone that does not
+# stand where the lock is found has nothing to compare, and the step says so for each.
 ALL_CONFIGS := $(SIGNOFF_CONFIG) $(GRADE_CONFIG) signoff/itchen_frl_eco.toml signoff/itchen_frl_1250_eco.toml \
   signoff/itchen_frl_compact.toml signoff/itchen_frl_compact_1250.toml
 
 ci-locks:
 	@status=0; for config in $(ALL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
-	  signoff run $$config --only lock --out $(CI_OUT)/signoff_lock_$$name || status=1; \
+	  signoff run $$config --only lock --out $(CI_OUT)/signoff_lock_$$name > $(CI_OUT)/lock_$$name.log 2>&1; \
+	  if grep -q '^PASS  lock' $(CI_OUT)/lock_$$name.log; then \
+	    echo "ci: lock of $$name passed: $$(grep '^PASS  lock' $(CI_OUT)/lock_$$name.log)"; \
+	  elif grep -q '^N/A   lock .*lock, so nothing was compared' $(CI_OUT)/lock_$$name.log; then \
+	    echo "ci: lock of $$name NOT COMPARED, no lock stands beside this clone"; \
+	  else \
+	    echo "ci: lock of $$name FAILED"; cat $(CI_OUT)/lock_$$name.log; status=1; \
+	  fi; \
 	done; exit $$status
 
 
