@@ -923,9 +923,12 @@ Power grid and spare cells
 The grid keeps the block's pitches: M1 and M2 rails, M5 and M6 straps at 5.4
 um, M8 straps at 10.8 um and M9 straps, the supply pins, at 21.6 um, with the
 denser M5 straps over the macros. The compact layout draws about 18% more
-power per um^2 than 2.0, and 2.0's drop was 1.29% of the 3% allowed, so the
-mesh needs no change. The 2.0 grid spans the smaller core with seven M9
-straps a rail instead of eight.
+power per um^2 of core than 2.0, and 2.0's drop was 1.29% of the 3% allowed,
+so the pitches stay. The grid spans the smaller core with seven M9 straps of
+VDD and eight of VSS. Sign-off's static drop on the compact layout at the
+1.125 GHz grade's power (58.76 mW) is 1.20% on VDD and 1.34% on VSS, both
+worst in the channel of chunk_ram pair 0 (x = 26.9 um, y = 51.6 um of the
+die).
 
 The spare clusters stand on a grid of four columns by five rows, the same 24
 cells each (480 spares, 1.0% of the logic cells). The columns are the

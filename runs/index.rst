@@ -225,6 +225,33 @@ views are estimates. The record of each run gives its commit.
      - 0
      - the same 2.0 and ECO DEFs (sha256 ``3105a148...``, ``7898291c...``); 187 minutes
      - ``eco_version_03.rst``, "Release run"
+   * - compact derivative, first trial (settings of ``dfafae9``)
+     - GDS, flow timer and ``make analysis``
+     - +38.1 at 800 ps (func48 SS, flow)
+     - 0
+     - 0.0 (FF, flow)
+     - 3,197 tracks first, 1 left after repair
+     - 0 router violations
+     - 19,148.1 die, 7,375.1 cells; 1,496 hold buffers
+     - ``compact_derivative.rst``, "First trial"
+   * - compact derivative, trials 2 to 5 (pins, tree windows, read mux region)
+     - GDS, flow timer and ``make analysis``
+     - +30.5, +29.1, +31.1, +10.1 (func48 SS, flow)
+     - 0
+     - +4.2, +3.4, +2.7, +2.9 (FF, flow)
+     - 1 track left after repair
+     - 0 router violations
+     - 1,289, 1,140, 1,122 and 1,217 hold buffers; trial 4 taken
+     - ``compact_derivative.rst``, "Closure steps"
+   * - release 3.0, compact derivative, whole sign-off of both compact configurations with ``--record`` (``0ebcb04``)
+     - GDS, SIGNOFF PASS at both grades, own checks
+     - +38.9 at 800 ps, +125.1 at 888.9 ps (func48 SS)
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 19,148.1 die, 7,387.7 cells; 1,122 hold buffers
+     - ``compact_derivative.rst``, "Sign-off"
 
 One record gathers what stays open across the runs, with the cause of each:
 ``open_items.rst`` (Open items and weak points). The records of releases 1.1

@@ -29,6 +29,18 @@ The picture is the release 2.0 layout (`make picture` at `4fa53c3`), whose
 cells and upper layers release 2.1 keeps. The window of the change is drawn
 in Version 03 as a metal-only ECO (`make eco-picture`).
 
+Release 3.0 adds a compact derivative beside the block for the cost-reduced
+bridge, whose slot is at most 19,150 um^2 of die (the block's is 22,483.5
+um^2). It is release 2.1's function, the version 03 RTL synthesized with the
+block's own script, laid out a second time in a core of 155.088 x 119.61 um
+(die 19,148.1 um^2, 61.9% starting utilization) with the 1.25 GHz grade's
+constraints, and judged by two configurations of its own,
+`itchen_frl_compact` and `itchen_frl_compact_1250`. The same flow scripts
+build both layouts, each with its settings file in `flow/layouts`, and the
+derivative's pins keep 2.1's names, layers, sides and order on its own
+edges. Its picture and closure are in the record [Compact
+derivative](runs/compact_derivative.rst), its views in `views/compact`.
+
 Releases
 --------
 
@@ -41,6 +53,15 @@ Releases
 | 2.0 | `4fa53c3` | `4fa53c3`: both configurations, all checks passed but the stale pending rows (below) | on `4fa53c3` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 31 checks each, 15 and 5 faults caught; every own check passed | 1.25 GHz: setup +48.2 ps, hold +2.8 ps, 10.20 mW logic; 1.125 GHz: setup +134.4 ps, 9.87 mW logic; 49,315 cells with 480 spares, 992 hold buffers |
 | 2.0, bench of 2.1 | `4fa53c3` (same database) | `5e111fc`: bench, coverage and mutants of both configurations, `--only` | not run | as 2.0; mutants 30 of 30 and 19 of 20 at both grades, lines and branches 100% |
 | 2.1 | `40d426d` (`make final`, then `make eco`) | `1bb55b7`: SIGNOFF PASS at both grades, 31 checks each | on `40d426d` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 32 checks each (lock and record judged), 11 and 5 faults caught; every own check passed | as 2.0 at both grades; 0 cells added, removed, moved or resized, 7 nets rerouted, V3 and up unchanged |
+| 3.0, compact derivative | `0ebcb04` (`make compact`) | `0ebcb04`: SIGNOFF PASS at both grades, 30 checks each, 9 and 7 faults caught, every own check passed | not run yet | 1.25 GHz: setup +38.9 ps, hold +1.2 ps; 1.125 GHz: setup +125.1 ps, hold +1.2 ps; die 19,148.1 um^2, 50,212 cells, 1,122 hold buffers |
+
+Release 3.0, the compact derivative, passed sign-off at both grades in the
+whole runs of both compact configurations with `--record` at `0ebcb04`: 30
+checks each, 9 and 7 faults caught, and every own check on the compact
+layout passed in the same run (3 h 0 min). An earlier run stopped at an LVS
+failure, whose cause in the flow is mended. Its release run is still to be
+made, so 3.0 is not yet signed off for release (Compact derivative, section
+"Sign-off").
 
 Release 2.1 is signed off. The whole runs of both ECO configurations with
 `--record` at `1bb55b7` gave SIGNOFF PASS (31 checks each, 11 and 5 faults
@@ -68,40 +89,41 @@ release before is in Power of release 1.1, section "Release 1.1 against
 Targets and results
 -------------------
 
-Release 2.1 at each grade: the whole sign-off runs of both ECO
-configurations with `--record` at `1bb55b7`, and the own checks on the ECO
-layout in the same run (Version 03 as a metal-only ECO); the release run at
-`40d426d` gave the same figures. Every figure of the
-2.0 layout that the table gives came out the same on the ECO layout, so 2.0's
-figures are those of the 2.1 columns (record commit `4fa53c3`). The last
-column is release 1.2 (record commit `86eb09b`, with 1.1's figure in brackets
-where it differs).
+Release 3.0 at each grade: the whole sign-off runs of both compact
+configurations with `--record` at `0ebcb04` (`make signoff-compact
+SIGNOFF_FLAGS=--record`), and the own checks on the compact layout in the
+same run (Compact derivative, section "Sign-off"). Release 2.1 at each grade:
+the whole sign-off runs of both ECO configurations with `--record` at
+`1bb55b7`, and the own checks on the ECO layout in the same run (Version 03
+as a metal-only ECO); the release run at `40d426d` gave the same figures.
 
-| Target (specification) | Limit | 2.1 at 1.25 GHz | 2.1 at 1.125 GHz | Release 1.2 [1.1] | Source |
-|---|---|---|---|---|---|
-| metal-only change | no cell added, removed, moved or resized; V3 and up unchanged; at most 20 nets rerouted | 0, 0, 0, 0; 0 changes from V3 up; 7 nets | the same | not a metal-only change | sign-off frozen and goals |
-| own equivalence, ECO netlist against the patched RTL | an answer: equal | equal (28 s) | the same netlist | no answer | `make eco-equivalence` |
-| core clock, func48 at SS with 5% OCV | 800 ps, or 888.9 ps | setup +48.2 ps | +134.4 ps | +53.5 ps at 888.9 ps | sign-off slack |
-| 24G core clock, func24 at SS | 1600 ps, or 1777.8 ps | +304.1 ps | +316.4 ps | +344.3 ps | sign-off slack |
-| hold, every mode at FF (and SS, TT) | 0 ps | +2.8 ps at FF, +16.9 ps at SS | the same | +4.6 ps at FF, +22.2 ps at SS | sign-off slack |
-| core insertion, both functional modes | 380 ps | 264.0 ps (func48), 277.3 ps (func24) | the same tree | 288.7 ps, 300.5 ps | own clock report at each grade |
-| phy_clk insertion | 350 ps | 176.2 ps | the same | 174.5 ps | own clock report |
-| skew in each domain and scan_clk, register file clocks included | 80 ps | core 64.3, dp 71.4, phy 66.8, ring 10.7; scan_clk 76.3 over all trees, 72.3 in one tree at most | the same | core 64.1, dp 45.5 (read clocks only), phy 64.5; scan_clk 75.0 | own clock report at each grade |
-| level-gate spread, gate output to gate output | 20 ps | 14.4 ps (scheduler's registers 19.2 ps, not judged) | the same | no shared parent | own clock report |
-| SLVT share of cells | 25% | 13.20% | the same | 10.05% [10.07%] | own clock report |
-| static IR drop per rail | 3% | VDD 1.29%, VSS 1.07% (estimate) | the same | 1.29%, 1.13% | sign-off ir |
-| characters a core cycle, capacity run | at least 4.0 | 4.000 (payload 3.781) at 0.7993 ns | 4.000 (payload 3.778) | 4.004, bench clock at 888 ps | sign-off bench and goal |
-| logic power at the 48G workload | 15.0 mW | 10.20 mW (59.01 mW in all, estimate) | 9.87 mW (58.69 mW) | 9.55 mW [9.54] | sign-off power, `make power-table` |
-| hold buffers, on register-file inputs | 1,000 in all; 300 on register-file inputs, reported | 992, 702 | the same layout | 764, 485 | `make hold-buffers` |
-| spare cells | 0.8% to 1.5% of logic cells, 30 um reach | 480 (0.98% of 48,835), 28.1 um; 2 used by the ECO, unused inputs tied | the same | none | own spare report |
-| core clock switch, RTL and final netlist | 8 core_slow cycles; no phase under 400 ps (1.25 GHz) or 444 ps | 4.25 cycles, 6.80 ns, 400.0 ps | 4.25 cycles, 7.55 ns, 444.4 ps | 4.25 cycles, 444.4 ps | own mode-switch test at each grade |
-| outline and pins | die 22,484 um^2, release 1.2's pins | 22,483.5 um^2, 257 pins as in 1.2's LEF | the same | the same | sign-off goal, `make lef-pins` |
-| control outputs known after reset | 0 unknown | 0 (RTL and final netlist) | the same | 0 | own four-state simulation |
-| scan shift through every chain | all 8 chains | 9,454 flops, 40 spare flops outside the chains | the same | 9,454 [9,422] | own scan shift simulation |
-| cells | 100,000 ceiling | 49,315 placed logic cells with the 480 spares, 42,542 synthesized | the same | 47,431, 42,325 | flow log, sign-off size |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | the same | sign-off coverage, mutants (with 2.0's bench, 29 of 30 at 1.25 GHz: mutant 8) |
-| hand-off views | equal to a rebuild | LEF and grade views equal; 48 arcs within 2 ps or 1% | the same | 10 of 10; 48 arcs | sign-off rebuilt, `make check-views` |
-| DRC, LVS, routing | no violation | 0 markers, LVS clean, 0 router violations | the same | the same | sign-off drc, lvs, routing |
+| Target (specification) | Limit | 3.0 compact at 1.25 GHz | 3.0 compact at 1.125 GHz | 2.1 at 1.25 GHz | 2.1 at 1.125 GHz | Source |
+|---|---|---|---|---|---|---|
+| die | 19,150 um^2 for 3.0, 22,484 um^2 for 2.1 | 19,148.1 um^2 (157.248 x 121.77 um) | the same layout | 22,483.5 um^2 | the same | sign-off goal |
+| placed utilization | 71% for 3.0, 70% for 2.1; starting utilization reported | 69.86% (61.9% at the start) | the same | 57.8% (52.6%) | the same | own floorplan check, clock report |
+| metal-only change | 2.1 only: no cell added, removed, moved or resized; V3 and up unchanged; at most 20 nets rerouted | not a metal-only change | | 0, 0, 0, 0; 0 changes from V3 up; 7 nets | the same | sign-off frozen and goals |
+| own equivalence, final netlist against the version 03 RTL | an answer: equal | equal | the same netlist | equal (28 s) | the same netlist | `make compact-equivalence`, `make eco-equivalence` |
+| core clock, func48 at SS with 5% OCV | 800 ps, or 888.9 ps | setup +38.9 ps | +125.1 ps | +48.2 ps | +134.4 ps | sign-off slack |
+| 24G core clock, func24 at SS | 1600 ps, or 1777.8 ps | +281.8 ps | +323.6 ps | +304.1 ps | +316.4 ps | sign-off slack |
+| hold, every mode at FF (and SS, TT) | 0 ps | +1.2 ps at FF, +11.0 ps at SS | +1.2 ps at FF, +11.0 ps at SS | +2.8 ps at FF, +16.9 ps at SS | the same | sign-off slack |
+| core insertion, both functional modes | 380 ps | 296.1 ps (func48), 309.3 ps (func24) | the same tree | 264.0 ps (func48), 277.3 ps (func24) | the same tree | own clock report at each grade |
+| phy_clk insertion | 350 ps | 173.6 ps | the same | 176.2 ps | the same | own clock report |
+| skew in each domain and scan_clk, register file clocks included | 80 ps | core 70.2, dp 75.2, phy 63.0, ring 6.9; scan_clk 79.6 over all trees | the same | core 64.3, dp 71.4, phy 66.8, ring 10.7; scan_clk 76.3 | the same | own clock report at each grade |
+| level-gate spread, gate output to gate output | 20 ps | 17.5 ps (scheduler's registers 20.2 ps, not judged) | the same | 14.4 ps | the same | own clock report |
+| SLVT share of cells | 25% | 17.44% | the same | 13.20% | the same | own clock report |
+| static IR drop per rail | 3% | VDD 1.28%, VSS 1.43% (estimate) | VDD 1.20%, VSS 1.34% (estimate) | VDD 1.29%, VSS 1.07% (estimate) | the same | sign-off ir |
+| characters a core cycle, capacity run | at least 4.0 | 4.000 (payload 3.781) at 0.8 ns | 4.000 (payload 3.778) | 4.000 (payload 3.781) at 0.7993 ns | 4.000 (payload 3.778) | sign-off bench and goal |
+| logic power at the 48G workload | 15.0 mW | 10.27 mW (59.08 mW in all, estimate) | 9.94 mW (58.76 mW in all, estimate) | 10.20 mW (59.01 mW in all, estimate) | 9.87 mW (58.69 mW) | sign-off power |
+| hold buffers, on register-file inputs | 1,000 in all; 300 on register-file inputs, reported | 1,122, 912 (open) | the same layout | 992, 702 | the same layout | `make hold-buffers` |
+| spare cells | 0.8% to 1.5% of logic cells, 30 um reach | 480 (0.97% of 49,732), 28.5 um | the same | 480 (0.98% of 48,835), 28.1 um; 2 used by the ECO | the same | own spare report |
+| core clock switch, RTL and final netlist | 8 core_slow cycles; no phase under 400 ps (1.25 GHz) or 444 ps | 4.25 cycles, 6.80 ns, 400.0 ps | 4.25 cycles, 7.55 ns, 444.4 ps | 4.25 cycles, 6.80 ns, 400.0 ps | 4.25 cycles, 7.55 ns, 444.4 ps | own mode-switch test at each grade |
+| pins | 3.0: 2.1's names, layers, sides and order; 2.1: release 1.2's pins | 257 pins, names, layers, sides and order as 2.1's | the same | 257 pins as in 1.2's LEF | the same | `make compact-lef-order`, `make lef-pins` |
+| control outputs known after reset | 0 unknown | 0 (RTL and final netlist) | the same | 0 (RTL and final netlist) | the same | own four-state simulation |
+| scan shift through every chain | all 8 chains | 9,454 flops, 40 spare flops outside the chains | the same | 9,454 flops, 40 spare flops outside the chains | the same | own scan shift simulation |
+| cells | 100,000 ceiling | 50,212 placed cells with the 480 spares, 42,691 synthesized | the same | 49,315, 42,542 | the same | flow log, sign-off size |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | the same | sign-off coverage, mutants |
+| hand-off views | equal to a rebuild | LEF and grade views equal (10 of 10); 48 arcs a grade within 2.2 ps | LEF and grade views equal (10 of 10) | LEF and grade views equal; 48 arcs within 2 ps or 1% | the same | sign-off rebuilt, `make check-views` |
+| DRC, LVS, routing | no violation | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | the same | sign-off drc, lvs, routing |
 
 Timing through the register files rests on their typical-only views with a
 10% derate, so every figure that includes a macro path is an estimate, and so
@@ -113,8 +135,25 @@ figures then were too low.
 What stays open
 ---------------
 
-Each item is argued, with its cause, in the record [Open items and weak
-points](runs/open_items.rst), in the section named.
+Release 3.0's open items are argued in the record [Compact
+derivative](runs/compact_derivative.rst), in the section named:
+
+- Its release run has not been made: `make signoff SIGNOFF_FLAGS=--release`
+  from a clean clone placed where the lock is found takes about six hours
+  with both layouts, and the figures above come from the `--record` runs.
+- Hold buffers are 1,122 against the target of 1,000, 912 of them on
+  register-file inputs, after three changes to the tree step. The compact
+  trees are one level shallower, so the write clocks lead their launch flops
+  by less, and the rest is bounded by the 80 ps skew. The item stands in
+  `signoff/pending` ("Hold buffers stay over the target").
+- Hold at FF is +1.2 ps at sign-off, against +2.8 ps for 2.1 ("Sign-off").
+- Logic power at the 24G workload is not reported for either layout, because
+  every configuration takes the 48G workload from the shared settings and
+  none runs the 24G one ("What failed or went unchecked").
+
+The items below are carried from release 2.1. Each is argued, with its cause,
+in the record [Open items and weak points](runs/open_items.rst), in the
+section named.
 
 - Register-file hold buffers are 702 against the target of 300, because a
   macro clock pin's lead is bounded by the skew limit at SS while hold binds
@@ -164,18 +203,22 @@ How to build and test
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench and mutant checks, the grade's lock, design and bench, the flow through global placement with its constraint, grid and floorplan checks, the equivalence of that netlist to the RTL, and the early sign-off of both configurations on the placed DEF |
+| `make ci` | the landing checks that CI runs (`.ci/run` calls it): sign-off's lock, design, bench and mutant checks, the grade's lock, design and bench, the flow through global placement with its constraint, grid and floorplan checks, the equivalence of that netlist to the RTL, and the early sign-off of both configurations on the placed DEF; in a third lane the lock of all six configurations and the compact derivative through global placement with its checks, its equivalence to the version 03 RTL and the early sign-off of `itchen_frl_compact_1250` |
 | `make` | synthesis, floorplan, pins, scan, placement, spare cells, clock tree, routing and the GDS, with the 1.25 GHz grade's constraints, a database and DEF saved after each stage, every stage on eight threads |
 | `make handoff` | the hand-off views: GDS, LEF, netlist and SPEF, and for each grade the Liberty of each mode at the slow and fast corners and a standalone SDC of each mode; `make views` copies the text views into `views/` and `views/grade_1125`, `views/grade_1250` |
 | `make own-checks` | the project's own checks on the final layout: mode switch, clock report and model arcs at both grades, then four-state reset, scan shift, macro clocks, the counters' saturation, the pins against release 1.2 (`make lef-pins`) and the spare cells (`make spare-report`) |
 | `make analysis` | the exception, worst-path and hold-buffer tables of the final layout (`make class-cones` and `make hold-trace` apart); `ANALYSIS_DB` names another database, and `ANALYSIS_PLACED=1` (with `ANALYSIS_TREE=1` once the tree is built) times one from before routing on estimated wires |
 | `make design_1250.json` | the grade's design JSON, from `design.json` |
 | `make eco` | release 2.1: the version 03 patches applied to a copy, the patched synthesis, and the metal-only ECO on a copy of the 2.0 database, with its DEF, database, netlist and GDS in `build/eco_version_03`; `make eco-handoff`, `eco-views`, `eco-own-checks` and `eco-picture` as for 2.0 |
-| `make signoff` | release 2.1 from a clean checkout: the 2.0 database, the ECO, its views, the sign-off command with each ECO configuration, one after the other, and the own checks on the ECO layout, with the own equivalence check of the ECO netlist (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make compact` | release 3.0's layout: the version 03 netlist, synthesized from the ECO's patched copy with the block's script, laid out with the settings of `flow/layouts/compact.tcl` in `build/compact`; `make compact-handoff`, `compact-views` (into `views/compact`), `compact-own-checks`, `compact-equivalence` and `compact-picture` as for the block, and `make compact-do-RULE` runs any rule of the flow or the own checks on it |
+| `make compact-pins` | the derivative's pin commands (`flow/layouts/compact_pins.tcl`), generated from 2.1's LEF and the settings; `make compact-pins-check` fails if the committed file differs |
+| `make signoff` | both layouts from a clean checkout: release 2.1 (the 2.0 database, the ECO, its views, each ECO configuration and the own checks on the ECO layout), then release 3.0 (the compact layout, its views, each compact configuration and its own checks), every configuration one after the other (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff-eco`, `make signoff-compact` | release 2.1 alone, or release 3.0 alone |
 | `make signoff-2.0` | the same for release 2.0, with its two configurations on the 2.0 database |
 
-Each release is rebuilt at the commit of its row: 2.1 by `make final` and
-then `make eco` (about 1.5 minutes more), 2.0 by `make final`
+Each release is rebuilt at the commit of its row: 3.0 by `make compact`
+(the patched sources, their synthesis and the compact layout, about 13
+minutes), 2.1 by `make final` and then `make eco` (about 1.5 minutes more), 2.0 by `make final`
 (every stage runs on eight threads), 1.0 and 1.1 by `make THREADS=8 final`
 (about 4 minutes), and 1.2 by `make THREADS=8 final` and then `make
 THREADS=8 eco` (about 1.5 minutes more) at `d45de3e`, for the reason given
@@ -184,16 +227,22 @@ from its commit". Every stage is deterministic at a fixed thread count. The
 repository carries no tags.
 
 Each release has two configurations, one for each grade, which judge the
-same layout, GDS and netlist. CI runs sign-off's lock, design, bench, coverage
-and mutant checks of the 1.125 GHz configuration beside the other five steps
-(the grade's lock, design and bench, with the check that every design JSON is
-current, the flow through global placement, its equivalence to the RTL, and
-the early sign-off of both grades), which run in order. It leaves out the
-layout past global placement, the grade's coverage and mutants, the ECO, and
-sign-off's gate-level, layout and timing checks. A fresh clone of `4158394`
-with an empty HOME, alone on the machine, passed its 6 steps in 774 s,
-coverage included, the function step taking 609 s (an earlier run, on
-`1bb55b7` beside the end of other work, took 690 s).
+same layout, GDS and netlist. CI runs three lanes side by side. The first
+runs sign-off's lock, design, bench, coverage and mutant checks of the 1.125
+GHz configuration. The second runs, in order, the grade's lock, design and
+bench with the check that every design JSON is current, the block's flow
+through global placement, its equivalence to the RTL, and the early sign-off
+of both grades. The third runs the lock of all six configurations, the
+compact derivative through global placement with its floorplan, spare and
+generated-pin checks, its placed netlist against the version 03 RTL, and the
+early sign-off of `itchen_frl_compact_1250`, the grade it is laid out for.
+Where the clone does not stand beside the lock, the lock step says for each
+configuration that it was not compared. CI leaves out the layouts past global
+placement, the grade's coverage and mutants, the ECO, the early sign-off of
+`itchen_frl_compact` (the same placed DEF as the 1.25 GHz one, whose constraints
+are the tighter), the compact configurations' RTL checks (the same version 03
+RTL and bench as the ECO's), and sign-off's gate-level, layout and timing
+checks. A fresh clone of `c66edf0` with an empty HOME, beside the end of the compact sign-off's own checks, passed its 10 steps in 745 s (the function step taking 608 s); its lock step reported each configuration as not compared, since the clone stood apart from the lock.
 
 The machine's `signoff` command is the project's sign-off and must be
 installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
