@@ -296,6 +296,14 @@ ps earlier at FF, so the target would need a deeper or a differently shaped
 dp tree. The item stays in ``signoff/pending`` as a project row with its
 figure.
 
+Rebuilt from a clean clone
+--------------------------
+
+``make compact`` in the fresh clone of ``c66edf0`` that CI's trial used
+(its synthesis and global placement from the CI run, the rest built there)
+gave ``6_final.def`` with sha256 ``e2c13869...``, equal to the working
+tree's, on which the sign-off runs below were made.
+
 Sign-off
 --------
 
