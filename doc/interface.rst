@@ -175,8 +175,8 @@ of beat:
      - Character 3
    * - header
      - ``SOP`` with the slice
-     - sequence number of the packet in its frame (0, 1, ...), wrapping at
-       65536
+     - sequence number of the packet among its slice's packets of the frame
+       (0, 1, ...), wrapping at 65536
      - payload offset of the first chunk start in the packet, ``FFFF`` if none
      - number of valid payload bytes, 1 to 504
    * - payload
@@ -312,9 +312,21 @@ second line is stored, at about 1.5 us, and packets then leave one slice at a
 time, one every 200 ns in 24G mode. So in 24G mode the fifth line of a burst
 from empty regions, at about 3.1 us, is the first that can be dropped, and a
 source in 24G mode must keep bursts above 20.2 Gb/s of payload to four lines
-from empty regions. In 48G mode the link carries 40.3
-Gb/s of payload, so a sustained 40 Gb/s is never dropped. The chunk buffer
-holds at most 16 lines, whatever the layout.
+from empty regions.
+
+In 48G mode the link carries 40.3 Gb/s of payload in full packets, one every
+100 ns with its share of parity, but the last packet of each slice's frame is
+padded. A sustained 40 Gb/s is never dropped in 48G mode while each frame's
+packets, ``slices_per_line`` x ceil(``lines_per_frame`` x ``chunk_size`` /
+504), take no longer on the link, at 100 ns each, than the frame takes to
+arrive, blanking included. In the layout above, frames of 2160 lines sent
+back to back meet this with about 0.75% to spare (16,464 packets in 1,646.4
+us against 1,658.9 us), but frames of 20 lines do not (160 packets in 16.0 us
+against 15.36 us), and a steady stream of them loses lines.
+
+The line queue bounds only the lines that some active slice has not yet
+counted (16 entries, two kept free), and the regions hold as many lines as
+fit.
 
 Register ring
 -------------
@@ -483,9 +495,14 @@ apply. The column "taken by" says which domain uses a field.
      - core
 
 Unused bits read as zero. A region must not overlap another active one, must
-hold at least one chunk (``size`` at least ceil(``chunk_size`` / 8) words) and
-must not pass word 2047; the block does not check this. Only slices below
-``slices_per_line`` are active.
+hold at least ceil(504 / ``chunk_size``) + 1 chunks (``size`` at least
+(ceil(504 / ``chunk_size``) + 1) x ceil(``chunk_size`` / 8) words) and must
+not pass word 2047; the block does not check this. Where ``chunk_size`` is a
+multiple of 8, ``chunk_size`` / 8 + 63 - gcd(``chunk_size`` / 8, 63) words are
+enough (120 words for 480-byte chunks). A smaller region can leave a slice
+short of a packet's 504 bytes with no room for its next chunk, and every later
+line of the frame is then dropped. Only slices below ``slices_per_line`` are
+active.
 
 Event counters
 --------------
@@ -634,7 +651,8 @@ Requests that meet
        crossed, and the core rewrites it only after the read count has
        crossed back
    * - two slices ready at one packet start
-     - round robin from the slice after the last one that sent a packet
+     - round robin from the slice after the last one that sent a packet, from
+       slice 0 after a flush
    * - ring reset during an apply
      - each domain has either the whole old or the whole new set of its own
        fields; the layout stays equal in both, since the core receives it only
@@ -644,6 +662,9 @@ Requests that meet
    * - an event and a clearing write of its counter at one ``ring_clk`` edge
      - the clear comes first and the event is counted, so the counter reads
        1; the matching ``STATUS`` flag is set as well
+   * - an event and a write of 1 to the ``STATUS``, ``MODEL_HIGH`` or
+       ``MODEL_LOW`` bit that it sets, at one ``ring_clk`` edge
+     - the flag stays set
    * - an event at the edge that samples a read's address byte
      - the read returns the count after that edge, one value in all four
        bytes; since an event takes two to four edges to cross, a checker

@@ -71,8 +71,11 @@ Payload rate
 
 Of every 25 beats, 24 are stream beats, and of every 64 stream beats of a
 packet, 63 carry payload. The 48G link carries 2.67 G characters/s, or 42.7
-Gb/s of beats, of which 42.7 x 24/25 x 63/64 = 40.3 Gb/s is payload. The
-ingest's 40 Gb/s can therefore be sustained in 48G mode. In 24G mode the
+Gb/s of beats, of which 42.7 x 24/25 x 63/64 = 40.3 Gb/s is payload, and a
+packet with its share of parity takes 100 ns. The last packet of each slice's
+frame is padded, so the ingest's 40 Gb/s can be sustained in 48G mode only
+while a frame's packets take no longer on the link than the frame takes to
+arrive (see the interface document, Burst capacity). In 24G mode the
 payload capacity is 20.2 Gb/s, so the chunk buffer absorbs bursts above it
 (see the interface document for the burst length).
 
