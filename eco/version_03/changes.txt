@@ -1,20 +1,24 @@
 # Spare gates and pins of the version 03 ECO, on the 2.0 netlist's own nets
 #
-# The refusal of accepted is NAND2 _076535_ of apply_pending (_014234_) and the
-# configuration-address term (_014372_). An OR2 spare puts the APPLY address
-# (_014230_, which the 2.0 netlist already decodes for APPLY's read value) beside it.
-driver _014372_ _052586_ Y
-driver _014230_ _052444_ Y
-connect spare_c06_OR2_0 A _014372_
-connect spare_c06_OR2_0 B _014230_
-connect spare_c06_OR2_0 Y eco_refused_address
-connect _076535_ B eco_refused_address
+# The refusal of accepted is NAND2 _076718_ of apply_pending (_013955_) and the
+# configuration-address term (_013978_). The APPLY address is decoded only on a net routed
+# up to M4, so two spares take its complement (_013999_) instead: an INV of the
+# configuration term and a NAND2 of both give configuration or APPLY.
+driver _013978_ _052319_ Y
+driver _013999_ _052340_ Y
+connect spare_c09_INV_0 A _013978_
+connect spare_c09_INV_0 Y eco_config_address_n
+connect spare_c09_NAND2_0 A eco_config_address_n
+connect spare_c09_NAND2_0 B _013999_
+connect spare_c09_NAND2_0 Y eco_refused_address
+connect _076718_ B eco_refused_address
 
-# Bit 0 of read_value loads NAND(_014224_, _014257_) through AO21 _052494_. An AND2
-# spare with the inverted ID address (_014351_) on _014257_ sets the bit for address 00.
-driver _014257_ _052471_ Y
-driver _014351_ _052565_ Y
-connect spare_c06_AND2_0 A _014257_
-connect spare_c06_AND2_0 B _014351_
-connect spare_c06_AND2_0 Y eco_read_bit0
-connect _052494_ A2 eco_read_bit0
+# Bit 0 of read_value loads AO32 _052316_, whose input A2 is the OR5 of the read terms
+# (_013973_). An OR2 spare with the ID address decode (_013980_) there sets the bit for
+# address 00.
+driver _013973_ _052314_ Y
+driver _013980_ _052321_ Y
+connect spare_c09_OR2_0 A _013973_
+connect spare_c09_OR2_0 B _013980_
+connect spare_c09_OR2_0 Y eco_read_bit0
+connect _052316_ A2 eco_read_bit0

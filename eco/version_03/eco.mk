@@ -41,7 +41,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied
 
 # layout steps on a copy of the 2.0 database, a file after each
 ECO_LEFS = $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
-ECO_TIE_NETS := spare_c06_lo
+ECO_TIE_NETS := spare_c09_lo
 ECO_LAYERS := M1,M2,M3,VIA12,VIA23
 ECO_ROUTED_LIST := $(ECO_BUILD)/routed_nets.txt
 ECO_LAYOUT_ENV = RESULTS=$(ECO_BUILD) ECO_HOLD_DEF=$(ECO_BUILD)/7_2_hold.def ECO_ROUTED_DEF=$(ECO_BUILD)/7_3_scratch.def \
