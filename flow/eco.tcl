@@ -82,6 +82,11 @@ extract_parasitics -ext_model_file $rules {*}$::env(EXTRACT_ARGS)
 report_cell_count 5_2_route
 set violations [report_violations before]
 
+# Hold ends that the sign-off's extraction reads under 0 ps at FF, though this stage reads
+# them a few picoseconds above, are listed in the layout's settings and take one delay cell
+# each in the first round.
+source $::env(LAYOUT_SETTINGS)
+
 if {$violations == 0} {
   puts "eco: no violation in any mode or corner, routing unchanged"
 }
@@ -91,7 +96,7 @@ if {$violations == 0} {
 # mended end can miss again by a picosecond or two once they are.
 set round 0
 set totals [dict create added 0 resized 0 moved 0 removed 0 rerouted 0]
-while {$violations > 0 && $round < 3} {
+while {($violations > 0 || ($round == 0 && [llength $hold_pins])) && $round < 3} {
   incr round
   set round_start [clock seconds]
   array unset routed
@@ -117,6 +122,19 @@ while {$violations > 0 && $round < 3} {
   # Only ends that miss hold are mended. With a 5 ps margin the six misses of the release
   # layout took 646 buffers, and without it 3.
   repair_hold -0.001
+  if {$round == 1 && [llength $hold_pins]} {
+    set units [$block getDbUnitsPerMicron]
+    set delay_cell [get_lib_cells */HB1xp67_ASAP7_75t_L]
+    unset_dont_use $delay_cell
+    foreach pin_name $hold_pins {
+      set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+      set flop [$block findInst [file dirname $pin_name]]
+      lassign [$flop getLocation] x y
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name hold_end -net_name hold_end \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+    set_dont_use $delay_cell
+  }
   repair_timing -setup -setup_margin $setup_target -skip_pin_swap
 
   # Cells that the repair left alone are locked while the new and resized ones are

@@ -37,3 +37,7 @@ set launch_windows {core_fast {12.0 66.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}
 # Spare-cell cluster grid, from the core's lower left corner, in um
 set spare_columns {24.4 74.0 124.0 163.4}
 set spare_rows {13.0 38.9 64.8 90.7 116.6}
+
+# Routed repair: D pins that the sign-off's extraction reads under 0 ps of hold at FF, though
+# the final stage reads them a few picoseconds above; each takes one delay cell.
+set hold_pins {}

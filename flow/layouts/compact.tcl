@@ -50,3 +50,7 @@ set launch_windows {core_fast {12.0 76.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}
 # Spare-cell cluster grid, from the core's lower left corner, in um
 set spare_columns {24.4 74.0 126.0 150.0}
 set spare_rows {12.0 35.9 59.8 83.7 107.6}
+
+# Routed repair: D pins that the sign-off's extraction reads under 0 ps of hold at FF, though
+# the final stage reads them a few picoseconds above; each takes one delay cell.
+set hold_pins {u_chunk_buffer.bank[2].read_address_q[2]$_DFF_P_/D}
