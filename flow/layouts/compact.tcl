@@ -43,14 +43,16 @@ set core_clock_pin_x 85.32
 set placement_density 0.72
 
 # Clock tree: lead of the macro clock pins over the earliest register and span of each tree's
-# window at SS, in ps, within the 80 ps skew. Every tree keeps 4 ps for the routed wires: the
-# core tree's routed skew came out 66.3 ps in a 66 ps window on the second trial.
-set launch_windows {core_fast {12.0 76.0} dp_clk {24.0 76.0} phy_clk {12.0 76.0}}
+# window at SS, in ps, within the 80 ps skew. The core and dp trees keep 6 ps for the routed
+# wires, which added 4.3 ps to a 76 ps dp window; scan_clk spans the core tree's latest
+# launch branch and the dp tree's earliest macro pin.
+set launch_windows {core_fast {12.0 74.0} dp_clk {24.0 74.0} phy_clk {12.0 76.0}}
 
 # Spare-cell cluster grid, from the core's lower left corner, in um
 set spare_columns {24.4 74.0 126.0 150.0}
 set spare_rows {12.0 35.9 59.8 83.7 107.6}
 
-# Routed repair: D pins that the sign-off's extraction reads under 0 ps of hold at FF, though
-# the final stage reads them a few picoseconds above; each takes one delay cell.
+# Routed repair: D pins whose hold at FF the sign-off's extraction read under 0 ps on a run of
+# this layout, though the final stage read them a few picoseconds above; each takes one
+# delay cell.
 set hold_pins {u_chunk_buffer.bank[2].read_address_q[2]$_DFF_P_/D}
