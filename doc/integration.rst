@@ -19,7 +19,7 @@ Every measured figure here is of the 1.125 GHz speed grade.
 Register map version
 --------------------
 
-Release 2.1 carries version 03 of the register map, and ``ID`` reads
+Releases 2.1 and 2.2 carry version 03 of the register map, and ``ID`` reads
 ``4946_0A03``. Version 03 refuses a write to ``APPLY`` while an apply is
 pending (``C1``), where version 02 accepted it (``81``) and dropped the
 request. Nothing else changes: no port, clock, other register or other reply.
@@ -31,14 +31,22 @@ addresses were refused in version 01, and an ``APPLY`` write that version 02
 dropped is now refused, so the request is lost as before but the reply says
 so (see Firmware for a driver that retries refused writes).
 
+Release 2.2 and the compact derivative also set ``line_error`` for a word or
+a lone chunk start that follows the last line of a frame, as the interface's
+table "What happens to a line" asks. Release 2.1 and earlier dropped such a
+word without the flag. Firmware that reads ``STATUS`` can therefore see
+``line_error`` where 2.1 showed none, though no stored data differs.
+
 Release 1.2 first delivered version 02 as a change on the 1.1 layout, with
 the pins, outline, supplies and constraints of 1.1, and no port arc of its
 timing models moved by more than 2.2 ps. Version 02 is now part of the RTL,
 and release 2.0 lays the block out again in the same outline with the same
-pins. Release 2.1 makes version 03 as a change of the metal masks on the
-routed 2.0 database. It uses only spare cells of 2.0, adds, moves, removes
-and resizes no cell, fill included, and changes only M1 to M3, V1 and V2.
-The outline, pins, supplies and base layers are those of 2.0.
+pins. Release 2.2 makes version 03 as a change of the metal masks on the
+routed 2.0 database, built again from the RTL with the ``line_error``
+change. It uses only spare cells of that database, adds, moves, removes and
+resizes no cell, fill included, and changes only M1 to M3, V1 and V2. The
+outline, pins and supplies are those of 2.0, and the base layers those of
+the database built again, so every mask differs from release 2.1's.
 
 Speed grades
 ------------

@@ -543,9 +543,11 @@ even while an apply is pending, as for ``STATUS``.
 Map versions
 ------------
 
-Release 2.1 carries version 03 of the map. The earlier versions differ from
-it only as the table gives, and no port, clock or other register changed
-between them. The ``ID`` values are those of the ten-slice block.
+Releases 2.1, 2.2 and 3.0 carry version 03 of the map. The earlier versions
+differ from it only as the table gives, and no port, clock or other register
+changed between them. The ``ID`` values are those of the ten-slice block.
+Releases before 2.2 set no ``line_error`` for a word or chunk start after the
+last line of a frame, which the map's version does not show.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +569,7 @@ between them. The ``ID`` values are those of the ten-slice block.
        and ignored, so the reply does not show that the request was not
        taken
    * - ``03``
-     - 2.1
+     - 2.1, 2.2, 3.0
      - ``4946_0A03``
      - 
 

@@ -309,7 +309,7 @@ refuses a write to a configuration register, and its ``ID`` reads version
 03. The refusal is decided with the others, as the address byte passes, from
 the address and ``apply_pending`` at that edge, so a write of 0 is refused
 as well and a write whose apply ends during its data bytes stays refused.
-Release 2.1 carries version 03 as a change of the metal masks on the 2.0
+Release 2.2 carries version 03 as a change of the metal masks on the 2.0
 layout (see Version 03 as a metal-only ECO), and main's RTL stays version 02.
 
 Clocks and modes
@@ -748,21 +748,23 @@ out of the chains and is listed with the exception.
 Version 03 as a metal-only ECO
 ------------------------------
 
-Release 2.1 makes version 03 on the routed 2.0 database with two spare gates
-of cluster c06 (about 10 um north of the ring's decode) and new wires on M1
-to M3 only. No cell is added, moved, removed or resized, fill included, and
-every wire and via from V3 up is that of 2.0, so the respin takes the masks
-of M1, V1, M2, V2 and M3 alone.
+Release 2.2 makes version 03 on the routed 2.0 database with three spare
+gates of cluster c09 (about 10 um east and 14 um north of the ring's decode)
+and new wires on M1 to M3 only. No cell is added, moved, removed or resized,
+fill included, and every wire and via from V3 up is that of 2.0, so the
+respin takes the masks of M1, V1, M2, V2 and M3 alone.
 
-The 2.0 netlist already holds both terms that the change needs. The load
-value of ``accepted`` is refused by the NAND2 ``_076535_`` of
-``apply_pending`` and the configuration-address term ``_014372_``, one gate
+The 2.0 netlist already holds the terms that the change needs. The load
+value of ``accepted`` is refused by the NAND2 ``_076718_`` of
+``apply_pending`` and the configuration-address term ``_013978_``, one gate
 ahead of the flop's enable logic, so a term added there acts only in the
-cycle that loads the flop. The APPLY address is decoded as ``_014230_`` for
-APPLY's read value. Bit 0 of ``read_value`` loads the NAND of ``_014224_``
-and ``_014257_`` through the AO21 ``_052494_``, and the inverted ID address
-is decoded as ``_014351_``. ``apply_pending`` itself runs on M4 and M5, so it
-is not tapped.
+cycle that loads the flop. The APPLY address is decoded as ``_013951_``, which
+is routed up to M4, and its complement ``_013999_`` only on M1 to M3, so the
+refusal takes the complement: an INV of the configuration term and a NAND2
+of both give "configuration or APPLY". Bit 0 of ``read_value`` loads the OR5
+of the read terms (``_013973_``) through input A2 of the AO32 ``_052316_``,
+and the ID address is decoded as ``_013980_``. ``apply_pending`` itself runs
+on M4 to M7, so it is not tapped.
 
 .. list-table::
    :header-rows: 1
@@ -771,42 +773,45 @@ is not tapped.
      - Inputs
      - Output drives
      - Function
-   * - ``spare_c06_OR2_0``
-     - ``_014372_``, ``_014230_``
-     - ``_076535_`` B, in place of ``_014372_``
+   * - ``spare_c09_INV_0``
+     - ``_013978_``
+     - ``spare_c09_NAND2_0`` A
+     - configuration address, inverted
+   * - ``spare_c09_NAND2_0``
+     - the INV's output, ``_013999_``
+     - ``_076718_`` B, in place of ``_013978_``
      - refusal of a configuration or APPLY write while an apply is pending
-   * - ``spare_c06_AND2_0``
-     - ``_014257_``, ``_014351_``
-     - ``_052494_`` A2, in place of ``_014257_``
+   * - ``spare_c09_OR2_0``
+     - ``_013973_``, ``_013980_``
+     - ``_052316_`` A2, in place of ``_013973_``
      - bit 0 of the read value set for address ``00``, so that ``ID`` reads
        version 03
 
-Six logic nets change their pins: the four tapped nets, which the router draws
-again, and the two new outputs. The cluster's tie net ``spare_c06_lo``
-crosses M4 with VIA34 cuts, so it is never drawn again whole. Only the stub
-to each freed input is cut, element by element, for as long as every input
-still tied stays connected, which removes six M2, V1 and V2 elements and
-leaves its M4 part as it was. The other nets stand in the router's session
-as special nets with their own shapes, so no neighbour moves. The ECO's
-change table names these pins, and its record lists each changed net with
-its layers.
+Seven logic nets change their pins: the four tapped nets, which the router
+draws again, and the three new outputs. The cluster's tie net
+``spare_c09_lo`` is never drawn again whole. Only the stub to each freed
+input is cut, element by element, for as long as every input still tied stays
+connected, which removes ten M2 and V1 elements. The other nets stand in the
+router's session as special nets with their own shapes, so no neighbour
+moves. The ECO's change table names these pins, and its record lists each
+changed net with its layers.
 
 The ring runs at 100 MHz, so the new paths have about 9 ns in hand at SS.
-Both gates lengthen paths that start at ring registers, so hold at FF can
+The gates lengthen paths that start at ring registers, so hold at FF can
 only gain, and no spare buffer is needed to mend it.
 
 
 Compact derivative
 ------------------
 
-Release 3.0 lays the function of release 2.1 (register map version 03) out a
+Release 3.0 lays the function of release 2.2 (register map version 03) out a
 second time, in the smaller slot of a cost-reduced bridge: at most 19,150
 um^2 of die at an aspect of 1.3:1, with the DP link layer on the west, the
 HDMI TX PHY on the east, the ring on the north and the clock unit on the
 south. The netlist is the version 03 RTL synthesized with the block's own
 script, the same netlist that is the reference of the version 03 ECO. The
 layout is built with the constraints of the 1.25 GHz grade and signed off at
-both grades. Release 2.1 stays in the block's own outline, and the settings of
+both grades. Release 2.2 stays in the block's own outline, and the settings of
 each layout stand in a file of their own (``flow/layouts``), read by the same
 flow scripts.
 
@@ -819,7 +824,7 @@ with the 1.08 um margin of 2.0 is at most 19,150 um^2. Among those, 443 rows
 of 2,872 sites give the largest core, 155.088 x 119.61 um (18,550.1 um^2,
 aspect 1.297), in a die of 157.248 x 121.77 um (19,148.1 um^2). The nearest
 core at an aspect closer to 1.3, 442 rows of 2,878 sites (155.412 x 119.34
-um), is 3.2 um^2 smaller. The version 03 netlist has 6,048.9 um^2 of cells
+um), is 3.2 um^2 smaller. The version 03 netlist has 6,058.2 um^2 of cells
 and 5,430.7 um^2 of macros, so it starts at 61.9%, against 52.6% in the
 block's outline.
 
@@ -957,9 +962,15 @@ Clock trees
 ~~~~~~~~~~~
 
 The tree step hangs each register file's clock gate as early as the tree's
-window allows and delays the launch branches behind it, as in the block.
-The compact trees are one level shallower, so the write clock pins lead
-their launch registers by less, and the launch branches take up to three
-delay buffers. A launch branch takes a delay only while its flops' own data
-inputs keep their hold, and each tree's window keeps 4 ps of the 80 ps skew
-for the routed wires, where the block's core tree keeps 14 ps.
+window allows and delays the launch branches behind it, as in the block. The
+compact trees are one level shallower, so the write clock pins lead their
+launch registers by less, and the launch branches take up to three delay
+buffers. A launch branch takes a delay only while its flops' own data inputs
+keep their hold. The core and dp trees' windows keep 6 ps of the 80 ps skew
+for the routed wires and the phy tree's 4 ps, where the block's core tree
+keeps 14 ps. The routed wires add about 4.3 ps to the dp tree's span, and
+scan_clk spans the core tree's latest launch branch and the dp tree's earliest
+macro pin, so both trees need more than 4 ps. The final stage puts one delay
+cell in front of each D pin that the layout's settings list (``hold_pins``),
+where sign-off's extraction has read hold under 0 ps though the stage's own
+read it above.

@@ -119,11 +119,11 @@ eco-equivalence: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
 eco-check-%: $(ECO_SRC)/applied
 	$(ECO_MAKE) SPEED_GRADE=$(SPEED_GRADE) $*
 
-# The window of the change, 20 by 20 um round cluster c06 and the ring's address decode,
+# The window of the change, 24 by 24 um round cluster c09 and the ring's address decode,
 # is boxed on the whole layout, whose die outline lies from 28 to 770 and 30 to 600 pixels,
 # and drawn beside it.
-ECO_PICTURE_AREA := 68 24 88 44
-ECO_PICTURE_BOX := 324,410 411,496
+ECO_PICTURE_AREA := 56 100 80 124
+ECO_PICTURE_BOX := 271,64 376,167
 
 eco-picture: doc/layout_eco_v03.png
 
