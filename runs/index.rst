@@ -252,6 +252,51 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 19,148.1 die, 7,387.7 cells; 1,122 hold buffers
      - ``compact_derivative.rst``, "Sign-off"
+   * - 2.0 database built again with the ``line_error`` change (``6a7b878``)
+     - GDS, flow timer and ``make analysis``
+     - +22.7 at 800 ps (func48 SS, flow)
+     - 0
+     - +5.3 (FF, flow)
+     - 0
+     - 0 router violations
+     - 22,483.5 die, 7,436.2 cells; 1,557 hold buffers
+     - ``ingest_mend.rst``, "Release 2.0 database, built again"
+   * - block, tree trials and south-strip regions for the scheduler
+     - tree stage, and one to GDS, in scratch folders
+     - -124.5 and -100.1 at the tree stage, -81.0 final (func48 SS, flow)
+     - 
+     - 
+     - 
+     - 
+     - 1,543 and 1,508 hold buffers at the tree stage (trees unchanged), 871 and 912 (regions); none taken
+     - ``ingest_mend.rst``, "Hold buffers of the block"
+   * - compact layout with the ``line_error`` change, tree windows of 76, 72 and 74 ps
+     - GDS, ``signoff --only slack`` at 1.25 GHz, own clock report
+     - +49.8, +51.3, +48.3 at 800 ps (func48 SS)
+     - 0
+     - +1.8, +6.2, +3.8 (FF)
+     - 0
+     - 0 router violations
+     - 844, 1,220 and 925 hold buffers; skew of 80.3 and 82.1 ps at 76 ps; 74 ps taken
+     - ``ingest_mend.rst``, "Compact layout, laid out again"
+   * - release 3.0, compact layout with the ``line_error`` change, whole sign-off of both compact configurations with ``--record`` (``17b2450``)
+     - GDS, SIGNOFF PASS at both grades, own checks
+     - +48.3 at 800 ps, +134.5 at 888.9 ps (func48 SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 19,148.1 die, 7,328.1 cells; 925 hold buffers
+     - ``ingest_mend.rst``, "Sign-off of the compact layout"
+   * - release 2.2, version 03 ECO on the 2.0 database built again, whole sign-off of both ECO configurations with ``--record`` (layout of ``0257f17``)
+     - GDS, SIGNOFF PASS at both grades; own clock report FAIL (level-gate spread 21.1 ps)
+     - +25.1 at 800 ps, +111.3 at 888.9 ps (func48 SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 22,483.5 die, 0 cells added, 8 nets rerouted; 1,557 hold buffers
+     - ``ingest_mend.rst``, "Sign-off of release 2.2"
 
 One record gathers what stays open across the runs, with the cause of each:
 ``open_items.rst`` (Open items and weak points). The records of releases 1.1
