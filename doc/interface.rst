@@ -316,13 +316,16 @@ from empty regions.
 
 In 48G mode the link carries 40.3 Gb/s of payload in full packets, one every
 100 ns with its share of parity, but the last packet of each slice's frame is
-padded. A sustained 40 Gb/s is never dropped in 48G mode while each frame's
-packets, ``slices_per_line`` x ceil(``lines_per_frame`` x ``chunk_size`` /
-504), take no longer on the link, at 100 ns each, than the frame takes to
-arrive, blanking included. In the layout above, frames of 2160 lines sent
-back to back meet this with about 0.75% to spare (16,464 packets in 1,646.4
-us against 1,658.9 us), but frames of 20 lines do not (160 packets in 16.0 us
-against 15.36 us), and a steady stream of them loses lines.
+padded. In the layout above, a sustained 40 Gb/s is never dropped in 48G mode
+while each frame's packets, ``slices_per_line`` x ceil(``lines_per_frame`` x
+``chunk_size`` / 504), take no longer on the link, at 100 ns each, than the
+frame takes to arrive, blanking included. Frames of 2160 lines sent back to
+back meet this with about 0.75% to spare (16,464 packets in 1,646.4 us
+against 1,658.9 us), but frames of 20 lines do not (160 packets in 16.0 us
+against 15.36 us), and a steady stream of them loses lines. Smaller regions
+can drop lines at 40 Gb/s even when the frames meet it. With the same chunks
+and slices, and 20-line frames each followed by 400 idle ``dp_clk`` cycles,
+which just meet it, 221-word regions lose one line in ten.
 
 The line queue bounds only the lines that some active slice has not yet
 counted (16 entries, two kept free), and the regions hold as many lines as

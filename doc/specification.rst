@@ -75,9 +75,11 @@ Gb/s of beats, of which 42.7 x 24/25 x 63/64 = 40.3 Gb/s is payload, and a
 packet with its share of parity takes 100 ns. The last packet of each slice's
 frame is padded, so the ingest's 40 Gb/s can be sustained in 48G mode only
 while a frame's packets take no longer on the link than the frame takes to
-arrive (see the interface document, Burst capacity). In 24G mode the
-payload capacity is 20.2 Gb/s, so the chunk buffer absorbs bursts above it
-(see the interface document for the burst length).
+arrive, and only with regions large enough to hold what a slice receives while
+the others are served (see the interface document, Burst capacity, for a
+layout that holds). In 24G mode the payload capacity is 20.2 Gb/s, so the
+chunk buffer absorbs bursts above it (see the interface document for the burst
+length).
 
 The most that the core can send is one beat a cycle, 4 characters a cycle, of
 which 4 x 24/25 x 63/64 = 3.78 are payload characters.
