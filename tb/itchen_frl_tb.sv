@@ -2003,11 +2003,6 @@ module itchen_frl_tb;
 
   task automatic run_limits();
     int base;
-    full_config_t reset_value;
-    int lines [3];
-    logic [31:0] status;
-    logic [31:0] expected;
-    string places [4];
     // one slice of 4095-byte chunks in an uneven region, past the count wrap
     staged.ingest_enable = 1;
     staged.chunk_size = 4095;
@@ -2071,49 +2066,6 @@ module itchen_frl_tb;
       push_idle(300);
     end
     wait_output(8000.0);
-    check_status();
-
-    // words past a complete line, each alone in STATUS
-    reset_value = config_reset();
-    staged.chunk_size = 64;
-    staged.slices_per_line = 1;
-    staged.lines_per_frame = 2;
-    staged.region_base = reset_value.region_base;
-    staged.region_size = reset_value.region_size;
-    relayout();
-    places = '{"a word after the frame's last line", "a chunk start after the frame's last line",
-               "a word after the frame's first line", "a line beyond the frame"};
-    for (int place = 0; place < 4; place++) begin
-      clear_all_flags();
-      case (place)
-        0, 1: begin
-          lines[0] = push_line(1);
-          lines[1] = push_line(0, SHAPE_TRAILING_WORD);
-          if (place == 1)
-            dp_queue[dp_queue.size() - 1].slice_start = 1;
-        end
-        2: begin
-          lines[0] = push_line(1, SHAPE_TRAILING_WORD);
-          lines[1] = push_line(0);
-        end
-        default: begin
-          lines[0] = push_line(1);
-          lines[1] = push_line(0);
-          lines[2] = push_line(0);
-        end
-      endcase
-      expected = (place == 3) ? 32'h4 : 32'h2;
-
-      // next frame after 100 idle words
-      push_idle(100);
-      send_frame(2);
-      wait_output(8000.0);
-      for (int i = 0; i < 2; i++)
-        check(line_done[lines[i]] == 1, $sformatf("%s: line %0d of the frame not sent", places[place], i));
-      read_status(status);
-      check(status == expected, $sformatf("%s: STATUS %h (line_error %0d, frame_error %0d), expected %h", places[place],
-                                          status, status[1], status[2], expected));
-    end
     check_status();
   endtask
 

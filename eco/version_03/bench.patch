@@ -12,7 +12,7 @@ index 5e40b7f..2670bbb 100644
            expected = 32'h8;
          else if (a inside {REG_CONTROL, REG_STATUS, REG_MODEL_HIGH, REG_MODEL_LOW, REG_DROPPED_LINES, REG_UNDERRUNS})
 diff --git a/tb/itchen_frl_tb.sv b/tb/itchen_frl_tb.sv
-index 587e4e5..62add76 100644
+index 587e4e5..d9e2a03 100644
 --- a/tb/itchen_frl_tb.sv
 +++ b/tb/itchen_frl_tb.sv
 @@ -33,6 +33,9 @@ module itchen_frl_tb;
@@ -354,7 +354,69 @@ index 587e4e5..62add76 100644
    // Stop the ingest, wait for drained, and apply a new layout.
    task automatic relayout();
      full_config_t wanted;
-@@ -3021,7 +3319,7 @@ module itchen_frl_tb;
+@@ -2003,6 +2301,11 @@ module itchen_frl_tb;
+ 
+   task automatic run_limits();
+     int base;
++    full_config_t reset_value;
++    int lines [3];
++    logic [31:0] status;
++    logic [31:0] expected;
++    string places [4];
+     // one slice of 4095-byte chunks in an uneven region, past the count wrap
+     staged.ingest_enable = 1;
+     staged.chunk_size = 4095;
+@@ -2067,6 +2370,49 @@ module itchen_frl_tb;
+     end
+     wait_output(8000.0);
+     check_status();
++
++    // words past a complete line, each alone in STATUS
++    reset_value = config_reset();
++    staged.chunk_size = 64;
++    staged.slices_per_line = 1;
++    staged.lines_per_frame = 2;
++    staged.region_base = reset_value.region_base;
++    staged.region_size = reset_value.region_size;
++    relayout();
++    places = '{"a word after the frame's last line", "a chunk start after the frame's last line",
++               "a word after the frame's first line", "a line beyond the frame"};
++    for (int place = 0; place < 4; place++) begin
++      clear_all_flags();
++      case (place)
++        0, 1: begin
++          lines[0] = push_line(1);
++          lines[1] = push_line(0, SHAPE_TRAILING_WORD);
++          if (place == 1)
++            dp_queue[dp_queue.size() - 1].slice_start = 1;
++        end
++        2: begin
++          lines[0] = push_line(1, SHAPE_TRAILING_WORD);
++          lines[1] = push_line(0);
++        end
++        default: begin
++          lines[0] = push_line(1);
++          lines[1] = push_line(0);
++          lines[2] = push_line(0);
++        end
++      endcase
++      expected = (place == 3) ? 32'h4 : 32'h2;
++
++      // next frame after 100 idle words
++      push_idle(100);
++      send_frame(2);
++      wait_output(8000.0);
++      for (int i = 0; i < 2; i++)
++        check(line_done[lines[i]] == 1, $sformatf("%s: line %0d of the frame not sent", places[place], i));
++      read_status(status);
++      check(status == expected, $sformatf("%s: STATUS %h (line_error %0d, frame_error %0d), expected %h", places[place],
++                                          status, status[1], status[2], expected));
++    end
++    check_status();
+   endtask
+ 
+   // wait until every slice model has finished its frame
+@@ -3021,7 +3367,7 @@ module itchen_frl_tb;
      check(rs_self_test(3) == 0, "Reed-Solomon encoder disagrees with long division");
      reset_all();
      reg_read(REG_ID, value);
@@ -363,7 +425,7 @@ index 587e4e5..62add76 100644
      num_slices = value[15:8];
      if (debug)
        $display("ID %h, %0d slices", value, num_slices);
-@@ -3044,6 +3342,7 @@ module itchen_frl_tb;
+@@ -3044,6 +3390,7 @@ module itchen_frl_tb;
          "capacity": run_capacity();
          "resets": run_resets();
          "ring": run_ring();
