@@ -1,6 +1,6 @@
 # Release 3.0, the compact derivative: the version 03 netlist, synthesized with the block's own
 # script from the patched copy that make eco-src writes, laid out in the compact slot by the
-# same flow scripts with the settings of flow/layouts/compact.tcl. Release 2.1 stays in the
+# same flow scripts with the settings of flow/layouts/compact.tcl. Release 2.2 stays in the
 # block's own outline and is not touched by these rules.
 
 # The rules stand only in the top make, since the derivative's steps call the block's rules

@@ -12,7 +12,7 @@ gds = "build/eco_version_03/6_final.gds"
 start = "build/itchen_frl/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "version 03 is made with three spare gates of cluster c09 and new wires on M1 to M3 alone, so the base layers and the masks from V3 up are those of the 2.0 database"
+reason = "version 03 is made with five spare gates of clusters c06 and c09 and new wires on M1 to M3 alone, so the base layers and the masks from V3 up are those of the 2.0 database"
 
 # targets of the ECO: spares only, and the nets whose pins changed
 [[goal]]

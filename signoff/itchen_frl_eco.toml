@@ -98,7 +98,7 @@ needs = ["build/eco_version_03/handoff/itchen_frl.lef"]
 
 [[fault]]
 name = "spare_input_floating"
-build = "python3 tests/faults/float_spare_input.py build/eco_version_03/6_final.def spare_c09_OR2_0 B"
+build = "python3 tests/faults/float_spare_input.py build/eco_version_03/6_final.def spare_c06_OR2_0 B"
 command = "make eco-check-spare-report"
-says = "used spare spare_c09_OR2_0 B is on no net"
+says = "used spare spare_c06_OR2_0 B is on no net"
 needs = ["build/eco_version_03/6_final.def"]

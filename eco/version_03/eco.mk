@@ -1,6 +1,6 @@
-# Version 03, the APPLY refusal: a metal-only ECO on the routed database of release 2.0.
-# The 2.0 RTL, bench, constraints and layout stay as they are. The patches here apply to a
-# copy, and the ECO script edits a copy of the 2.0 database with its spare gates alone.
+# Version 03, the APPLY refusal and the ingest mend: a metal-only ECO on the routed database of
+# release 2.0. The 2.0 RTL, bench, constraints and layout stay as they are. The patches here
+# apply to a copy, and the ECO script edits a copy of the 2.0 database with its spare gates alone.
 
 # The rules stand only in the top make, since the ECO's own steps call the 2.0 rules with
 # another BUILD.
@@ -41,7 +41,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied
 
 # layout steps on a copy of the 2.0 database, a file after each
 ECO_LEFS = $(TECH_LEF) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
-ECO_TIE_NETS := spare_c09_lo
+ECO_TIE_NETS := spare_c06_lo spare_c09_lo
 ECO_LAYERS := M1,M2,M3,VIA12,VIA23
 ECO_ROUTED_LIST := $(ECO_BUILD)/routed_nets.txt
 ECO_LAYOUT_ENV = RESULTS=$(ECO_BUILD) ECO_HOLD_DEF=$(ECO_BUILD)/7_2_hold.def ECO_ROUTED_DEF=$(ECO_BUILD)/7_3_scratch.def \
@@ -119,11 +119,12 @@ eco-equivalence: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
 eco-check-%: $(ECO_SRC)/applied
 	$(ECO_MAKE) SPEED_GRADE=$(SPEED_GRADE) $*
 
-# The window of the change, 24 by 24 um round cluster c09 and the ring's address decode,
-# is boxed on the whole layout, whose die outline lies from 28 to 770 and 30 to 600 pixels,
-# and drawn beside it.
-ECO_PICTURE_AREA := 56 100 80 124
-ECO_PICTURE_BOX := 271,64 376,167
+# Two windows of the change, each boxed on the whole layout, whose die outline lies from 28
+# to 770 and 30 to 600 pixels, and drawn beside it, north above south: 24 by 24 um round
+# cluster c09 and the ingest tracker, and 20 by 20 um round cluster c06 and the ring's
+# address decode.
+ECO_PICTURE_AREAS := 56,100,80,124 68,24,88,44
+ECO_PICTURE_BOXES := 271,64:376,167 324,410:411,496
 
 eco-picture: doc/layout_eco_v03.png
 
@@ -132,15 +133,19 @@ doc/layout_eco_v03.png: $(ECO_BUILD)/6_final.def flow/picture.tcl flow/picture_e
 	python3 $(ECO_DIR)/eco_def.py picture $(ECO_BUILD)/6_final.def $(ECO_BUILD)/picture.def --routed-list $(ECO_BUILD)/picture_nets.txt
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE=$(ECO_BUILD)/picture_full.png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/picture.def PICTURE=$(ECO_BUILD)/picture_window.png PICTURE_AREA='$(ECO_PICTURE_AREA)' \
-	  openroad -no_init -no_splash -exit flow/picture_eco.tcl >> $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
-	magick $(ECO_BUILD)/picture_full.png -fill none -stroke white -strokewidth 2 -draw 'rectangle $(ECO_PICTURE_BOX)' \
-	  \( $(ECO_BUILD)/picture_window.png -resize x631 \) +append -colors 64 PNG8:$@
+	windows=; for area in $(ECO_PICTURE_AREAS); do \
+	  window=$(ECO_BUILD)/picture_window_$$area.png; windows="$$windows $$window"; \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/picture.def PICTURE=$$window PICTURE_AREA="$$(echo $$area | tr , ' ')" \
+	    openroad -no_init -no_splash -exit flow/picture_eco.tcl >> $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }; \
+	done; \
+	draw=; for box in $(ECO_PICTURE_BOXES); do draw="$$draw rectangle $$(echo $$box | tr : ' ')"; done; \
+	magick $(ECO_BUILD)/picture_full.png -fill none -stroke white -strokewidth 2 -draw "$$draw" \
+	  \( $$windows -resize x315 -append \) +append -colors 64 PNG8:$@
 
 ECO_CONFIG := signoff/itchen_frl_eco.toml
 ECO_GRADE_CONFIG := signoff/itchen_frl_1250_eco.toml
 
-# release 2.1: the 2.0 database, the ECO on it, both ECO configurations and the own checks
+# release 2.2: the 2.0 database, the ECO on it, both ECO configurations and the own checks
 # on the ECO layout; SIGNOFF_FLAGS=--release gives the release bars. The configurations read
 # the patched sources (bench, model, RTL) and the patched synthesis as well as the layout.
 signoff: signoff-eco

@@ -1,4 +1,4 @@
-# Layout settings of the block in its own outline (releases 2.0 and 2.1), read by the floorplan,
+# Layout settings of the block in its own outline (releases 2.0 to 2.2), read by the floorplan,
 # placement and spare-cell scripts and by the own floorplan, spare and clock checks. Each line is
 # 'set name value', so that the checks can read the file too. The figures are derived in the
 # specification, section Floorplan. The targets that the checks hold the layout to (outline,
