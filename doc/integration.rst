@@ -41,12 +41,12 @@ Release 1.2 first delivered version 02 as a change on the 1.1 layout, with
 the pins, outline, supplies and constraints of 1.1, and no port arc of its
 timing models moved by more than 2.2 ps. Version 02 is now part of the RTL,
 and release 2.0 lays the block out again in the same outline with the same
-pins. Release 2.2 makes version 03 as a change of the metal masks on the
-routed 2.0 database, built again from the RTL with the ``line_error``
-change. It uses only spare cells of that database, adds, moves, removes and
+pins. Releases 2.1 and 2.2 make version 03 as a change of the metal masks
+on the same routed 2.0 database, and 2.2 adds the ``line_error`` change to
+2.1's. Each uses only spare cells of that database, adds, moves, removes and
 resizes no cell, fill included, and changes only M1 to M3, V1 and V2. The
-outline, pins and supplies are those of 2.0, and the base layers those of
-the database built again, so every mask differs from release 2.1's.
+outline, pins, supplies and base layers are those of 2.0, so 2.2's masks
+differ from 2.1's in M1 to M3, V1 and V2 alone.
 
 Speed grades
 ------------

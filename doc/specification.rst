@@ -311,8 +311,13 @@ refuses a write to a configuration register, and its ``ID`` reads version
 03. The refusal is decided with the others, as the address byte passes, from
 the address and ``apply_pending`` at that edge, so a write of 0 is refused
 as well and a write whose apply ends during its data bytes stays refused.
-Release 2.2 carries version 03 as a change of the metal masks on the 2.0
-layout (see Version 03 as a metal-only ECO), and main's RTL stays version 02.
+Version 03 also sets ``line_error`` for a word or a lone chunk start that
+follows the frame's last line, since the tracker takes a word outside any line
+as stray once the frame is done as well as while it is open, and an extra line
+beyond ``lines_per_frame`` moves the line state to broken, so that its words
+are flagged by ``frame_error`` alone. Release 2.2 carries version 03 as a
+change of the metal masks on the 2.0 layout (see Version 03 as a metal-only
+ECO), and main's RTL stays version 02, with neither change.
 
 Clocks and modes
 ----------------
@@ -750,23 +755,35 @@ out of the chains and is listed with the exception.
 Version 03 as a metal-only ECO
 ------------------------------
 
-Release 2.2 makes version 03 on the routed 2.0 database with three spare
-gates of cluster c09 (about 10 um east and 14 um north of the ring's decode)
-and new wires on M1 to M3 only. No cell is added, moved, removed or resized,
-fill included, and every wire and via from V3 up is that of 2.0, so the
-respin takes the masks of M1, V1, M2, V2 and M3 alone.
+Release 2.2 makes version 03 on the routed 2.0 database with five spare
+gates and new wires on M1 to M3 only. Two gates of cluster c06, about 10 um
+north of the ring's decode, make the ring's change, and three of cluster c09,
+about 17 um east and 10 um north of the ingest tracker, make the tracker's.
+No cell is added, moved, removed or resized, fill included, and every wire and
+via from V3 up is that of 2.0, so the respin takes the masks of M1, V1, M2, V2
+and M3 alone.
 
-The 2.0 netlist already holds the terms that the change needs. The load
-value of ``accepted`` is refused by the NAND2 ``_076718_`` of
-``apply_pending`` and the configuration-address term ``_013978_``, one gate
+The 2.0 netlist already holds every term that the change needs. The load
+value of ``accepted`` is refused by the NAND2 ``_076535_`` of
+``apply_pending`` and the configuration-address term ``_014372_``, one gate
 ahead of the flop's enable logic, so a term added there acts only in the
-cycle that loads the flop. The APPLY address is decoded as ``_013951_``, which
-is routed up to M4, and its complement ``_013999_`` only on M1 to M3, so the
-refusal takes the complement: an INV of the configuration term and a NAND2
-of both give "configuration or APPLY". Bit 0 of ``read_value`` loads the OR5
-of the read terms (``_013973_``) through input A2 of the AO32 ``_052316_``,
-and the ID address is decoded as ``_013980_``. ``apply_pending`` itself runs
-on M4 to M7, so it is not tapped.
+cycle that loads the flop. The APPLY address is decoded as ``_014230_`` for
+APPLY's read value. Bit 0 of ``read_value`` loads the NAND of ``_014224_``
+and ``_014257_`` through the AO21 ``_052494_``, and the inverted ID address
+is decoded as ``_014351_``. ``apply_pending`` itself runs on M4 and M5, so it
+is not tapped.
+
+In the tracker, the old ``stray_word`` is the AND5 ``_076776_``, whose input
+B is the frame-open decode ``_013021_``. The frame state is 00 waiting, 01
+open and 10 done, and the flops' QN outputs (``_008985_``, ``_008986_``) run
+on M1 to M3 beside it, so their NAND2 is "not waiting". Both line state flops
+read ``_038438_``, the term that loads broken (10): bit 1 through input B2 of
+the AO32 ``_076138_``, together with ``_043051_`` (running and no flush), and
+bit 0 through the INV ``_076131_``, whose output gates every term of bit 0's
+load value. ``extra_line`` is the OR of ``last_line_cut`` (``_038433_``) and
+the done state's extra-line term (``_043784_``). An extra line never starts,
+breaks or finishes a line in the same cycle, so ORing it in at those two pins
+loads broken exactly when the RTL does.
 
 .. list-table::
    :header-rows: 1
@@ -775,32 +792,42 @@ on M4 to M7, so it is not tapped.
      - Inputs
      - Output drives
      - Function
-   * - ``spare_c09_INV_0``
-     - ``_013978_``
-     - ``spare_c09_NAND2_0`` A
-     - configuration address, inverted
-   * - ``spare_c09_NAND2_0``
-     - the INV's output, ``_013999_``
-     - ``_076718_`` B, in place of ``_013978_``
+   * - ``spare_c06_OR2_0``
+     - ``_014372_``, ``_014230_``
+     - ``_076535_`` B, in place of ``_014372_``
      - refusal of a configuration or APPLY write while an apply is pending
-   * - ``spare_c09_OR2_0``
-     - ``_013973_``, ``_013980_``
-     - ``_052316_`` A2, in place of ``_013973_``
+   * - ``spare_c06_AND2_0``
+     - ``_014257_``, ``_014351_``
+     - ``_052494_`` A2, in place of ``_014257_``
      - bit 0 of the read value set for address ``00``, so that ``ID`` reads
        version 03
+   * - ``spare_c09_NAND2_0``
+     - ``_008985_``, ``_008986_``
+     - ``_076776_`` B, in place of ``_013021_``
+     - a stray word is taken while the frame is open or done
+   * - ``spare_c09_OR2_0``
+     - ``_038433_``, ``_043784_``
+     - ``spare_c09_OR2_1`` B
+     - ``extra_line``
+   * - ``spare_c09_OR2_1``
+     - ``_038438_``, the first OR2's output
+     - ``_076138_`` B2 and ``_076131_`` A, in place of ``_038438_``
+     - an extra line loads broken into the line state
 
-Seven logic nets change their pins: the four tapped nets, which the router
-draws again, and the three new outputs. The cluster's tie net
-``spare_c09_lo`` is never drawn again whole. Only the stub to each freed
+Fifteen logic nets change their pins: the ten tapped nets, which the router
+draws again, and the five new outputs. Neither tie net is drawn again whole
+(``spare_c06_lo`` crosses M4 with VIA34 cuts). Only the stub to each freed
 input is cut, element by element, for as long as every input still tied stays
-connected, which removes ten M2 and V1 elements. The other nets stand in the
-router's session as special nets with their own shapes, so no neighbour
-moves. The ECO's change table names these pins, and its record lists each
-changed net with its layers.
+connected, which removes 6 wire elements of ``spare_c06_lo`` and 12 of
+``spare_c09_lo``. The other nets stand in the router's session
+as special nets with their own shapes, so no neighbour moves. Seventeen nets
+change in all, within the plan's 20. The ECO's change table names these pins,
+and its record lists each changed net with its layers.
 
-The ring runs at 100 MHz, so the new paths have about 9 ns in hand at SS.
-The gates lengthen paths that start at ring registers, so hold at FF can
-only gain, and no spare buffer is needed to mend it.
+The ring runs at 100 MHz, so the ring's new paths have about 9 ns in hand at
+SS. The tracker's run at dp_clk (1.6 ns), and its changed end points keep
+more than 700 ps at SS. Every gate lengthens paths that start at registers,
+so hold at FF can only gain, and no spare buffer is needed to mend it.
 
 
 Compact derivative
