@@ -46,19 +46,19 @@ itchen_frl_1250,timed_endpoints,52705
 itchen_frl_1250,wire_length_um,379091
 itchen_frl_1250_eco,bench_chars_per_cycle,4
 itchen_frl_1250_eco,bench_payload_chars_per_cycle,3.781
-itchen_frl_1250_eco,cell_area_um2,7436.19
+itchen_frl_1250_eco,cell_area_um2,7368.19
 itchen_frl_1250_eco,core_area_um2,21835
 itchen_frl_1250_eco,die_area_um2,22483.5
 itchen_frl_1250_eco,excepted_endpoints,16370
 itchen_frl_1250_eco,exceptions,51
-itchen_frl_1250_eco,hold_slack_ns,0.005072
+itchen_frl_1250_eco,hold_slack_ns,0.002791
 itchen_frl_1250_eco,max_delays_ns,21.4
 itchen_frl_1250_eco,period_ns,0.8
-itchen_frl_1250_eco,power_mw,59.1682
-itchen_frl_1250_eco,setup_slack_ns,0.025078
+itchen_frl_1250_eco,power_mw,59.0117
+itchen_frl_1250_eco,setup_slack_ns,0.048155
 itchen_frl_1250_eco,synth_cells,42881
 itchen_frl_1250_eco,timed_endpoints,52705
-itchen_frl_1250_eco,wire_length_um,374743
+itchen_frl_1250_eco,wire_length_um,379370
 itchen_frl_compact,bench_chars_per_cycle,4
 itchen_frl_compact,bench_payload_chars_per_cycle,3.778
 itchen_frl_compact,cell_area_um2,7328.07
@@ -91,16 +91,16 @@ itchen_frl_compact_1250,timed_endpoints,52705
 itchen_frl_compact_1250,wire_length_um,366451
 itchen_frl_eco,bench_chars_per_cycle,4
 itchen_frl_eco,bench_payload_chars_per_cycle,3.778
-itchen_frl_eco,cell_area_um2,7436.19
+itchen_frl_eco,cell_area_um2,7368.19
 itchen_frl_eco,core_area_um2,21835
 itchen_frl_eco,die_area_um2,22483.5
 itchen_frl_eco,excepted_endpoints,16370
 itchen_frl_eco,exceptions,51
-itchen_frl_eco,hold_slack_ns,0.005072
+itchen_frl_eco,hold_slack_ns,0.002791
 itchen_frl_eco,max_delays_ns,23.2667
 itchen_frl_eco,period_ns,0.888889
-itchen_frl_eco,power_mw,58.8236
-itchen_frl_eco,setup_slack_ns,0.1113
+itchen_frl_eco,power_mw,58.6854
+itchen_frl_eco,setup_slack_ns,0.134377
 itchen_frl_eco,synth_cells,42881
 itchen_frl_eco,timed_endpoints,52705
-itchen_frl_eco,wire_length_um,374743
+itchen_frl_eco,wire_length_um,379370
