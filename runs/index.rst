@@ -297,6 +297,33 @@ views are estimates. The record of each run gives its commit.
      - 0
      - 22,483.5 die, 0 cells added, 8 nets rerouted; 1,557 hold buffers
      - ``ingest_mend.rst``, "Sign-off of release 2.2"
+   * - 2.0 database rebuilt from main's RTL without the ``line_error`` change (``46aba0c``)
+     - GDS, own clock report and ``make hold-buffers`` on the ECO layout
+     - +48.2 at 800 ps (func48 SS, sign-off)
+     - 0
+     - +2.8 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 22,483.5 die, 7,368.2 cells; DEF ``3105a148...`` as 2.1's; 992 hold buffers
+     - ``version_03_mend.rst``, "The database"
+   * - release 2.2, version 03 ECO with the ``line_error`` change on cluster c09, whole sign-off of both ECO configurations with ``--record`` (``ad8184f``)
+     - GDS, SIGNOFF PASS at both grades, own checks
+     - +48.2 at 800 ps, +134.4 at 888.9 ps (func48 SS)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 22,483.5 die, 0 cells added, 17 nets rerouted; 992 hold buffers
+     - ``version_03_mend.rst``, "Sign-off"
+   * - release run of 2.2 and 3.0 (clean clone of ``ad8184f`` placed where the lock is found)
+     - GDS, ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS for all four configurations with lock and record judged, every own check
+     - +48.2 and +48.3 at 800 ps, +134.4 and +134.5 at 888.9 ps (func48 SS, ECO and compact)
+     - 0
+     - +2.8 and +3.8 (FF)
+     - 0
+     - 0
+     - the same 2.0, ECO and compact DEFs (``3105a148...``, ``0a0e8a8a...``, ``f696ac7b...``); 126 minutes
+     - ``version_03_mend.rst``, "Release run"
 
 One record gathers what stays open across the runs, with the cause of each:
 ``open_items.rst`` (Open items and weak points). The records of releases 1.1

@@ -15,23 +15,23 @@ Main hands off release 2.2: register map version 03, in which a write to
 `APPLY` while an apply is pending is refused and `ID` reads version 03, and
 in which a word or chunk start after the last line of a frame sets
 `line_error`, as the interface's table asks. It is made as a change of the
-metal masks alone on the routed database of main's RTL: three spare gates
-of cluster c09 are connected by new wires on M1 to M3, no cell is added,
-moved, removed or resized, and every layer from V3 up is that of the
-database. Main's RTL is register map version 02 with the same `line_error`
+metal masks alone on the routed database of main's RTL: five spare gates of
+clusters c06 and c09 are connected by new wires on M1 to M3, no cell is
+added, moved, removed or resized, and every layer from V3 up is that of the
+database. Main's RTL is register map version 02, without the `line_error`
 change, laid out with the constraints of the 1.25 GHz grade, in the outline
 and with the pins of release 1.2, and `make final` rebuilds its database
-byte for byte; the ECO in `eco/version_03` patches a copy of the RTL and
-bench and edits a copy of that database. Release 2.2 replaces 2.1, whose
-database came from the RTL before the change, so every mask differs from
-2.1's.
+byte for byte. The ECO in `eco/version_03` patches a copy of the RTL and
+bench, both changes of version 03 among the patches, and edits a copy of that
+database. Release 2.2 is release 2.1 with three spare gates more, so its
+base layers and every layer from V3 up are 2.1's.
 
 ![layout](doc/layout.png)
 
-The picture is the block's database under release 2.2 (`make picture` at
-`0257f17`), whose cells and upper layers the ECO keeps. The window
-of the change is drawn in Version 03 as a metal-only ECO (`make
-eco-picture`).
+The picture is the block's database under releases 2.1 and 2.2 (`make
+picture`, the same at `ea29baf` and at `ad8184f`), whose cells and upper
+layers the ECO keeps. The two windows of the change are drawn in
+`doc/layout_eco_v03.png` (`make eco-picture`).
 
 Release 3.0 adds a compact derivative beside the block for the cost-reduced
 bridge, whose slot is at most 19,150 um^2 of die (the block's is 22,483.5
@@ -59,27 +59,33 @@ Releases
 | 2.0 | `4fa53c3` | `4fa53c3`: both configurations, all checks passed but the stale pending rows (below) | on `4fa53c3` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 31 checks each, 15 and 5 faults caught; every own check passed | 1.25 GHz: setup +48.2 ps, hold +2.8 ps, 10.20 mW logic; 1.125 GHz: setup +134.4 ps, 9.87 mW logic; 49,315 cells with 480 spares, 992 hold buffers |
 | 2.0, bench of 2.1 | `4fa53c3` (same database) | `5e111fc`: bench, coverage and mutants of both configurations, `--only` | not run | as 2.0; mutants 30 of 30 and 19 of 20 at both grades, lines and branches 100% |
 | 2.1 | `40d426d` (`make final`, then `make eco`) | `1bb55b7`: SIGNOFF PASS at both grades, 31 checks each | on `40d426d` from a clean clone, with `--release`: SIGNOFF PASS at both grades, 32 checks each (lock and record judged), 11 and 5 faults caught; every own check passed | as 2.0 at both grades; 0 cells added, removed, moved or resized, 7 nets rerouted, V3 and up unchanged |
-| 2.2 | `0257f17` (`make final`, then `make eco`) | `0257f17`: SIGNOFF PASS at both grades, 31 checks each, 11 and 5 faults caught; every own check passed but the level-gate spread (21.1 ps) | not run | 1.25 GHz: setup +25.1 ps, hold +5.1 ps, 10.36 mW logic; 1.125 GHz: setup +111.3 ps, 10.01 mW logic; 50,437 cells, 1,557 hold buffers; 0 cells added, removed, moved or resized, 8 nets rerouted, V3 and up unchanged |
+| 2.2, first layout, on the 2.0 database built again with the `line_error` change in main's RTL (not released) | `0257f17` (`make final`, then `make eco`) | `0257f17`: SIGNOFF PASS at both grades, 31 checks each, 11 and 5 faults caught; every own check passed but the level-gate spread (21.1 ps) | not run | 1.25 GHz: setup +25.1 ps, hold +5.1 ps, 10.36 mW logic; 1.125 GHz: setup +111.3 ps, 10.01 mW logic; 50,437 cells, 1,557 hold buffers; 0 cells added, removed, moved or resized, 8 nets rerouted, V3 and up unchanged |
+| 2.2 | `ad8184f` (`make final`, then `make eco`) | `ad8184f`: SIGNOFF PASS at both grades, 31 checks each, 11 and 5 faults caught; every own check passed | on `ad8184f` from a clean clone, with `--release` (`make signoff`, 126 min): SIGNOFF PASS at both grades, 32 checks each (lock and record judged), 11 and 5 faults caught; every own check passed | as 2.1 at both grades (1.25 GHz: setup +48.2 ps, hold +2.8 ps, 10.20 mW logic; 1.125 GHz: setup +134.4 ps, 9.87 mW logic); 49,315 cells, 992 hold buffers; 0 cells added, removed, moved or resized, 17 nets rerouted, V3 and up unchanged |
 | 3.0, first layout, before the `line_error` change (not released) | `0ebcb04` (`make compact`) | `0ebcb04`: SIGNOFF PASS at both grades, 30 checks each, 9 and 7 faults caught, every own check passed | not run | 1.25 GHz: setup +38.9 ps, hold +1.2 ps; 1.125 GHz: setup +125.1 ps, hold +1.2 ps; die 19,148.1 um^2, 50,212 cells, 1,122 hold buffers |
-| 3.0, compact derivative | `17b2450` (`make compact`) | `17b2450`: SIGNOFF PASS at both grades, 30 checks each, 9 and 7 faults caught, every own check passed | not run | 1.25 GHz: setup +48.3 ps, hold +3.8 ps; 1.125 GHz: setup +134.5 ps, hold +3.8 ps; die 19,148.1 um^2, 49,332 cells, 925 hold buffers |
+| 3.0, compact derivative | `17b2450` (`make compact`) | `17b2450`: SIGNOFF PASS at both grades, 30 checks each, 9 and 7 faults caught, every own check passed | on `ad8184f` from a clean clone, with `--release` (the same `make signoff`): SIGNOFF PASS at both grades, 31 checks each (lock and record judged), 9 and 7 faults caught; every own check passed | 1.25 GHz: setup +48.3 ps, hold +3.8 ps; 1.125 GHz: setup +134.5 ps, hold +3.8 ps; die 19,148.1 um^2, 49,332 cells, 925 hold buffers |
 
 Release 3.0, the compact derivative with the `line_error` change, passed
 sign-off at both grades in the whole runs of both compact configurations
 with `--record` at `17b2450`: 30 checks each, 9 and 7 faults caught, and
-every own check on the compact layout passed in the same run (69 min). Its
-release run has not been made, so 3.0 is not yet signed off for release
-(Ingest mend: both layouts made again, section "Sign-off of the compact
-layout").
+every own check on the compact layout passed in the same run (69 min). The
+release run of `ad8184f` below rebuilt the same layout and gave SIGNOFF
+PASS for both compact configurations, 31 checks each with lock and record
+judged, and every own check passed (Ingest mend in version 03, section
+"Release run").
 
 Release 2.2 passed sign-off at both grades in the whole runs of both ECO
-configurations with `--record` on the layout of `0257f17` (`make
-signoff-eco SIGNOFF_FLAGS=--record`, 70 min): 31 checks each, 11 and 5
-faults caught, with 0 cells added, removed, moved or resized, 8 nets
-rerouted and every layer from V3 up unchanged against its 2.0 database. Of
-the own checks on the ECO layout, the clock report failed on the level-gate
-spread, 21.1 ps against 20 ps, and every other passed. Its release run has
-not been made (Ingest mend: both layouts made again, section "Sign-off of
-release 2.2").
+configurations with `--record` on the layout of `ad8184f`, side by side (35
+and 36 min): 31 checks each, 11 and 5 faults caught, with 0 cells added,
+removed, moved or resized, 17 nets rerouted and every layer from V3 up
+unchanged against the 2.0 database, and every own check on the ECO layout
+passed. The release run, `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of `ad8184f` placed where the lock is found, rebuilt the 2.0
+DEF, the ECO DEF and the compact DEF with the same sha256 (`3105a148...`,
+`0a0e8a8a...`, `f696ac7b...`) and gave SIGNOFF PASS for all four
+configurations, 32 checks each for the ECO and 31 for the compact layout,
+with lock and record judged, and every own check on both layouts passed, in
+126 minutes. The mend and its runs are in the record [Ingest
+mend in version 03](runs/version_03_mend.rst).
 
 Release 2.1 was signed off before the `line_error` change. The whole runs of both ECO configurations with
 `--record` at `1bb55b7` gave SIGNOFF PASS (31 checks each, 11 and 5 faults
@@ -110,37 +116,37 @@ Targets and results
 Release 3.0 at each grade: the whole sign-off runs of both compact
 configurations with `--record` at `17b2450` (`make signoff-compact
 SIGNOFF_FLAGS=--record`), and the own checks on the compact layout in the
-same run. Release 2.2 at each grade: the whole sign-off runs of both ECO
-configurations with `--record` at `0257f17` (`make signoff-eco
-SIGNOFF_FLAGS=--record`), and the own checks on the ECO layout in the same
-run. Both are in Ingest mend: both layouts made again.
+same run, in Ingest mend: both layouts made again. Release 2.2 at each
+grade: the whole sign-off runs of both ECO configurations with `--record` on
+the layout of `ad8184f`, `make eco-own-checks` and `make hold-buffers` on the
+same layout, in Ingest mend in version 03.
 
 | Target (specification) | Limit | 3.0 compact at 1.25 GHz | 3.0 compact at 1.125 GHz | 2.2 at 1.25 GHz | 2.2 at 1.125 GHz | Source |
 |---|---|---|---|---|---|---|
 | die | 19,150 um^2 for 3.0, 22,484 um^2 for 2.2 | 19,148.1 um^2 (157.248 x 121.77 um) | the same layout | 22,483.5 um^2 | the same | sign-off goal |
-| placed utilization | 71% for 3.0, 70% for 2.2; starting utilization reported | 69.54% (61.9% at the start) | the same | 59.62% (52.5% at the start) | the same | own floorplan check, clock report |
-| metal-only change | 2.2 only: no cell added, removed, moved or resized; V3 and up unchanged; at most 20 nets rerouted | not a metal-only change | | 0, 0, 0, 0; 0 changes from V3 up; 8 nets | the same | sign-off frozen and goals |
-| own equivalence, final netlist against the version 03 RTL | an answer: equal | equal | the same netlist | equal (27 s) | the same netlist | `make compact-equivalence`, `make eco-equivalence` |
-| core clock, func48 at SS with 5% OCV | 800 ps, or 888.9 ps | setup +48.3 ps | +134.5 ps | +25.1 ps | +111.3 ps | sign-off slack |
-| 24G core clock, func24 at SS | 1600 ps, or 1777.8 ps | +306.4 ps | +348.2 ps | +306.6 ps | +309.7 ps | sign-off slack |
-| hold, every mode at FF (and SS, TT) | 0 ps | +3.8 ps at FF, +18.0 ps at SS | +3.8 ps at FF, +18.0 ps at SS | +5.1 ps at FF, +20.5 ps at SS | the same | sign-off slack |
-| core insertion, both functional modes | 380 ps | 305.6 ps (func48), 318.4 ps (func24) | the same tree | 309.7 ps (func48), 323.2 ps (func24) | the same tree | own clock report at each grade |
-| phy_clk insertion | 350 ps | 174.1 ps | the same | 176.3 ps | the same | own clock report |
-| skew in each domain and scan_clk, register file clocks included | 80 ps | core 74.9, dp 76.8, phy 52.6, ring 8.3; scan_clk 79.6 over all trees | the same | core 65.2, dp 67.0, phy 61.5, ring 10.1; scan_clk 67.8 | the same | own clock report at each grade |
-| level-gate spread, gate output to gate output | 20 ps | 5.2 ps (scheduler's registers 17.3 ps, not judged) | the same | 21.1 ps (open); scheduler's registers 20.2 ps, not judged | the same | own clock report |
-| SLVT share of cells | 25% | 15.60% | the same | 16.53% | the same | own clock report |
-| static IR drop per rail | 3% | VDD 1.14%, VSS 1.30% (estimate) | VDD 1.14%, VSS 1.30% (estimate) | VDD 1.29%, VSS 1.08% (estimate) | the same | sign-off ir |
+| placed utilization | 71% for 3.0, 70% for 2.2; starting utilization reported | 69.54% (61.9% at the start) | the same | 59.31% (52.6% at the start) | the same | own floorplan check, clock report |
+| metal-only change | 2.2 only: no cell added, removed, moved or resized; V3 and up unchanged; at most 20 nets rerouted | not a metal-only change | | 0, 0, 0, 0; 0 changes from V3 up; 17 nets | the same | sign-off frozen and goals |
+| own equivalence, final netlist against the version 03 RTL | an answer: equal | equal | the same netlist | equal (13 s) | the same netlist | `make compact-equivalence`, `make eco-equivalence` |
+| core clock, func48 at SS with 5% OCV | 800 ps, or 888.9 ps | setup +48.3 ps | +134.5 ps | +48.2 ps | +134.4 ps | sign-off slack |
+| 24G core clock, func24 at SS | 1600 ps, or 1777.8 ps | +306.4 ps | +348.2 ps | +304.1 ps | +316.4 ps | sign-off slack |
+| hold, every mode at FF (and SS, TT) | 0 ps | +3.8 ps at FF, +18.0 ps at SS | +3.8 ps at FF, +18.0 ps at SS | +2.8 ps at FF, +16.9 ps at SS | the same | sign-off slack |
+| core insertion, both functional modes | 380 ps | 305.6 ps (func48), 318.4 ps (func24) | the same tree | 264.0 ps (func48), 277.3 ps (func24) | the same tree | own clock report at each grade |
+| phy_clk insertion | 350 ps | 174.1 ps | the same | 176.2 ps | the same | own clock report |
+| skew in each domain and scan_clk, register file clocks included | 80 ps | core 74.9, dp 76.8, phy 52.6, ring 8.3; scan_clk 79.6 over all trees | the same | core 64.3, dp 71.4, phy 66.8, ring 10.7; scan_clk 76.3 | the same | own clock report at each grade |
+| level-gate spread, gate output to gate output | 20 ps | 5.2 ps (scheduler's registers 17.3 ps, not judged) | the same | 14.4 ps (scheduler's registers 19.2 ps, not judged) | the same | own clock report |
+| SLVT share of cells | 25% | 15.60% | the same | 13.20% | the same | own clock report |
+| static IR drop per rail | 3% | VDD 1.14%, VSS 1.30% (estimate) | VDD 1.14%, VSS 1.30% (estimate) | VDD 1.29%, VSS 1.07% (estimate) | the same | sign-off ir |
 | characters a core cycle, capacity run | at least 4.0 | 4.000 (payload 3.781) at 0.8 ns | 4.000 (payload 3.778) | 4.000 (payload 3.781) at 0.8 ns | 4.000 (payload 3.778) | sign-off bench and goal |
-| logic power at the 48G workload | 15.0 mW | 10.07 mW (58.89 mW in all, estimate) | 9.75 mW (58.57 mW in all, estimate) | 10.36 mW (59.17 mW in all, estimate) | 10.01 mW (58.82 mW in all, estimate) | sign-off power |
-| hold buffers, on register-file inputs | 1,000 in all; 300 on register-file inputs, reported | 925, 620 | the same layout | 1,557, 995 (open) | the same layout | `make hold-buffers` |
-| spare cells | 0.8% to 1.5% of logic cells, 30 um reach | 480 (0.98% of 48,852), 28.4 um | the same | 480 (0.96% of 49,957), 28.2 um; 3 used by the ECO | the same | own spare report |
+| logic power at the 48G workload | 15.0 mW | 10.07 mW (58.89 mW in all, estimate) | 9.75 mW (58.57 mW in all, estimate) | 10.20 mW (59.01 mW in all, estimate) | 9.87 mW (58.69 mW in all, estimate) | sign-off power |
+| hold buffers, on register-file inputs | 1,000 in all; 300 on register-file inputs, reported | 925, 620 | the same layout | 992, 702 | the same layout | `make hold-buffers` |
+| spare cells | 0.8% to 1.5% of logic cells, 30 um reach | 480 (0.98% of 48,852), 28.4 um | the same | 480 (0.98% of 48,835), 28.1 um; 5 used by the ECO | the same | own spare report |
 | core clock switch, RTL and final netlist | 8 core_slow cycles; no phase under 400 ps (1.25 GHz) or 444 ps | 4.25 cycles, 400.0 ps | 4.25 cycles, 444.4 ps | 4.25 cycles, 400.0 ps | 4.25 cycles, 444.4 ps | own mode-switch test at each grade |
 | pins | 3.0: 2.1's names, layers, sides and order; 2.2: release 1.2's pins | 257 pins, names, layers, sides and order as 2.1's | the same | 257 pins as in 1.2's LEF | the same | `make compact-lef-order`, `make lef-pins` |
 | control outputs known after reset | 0 unknown | 0 (RTL and final netlist) | the same | 0 (RTL and final netlist) | the same | own four-state simulation |
 | scan shift through every chain | all 8 chains | 9,454 flops, 40 spare flops outside the chains | the same | 9,454 flops, 40 spare flops outside the chains | the same | own scan shift simulation |
-| cells | 100,000 ceiling | 49,332 placed cells with the 480 spares, 42,881 synthesized | the same | 50,437 placed cells with the 480 spares, 42,881 synthesized | the same | flow log, sign-off size |
+| cells | 100,000 ceiling | 49,332 placed cells with the 480 spares, 42,881 synthesized | the same | 49,315 placed cells with the 480 spares, 42,881 synthesized | the same | flow log, sign-off size |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | 100% lines and branches; 30 of 30, 19 of 20 | the same | sign-off coverage, mutants |
-| hand-off views | equal to a rebuild | LEF and grade views equal (10 of 10); 48 arcs a grade within 0.8 ps | LEF and grade views equal (10 of 10) | LEF and grade views equal (10 of 10); 48 arcs a grade within 1.1 ps | the same | sign-off rebuilt, `make check-views` |
+| hand-off views | equal to a rebuild | LEF and grade views equal (10 of 10); 48 arcs a grade within 0.8 ps | LEF and grade views equal (10 of 10) | LEF and grade views equal (10 of 10); 48 arcs a grade within 1.6 ps | the same | sign-off rebuilt, `make check-views` |
 | DRC, LVS, routing | no violation | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | 0 markers, LVS clean, 0 router violations | the same | sign-off drc, lvs, routing |
 
 Timing through the register files rests on their typical-only views with a
@@ -153,21 +159,19 @@ figures then were too low.
 What stays open
 ---------------
 
-Releases 2.2 and 3.0 are argued in the record [Ingest mend: both layouts
+Release 2.2 is argued in the record [Ingest mend in version
+03](runs/version_03_mend.rst) and release 3.0 in [Ingest mend: both layouts
 made again](runs/ingest_mend.rst), in the section named:
 
-- Neither release run has been made: `make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone placed where the lock is found runs all four
-  configurations, and the figures above come from the `--record` runs.
-- Release 2.2 has 1,557 hold buffers against the target of 1,000, 995 of them
-  on register-file inputs, and its level-gate spread is 21.1 ps against 20 ps.
-  On the netlist with the `line_error` change the placer took the scheduler
-  to the north strip, so the core tree reaches its registers 37 ps later than
-  in 2.0 and the ten level gates stand 74 um apart. Two tree settings changed
-  nothing, and a south-strip region for the scheduler cost 81 ps of setup.
-  Both items stand in `signoff/pending` ("Hold buffers of the block").
 - Release 3.0's scan_clk skew is 79.6 ps against 80, and its hold at FF is
   +3.8 ps ("Compact layout, laid out again").
+- The own equivalence check gave no answer (exit 2), not a difference, on
+  the two netlists with one half of the tracker's mend left out. It fails on
+  them, but does not name the register that differs ("What failed or went
+  unchecked").
+- CI runs main's bench, which is version 02, so the four cases of the
+  `line_error` change run only in the sign-off of the ECO and compact
+  configurations ("What failed or went unchecked").
 - Logic power at the 24G workload is not reported for either layout, because
   every configuration takes the 48G workload from the shared settings and
   none runs the 24G one.
@@ -248,7 +252,10 @@ on eight threads), 1.0 and 1.1 by `make THREADS=8 final`
 THREADS=8 eco` (about 1.5 minutes more) at `d45de3e`, for the reason given
 in Version 02 event counters, an ECO on the 1.1 database, section "Rebuilt
 from its commit". Every stage is deterministic at a fixed thread count. The
-repository carries no tags.
+first layout of 2.2, which was not released, is rebuilt by `make final` and
+`make eco` at `a8ecc7e`. Its change table stays in
+`eco/version_03/changes_mended_rtl.txt`, outside the build, and ran there as
+`changes.txt`. The repository carries no tags.
 
 Each release has two configurations, one for each grade, which judge the
 same layout, GDS and netlist. CI runs three lanes side by side. The first
