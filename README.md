@@ -273,7 +273,7 @@ placement, the grade's coverage and mutants, the ECO, the early sign-off of
 `itchen_frl_compact` (the same placed DEF as the 1.25 GHz one, whose constraints
 are the tighter), the compact configurations' RTL checks (the same version 03
 RTL and bench as the ECO's), and sign-off's gate-level, layout and timing
-checks. A fresh clone of `f3a3a92` with an empty HOME passed its 10 steps in 299 s (the function step taking 260 s); its lock step reported each configuration as not compared, since the clone stood apart from the lock.
+checks. A fresh clone of `5299c41` with an empty HOME passed its 10 steps in 345 s (the function step taking 299 s); its lock step reported each configuration as not compared, since the clone stood apart from the lock.
 
 The machine's `signoff` command is the project's sign-off and must be
 installed; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
